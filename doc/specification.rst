@@ -212,10 +212,11 @@ the register, so it walks the next report while the header waits for
 bearer_ctx. Its own time then stays below the spacing of the reports in every
 row of the table, and a DU's reports leave at the rate bearer_ctx takes them.
 
-The engine picks in this order: abort, host, scan, commit, completion of a
-ring read, credit, end of a range mapping, reserve, then dequeue and report,
-then the timer kick. While both a dequeue and a report wait, they alternate.
-The DUs' reports are taken in turn, starting after the DU taken last.
+The engine picks in this order: abort, host, a report that has waited
+through four picks, scan, commit, completion of a ring read, credit, end of a
+range mapping, reserve, then dequeue and report, then the timer kick. While
+both a dequeue and a report wait, they alternate. The DUs' reports are taken
+in turn, starting after the DU taken last.
 
 Share. At 64-byte line rate a packet arrives every 56 cycles, which is 8
 operations of the engine. Reserve and commit take one each, and the credit
@@ -226,19 +227,20 @@ costs three operations, and reports get at least a third of the 4.6 that
 are left, 1.5 every 56 cycles against the 1.38 that arrive. In normal running
 dequeues follow the packets (one every 56 cycles), and reports have 2.6.
 
-Wait. A waiting header sees the operation under way, then before each of at
-most three report picks (the other two DUs' and its own) at most one
-operation of each of the five higher ports and one dequeue. That is 1 + 2 +
-3 x 6 = 21 operations before its own, and it is taken within 22 operations,
-154 cycles (1.85 µs). The count assumes that no higher port offers a second
-operation between two report picks, which the rates above make the normal
-case but do not guarantee for a burst. In 154 cycles a DU receives at most
-two reports when the bearers are spread over two or three DUs. With all of
-them on one DU there are no other turns, the wait is 8 operations (56
-cycles), and one arrives. That is far below the 34 places, so
-the buffer needs no more depth. In ``full_rate_64``, start of traffic
-included, the longest wait of a header was 115 cycles (in a build with a
-monitor that is not kept).
+Wait. The engine counts the picks made while a report waits and is not
+taken. After four, the next pick is a report, ahead of everything but an
+abort step and a host command. A waiting header therefore sees the operation
+under way and, before each of at most three report picks (the other two DUs'
+and its own), at most four other operations and one host command. That is
+1 + 2 + 3 x 5 = 18 operations before its own, whatever arrives in bursts, so
+it is taken within 19 operations, 133 cycles (1.60 µs), as long as the meta
+queue has six free places and, for a report with lost ranges, the range
+mapper is free. The meta queue frees a place with each port-0 access, which
+goes first in the controller. In 133 cycles a DU receives at most two reports
+when the bearers are spread over two or three DUs, and with all of them on
+one DU at most three. That is far below the 34 places, so the buffer needs no
+more depth. A host flush scan (2,048 operations) used to hold the reports
+for 172 µs, which the forced pick now bounds as well.
 
 The fixed order that came before took the DUs' reports DU 1 first and every
 report after every dequeue. When traffic starts, every bearer's first report
@@ -267,129 +269,138 @@ Latency
 -------
 
 A 1,500-byte packet (a 1,518-byte N3 frame with a 1,456-byte SDU) whose bearer
-has credit must start out on an idle DU port within 20 µs of its last byte in.
-The worst case has N3 at line rate and the other two DU ports busy.
+has credit must start out on an idle DU port within 20 µs of its last byte in,
+whatever the other two ports are doing. We call DU port k idle when scheduler
+k has no dequeue open, so nothing of that port is in bearer_ctx's results, the
+encapsulator or its queues. The TX FIFO may still be sending an earlier frame.
 
-Egress rules
-~~~~~~~~~~~~
+Two designs came before this one and both missed the target by their own
+bound. The first made only the first grant of an idle port's slot read urgent
+(27.0 µs measured), and per-frame urgency brought that to 22.9 µs at a cost in
+DU rate. The second sent such a read cut-through with urgent grants. Its bound
+was 18.0 µs with the other ports busy and 23.7 µs when both of them restart on
+idle ports while the probe is written and read, because their cut-through
+reads share the urgent grants and take one before each of the probe's writes.
+Both designs kept the probe's SDRAM write, commit, ring read and slot read on
+its path, and every one of those waits on the other ports.
 
-The egress keeps the probe's path short with four rules:
+Idle-port bypass
+~~~~~~~~~~~~~~~~
 
-* A slot read that begins while its port is idle, with nothing of that port
-  still being built, goes out cut-through. The encapsulator marks the frame
-  with ``tx_cut``, and the MAC starts it once 143 of its words are in the TX
-  FIFO (the 15 header words and two 64-word grants) instead of once all of it
-  is in.
-* Every grant of such a read is urgent, and each of its requests waits until
-  fewer than 271 of the frame's words are in the TX FIFO or on their way from
-  the SDRAM. The other slot reads are refills.
-* The controller grants port 0 (ring, trim and run-history accesses) first,
-  then urgent reads in turn between the ports, alternating with builder
-  writes, then builder writes, then refills in turn. A grant is made only
-  when the engine can take it at once, so at most two accesses of any class
-  sit ahead of an urgent read or a ring read (the one on the column bus and
-  the one opening its bank). Each port has its own request crossing, so a
-  refill never waits in a shared crossing ahead of another port's request.
-* A cut-through frame that finds its next word missing ends at once with
-  TX_ER on one byte, and the rest of its words are dropped as they arrive.
-  The DU discards it like any broken frame. ``sdram_budget.rst`` shows that
-  this cannot happen while the other ports are busy.
+The card now takes the SDRAM off the probe's path. A PDU that can go at once
+is sent from the builder while it is written, and the SDRAM copy serves only
+the window.
+
+* bearer_ctx decides at the reserve. The PDU is sent at once when the reserve
+  is accepted, next new equals next to assign (nothing of the bearer is left
+  to send), no resend of the bearer is queued or being mapped, the credit and
+  the window cap allow new data as for a dequeue, the DU is not frozen, its
+  port is idle, and a read ticket and room in the meta queue are free. The
+  reserve then also does the work of a new-data dequeue. Next new moves past
+  the COUNT, the NR-U SN is assigned, the run history is written, the poll bit
+  is worked out, a ticket is taken, and scheduler k counts an open dequeue
+  (``bp_take[k]``), so the port is no longer idle.
+* The meta queue carries a bypass entry that reads nothing. In its turn it
+  gives egress k the result with ``eg_bypass`` set, the slot and the PDU
+  length, and the new-data completion that counts the bytes as sent, exactly
+  as a ring read would.
+* The builder streams. It gets ``rv_bypass`` and ``rv_du`` with the reserve
+  and puts every PDU word into egress k's bypass FIFO (512 words) in the
+  cycle it writes the word into its write buffer. The slot and the ring entry
+  are written to SDRAM and the packet is committed as for any other.
+* The encapsulator reads no slot for a bypass result. It moves the PDU's
+  words from its bypass FIFO into its data FIFO and retires the ticket after
+  the last one. A port has at most one bypass frame at a time, because the
+  bypass itself ends its idle state, so the FIFO never holds more than one
+  PDU (368 words at most).
+* A resend of a COUNT at or above committed is refused like one outside the
+  window. Only a bypassed PDU can be sent before its commit, and its slot may
+  not be in SDRAM yet. An RLC AM bearer gets it back through the stall
+  time-out.
+* While SDRAM is down the builder pushes no bypass word for a packet marked to
+  fail, and it stops a packet's words once ``sd_down`` rises. The egress
+  empties its bypass FIFO while it drops results.
+
+Every frame now starts on the wire only when its last word is in the TX FIFO,
+so no frame can underrun. The cut-through start and the urgent grants of the
+second design are removed, and the controller grants port 0 first, then
+builder writes, then refills in turn between the ports.
+
+The builder's write buffer holds 512 words (one EBR) so that the cipher never
+waits for the SDRAM while it builds the probe. Unwritten words are at most the
+64 of the chunk being filled, the 64 of the grant being written, and what the
+cipher makes while a write request waits. A request waits for at most two
+accesses and a refresh (1.28 µs) and one burst of port 0 (1.44 µs), and the
+cipher makes at most one word per ``clk_pkt`` cycle, 227 words in 2.72 µs.
+That is 355 words. Once a write request is always pending, the builder gets
+64 words every 70 clocks less port 0 and refresh, 106 M words a second
+against the cipher's 83 M, so the backlog falls.
 
 Bound
 ~~~~~
 
-The bound counts SDRAM time in ``clk_125`` clocks of 8 ns with the figures of
-``sdram_budget.rst``: a 64-word read grant holds the engine for 66 clocks
-(0.53 µs), a 64-word write grant for 70 with the turnaround (0.56 µs), and a
-refresh for at most 20 (0.16 µs). Two accesses ahead and a refresh cost at
-most 1.28 µs. Port 0 can hold the engine for at most 1.44 µs in one burst (7
-reads of 96 words in all and 14 two-word writes), after which it waits for
-bearer_ctx to take its words, and its load at 1,518-byte line rate is at most
-6% of the clocks. bearer_ctx finds at most eight operations ahead of the
-probe's reserve or commit (0.7 µs), and eleven ahead of its dequeue, because
-dequeues take turns with reports (0.9 µs, see Report intake).
-
-The probe's slot write is 369 words in six grants (five of 64, one of 49) and a
-ring entry. The cipher offers a grant every 1.06 µs, from 1.06 µs after it
-starts.
+The probe's path is the MAC's receive FIFO, the parser, the lookup, the
+reserve, the builder and the egress. None of them takes an SDRAM grant.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Unloaded (µs)
-     - Worst, other ports busy (µs)
-     - Worst, other ports restarting (µs)
+     - Worst (µs)
    * - FCS check, commit and crossing into ``clk_pkt``
      - 0.2
      - 0.2
+   * - parse and lookup
+     - 0.3
+     - 0.3
+   * - reserve, behind other operations of bearer_ctx
+     - 0.1
+     - 2.7
+   * - earlier packets still in the builder
+     - 0
+     - 0
+   * - key read, cipher of 1,456 bytes
+     - 6.1
+     - 6.1
+   * - last word through the bypass FIFO, the encapsulator and the TX FIFO
+       crossing
      - 0.2
-   * - parse, lookup, reserve, key read
-     - 0.6
-     - 0.6
-     - 0.6
-   * - cipher of 1,456 bytes on both engines, SDRAM write behind it
-     - 6.1
-     - 6.1
-     - 6.1
-   * - last write grant, commit
-     - 0.6
-     - 2.5
-     - 6.0
-   * - schedule, dequeue, ring read
-     - 0.8
-     - 4.2
-     - 4.2
-   * - slot read to 143 words in the TX FIFO, crossings
-     - 2.5
-     - 4.3
-     - 6.5
+     - 0.2
    * - TX FIFO start, preamble
+     - 0.1
      - 0.2
-     - 0.1
-     - 0.1
    * - total against 20 µs
-     - 11.0
-     - 18.0
-     - 23.7
+     - 7.0
+     - 9.7
 
-The unloaded column splits the mean of 11.0 µs that
-``latency_1500_unloaded`` measures by the times of one probe in a build with
-trace statements, kept out of the tree. The terms of the worst columns come
-from these counts:
+The worst terms come from these counts:
 
-* Last write grant. With the other ports busy their reads are refills and
-  never pass the builder. The last grant is offered when the cipher ends,
-  6.9 µs after the last byte in. By then the builder has had
-  (6.9 − 1.86) × 0.94 − 1.28 − 1.44 = 2.0 µs of the engine, so at most 1.3 µs
-  of its seven accesses (3.3 µs) is left, which ends by 8.3 µs. If the
-  builder was idle, the last grant waits for two accesses and a refresh
-  instead and ends by 8.7 µs. The commit adds the ``wr_done`` crossing and
-  bearer_ctx's queue (0.7 µs). When the other two ports restart on idle
-  ports, their urgent reads can take one grant before each of the builder's
-  seven accesses (3.7 µs more), and the writes end by 12.2 µs.
-* Schedule, dequeue, ring read. The pick takes 0.15 µs and the dequeue 1.0
-  µs with the queue in front of it. The ring read can find one trim walk
-  ahead in bearer_ctx's in-order meta queue, eight 16-word reads that the
-  walker takes at one word a cycle (1.54 µs). Port 0 goes first in the
-  controller, so the read itself waits only for the two accesses ahead
-  (1.28 µs). Its data and the completion operation take 0.2 µs.
-* Slot read. The probe's first two grants are urgent. With the other ports
-  busy they wait for two accesses and a refresh (1.28 µs) and at most two
-  builder writes of the next packet (1.12 µs), then take 1.06 µs. The second grant's words
-  cross into ``clk_pkt`` once all 64 are read and reach the TX FIFO at one
-  word a cycle (0.77 µs), and the start crosses to ``clk_125`` in 0.1 µs.
-  Two restarting ports can each hold two urgent grants in turn with the
-  probe's, four more (2.12 µs).
+* Reserve. A reserve goes after abort, host commands, a report that has
+  waited through four other picks, the host's flush scan, commits,
+  completions, credit steps and the ends of range mappings. With no host
+  command or flush under way, the builder's commit queue offers at most 16
+  commits, the completion FIFO 8, and the credit steps and range ends one at a
+  time, each after a walk or a mapping of its own that takes longer than an
+  operation. Counting a forced report after every four of them, at most 32
+  operations (224 cycles, 2.7 µs) can go first. A host flush scan holds
+  reserves for 2,048 operations and is outside this bound.
+* Earlier packets. The builder needs at most a frame's own wire time for any
+  packet (a 1,518-byte frame takes 508 of the 1,025 cycles it spends on the
+  wire, and full-rate runs at 64 bytes hold no backlog). With the builder's
+  lag behind a packet's arrival at most the longest wire time, a
+  largest-size probe finds the builder free by the time its own SDU arrives.
+* Cipher. The write buffer never fills (above), so the cipher runs at its own
+  rate whatever the SDRAM does.
+* Egress. The encapsulator sends the 15 header words first and the PDU words
+  as they come from the bypass FIFO, one a cycle, faster than the cipher
+  makes them. The frame's last word reaches the TX FIFO a few cycles after
+  the cipher's last word, and its start crosses to ``clk_125`` in 0.1 µs.
 
-With the other two ports busy the bound is 18.0 µs. The adversarial case in
-which both other ports restart on idle ports while the probe is written and
-read adds up to 23.7 µs, because each of their two frames can spend its six
-urgent grants in the probe's window and the controller shares urgent grants
-in turn. That case is not bounded under 20 µs. On the final RTL
-``latency_1500_worst`` measures at most 15.80 µs over 651 probes and
-``latency_1500_adversarial``, which restarts both other ports around every
-probe, at most 19.17 µs over 600 probes (``rates.rst``).
+The bound does not depend on the other two ports, on resends, refresh or port
+0, so the adversarial cases with both other ports restarting are covered by
+the same 9.7 µs. A probe that finds its port busy, or its bearer with a PDU
+still to send, takes the SDRAM path and is not covered by the requirement.
 
 The parser gives the descriptor as soon as the extension chain has been
 checked and reserves the SDU's words in its FIFO at that moment, so the parse
@@ -420,8 +431,12 @@ Every context keeps five positions in COUNT space:
    * - next to assign
      - COUNT given to the next reserve
 
-They are ordered walked <= window low <= next new <= committed <= next to
-assign. The window is window low up to next new. The ring holds next to assign
+They are ordered walked <= window low <= next new <= next to assign and
+walked <= committed <= next to assign. Next new passes committed only by PDUs
+sent through the idle-port bypass, and a report can then confirm a COUNT
+whose ring entry is not yet written. The trim walker therefore never walks past
+committed. A walk is cut there and the rest is left to the timer scan. The
+window is window low up to next new. The ring holds next to assign
 minus walked entries, so reserve refuses a packet when that reaches the ring
 size, or when the DU's slot quota is full, or when no slot is free. Ring space
 is measured from walked, not from window low, because an entry must survive
