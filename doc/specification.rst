@@ -213,8 +213,8 @@ bearer_ctx. Its own time then stays below the spacing of the reports in every
 row of the table, and a DU's reports leave at the rate bearer_ctx takes them.
 
 The engine picks in this order: abort, host, a report that has waited
-through four picks, scan, commit, completion of a ring read, credit, end of a
-range mapping, reserve, then dequeue and report, then the timer kick. While
+through four picks, reserve, scan, commit, completion of a ring read, credit,
+end of a range mapping, then dequeue and report, then the timer kick. While
 both a dequeue and a report wait, they alternate. The DUs' reports are taken
 in turn, starting after the DU taken last.
 
@@ -235,7 +235,12 @@ and its own), at most four other operations and one host command. That is
 1 + 2 + 3 x 5 = 18 operations before its own, whatever arrives in bursts, so
 it is taken within 19 operations, 133 cycles (1.60 µs), as long as the meta
 queue has six free places and, for a report with lost ranges, the range
-mapper is free. The meta queue frees a place with each port-0 access, which
+mapper is free. Only a report that can be taken is forced, so the forced pick
+never holds the engine on a report that waits for the mapper or the meta
+queue. An abort sweep and a host command are outside the count. A report
+whose bearer has a PDU sent at its reserve and not yet committed is put back
+at the head of its DU's queue, which costs one operation each time it comes
+round, for at most the 8.3 µs of a commit (section Latency). The meta queue frees a place with each port-0 access, which
 goes first in the controller. In 133 cycles a DU receives at most two reports
 when the bearers are spread over two or three DUs, and with all of them on
 one DU at most three. That is far below the 34 places, so the buffer needs no
@@ -270,9 +275,13 @@ Latency
 
 A 1,500-byte packet (a 1,518-byte N3 frame with a 1,456-byte SDU) whose bearer
 has credit must start out on an idle DU port within 20 µs of its last byte in,
-whatever the other two ports are doing. We call DU port k idle when scheduler
-k has no dequeue open, so nothing of that port is in bearer_ctx's results, the
-encapsulator or its queues. The TX FIFO may still be sending an earlier frame.
+whatever the other two ports are doing. DU port k is idle when scheduler k has
+no dequeue open and no lost range waiting, its TX FIFO is empty, its
+transmitter is idle and no injected frame waits for it. The bound below holds
+for a probe whose bearer has no earlier PDU still to send, is not at the
+window cap and is not being flushed, whose DU is not frozen, and whose port
+stays idle until the probe's reserve. A probe that finds its port busy takes
+the SDRAM path, which the requirement does not cover.
 
 Two designs came before this one and both missed the target by their own
 bound. The first made only the first grant of an idle port's slot read urgent
@@ -292,55 +301,81 @@ is sent from the builder while it is written, and the SDRAM copy serves only
 the window.
 
 * bearer_ctx decides at the reserve. The PDU is sent at once when the reserve
-  is accepted, next new equals next to assign (nothing of the bearer is left
-  to send), no resend of the bearer is queued or being mapped, the credit and
-  the window cap allow new data as for a dequeue, the DU is not frozen, its
-  port is idle, and a read ticket and room in the meta queue are free. The
-  reserve then also does the work of a new-data dequeue. Next new moves past
-  the COUNT, the NR-U SN is assigned, the run history is written, the poll bit
-  is worked out, a ticket is taken, and scheduler k counts an open dequeue
-  (``bp_take[k]``), so the port is no longer idle.
-* The meta queue carries a bypass entry that reads nothing. In its turn it
-  gives egress k the result with ``eg_bypass`` set, the slot and the PDU
-  length, and the new-data completion that counts the bytes as sent, exactly
-  as a ring read would.
+  is accepted, next new equals next to assign, no resend of the bearer is
+  queued or being mapped, the credit and the window cap allow new data as for
+  a dequeue, the port is idle and a read ticket is free. The reserve then
+  also does the work of a new-data dequeue in the same compute cycles. Next
+  new moves past the COUNT, the NR-U SN is assigned, the run history is
+  written, the poll bit is worked out, the PDU's bytes count as sent, a
+  ticket is taken, and scheduler k counts an open dequeue (``bp_take[k]``),
+  so the port is no longer idle.
+* The result goes to egress k at the write-back, with ``eg_bypass`` set, the
+  slot and the PDU length. It does not pass the meta queue, because the port
+  had no dequeue open, so no result of DU k can be ahead of it. The run
+  history write takes one place in the meta queue. The trim walker leaves six
+  places to the engine and no operation takes more than two, so that place
+  is always free.
 * The builder streams. It gets ``rv_bypass`` and ``rv_du`` with the reserve
   and puts every PDU word into egress k's bypass FIFO (512 words) in the
   cycle it writes the word into its write buffer. The slot and the ring entry
   are written to SDRAM and the packet is committed as for any other.
-* The encapsulator reads no slot for a bypass result. It moves the PDU's
-  words from its bypass FIFO into its data FIFO and retires the ticket after
-  the last one. A port has at most one bypass frame at a time, because the
-  bypass itself ends its idle state, so the FIFO never holds more than one
-  PDU (368 words at most).
-* A resend of a COUNT at or above committed is refused like one outside the
-  window. Only a bypassed PDU can be sent before its commit, and its slot may
-  not be in SDRAM yet. An RLC AM bearer gets it back through the stall
-  time-out.
+* The encapsulator reads no slot for a bypass result. It sends the header at
+  once, then moves the PDU's words from its bypass FIFO into its data FIFO as
+  they come, and retires the ticket after the last one. Later results of the
+  port issue no slot read until then, so their data and tickets stay in
+  order. A port has at most one bypass frame at a time, so the FIFO never
+  holds more than one PDU (365 words at most).
+* A report waits at the head of its DU's queue while its bearer has a PDU
+  sent at its reserve and not yet committed. No report can then confirm or
+  name as lost a COUNT whose slot and ring entry are not written, so window
+  low and walked never pass committed. The wait is at most the commit time
+  derived below.
+* A resend of a COUNT at or above committed is refused at the dequeue like
+  one outside the window. Reports cannot ask for one, and a stall time-out
+  starts only after the PDU went out, far later than its commit.
 * While SDRAM is down the builder pushes no bypass word for a packet marked to
-  fail, and it stops a packet's words once ``sd_down`` rises. The egress
-  empties its bypass FIFO while it drops results.
+  fail, and it stops a packet's words once ``sd_down`` rises. A reserve result
+  not yet taken by the builder loses its bypass at the abort. The egress
+  empties its bypass FIFO and drops the result with its ``eg_free``, so the
+  port becomes idle again.
 
 Every frame now starts on the wire only when its last word is in the TX FIFO,
 so no frame can underrun. The cut-through start and the urgent grants of the
 second design are removed, and the controller grants port 0 first, then
 builder writes, then refills in turn between the ports.
 
-The builder's write buffer holds 512 words (one EBR) so that the cipher never
-waits for the SDRAM while it builds the probe. Unwritten words are at most the
-64 of the chunk being filled, the 64 of the grant being written, and what the
-cipher makes while a write request waits. A request waits for at most two
-accesses and a refresh (1.28 µs) and one burst of port 0 (1.44 µs), and the
-cipher makes at most one word per ``clk_pkt`` cycle, 227 words in 2.72 µs.
-That is 355 words. Once a write request is always pending, the builder gets
-64 words every 70 clocks less port 0 and refresh, 106 M words a second
-against the cipher's 83 M, so the backlog falls.
+Write buffer and commit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder's write buffer holds 512 words (one EBR) so that the cipher does
+not wait for the SDRAM while it builds the probe. Builder writes go before
+every refill, so a write request waits for at most the two accesses ahead and
+a refresh (1.28 µs) and for what port 0 asks in that time. Port 0 moves at
+most 1.44 µs of accesses in one burst before it waits for bearer_ctx. Unwritten
+words are then at most the 64 of the chunk being filled, the 64 of the grant
+being written, and what the cipher makes in 2.72 µs at one word per
+``clk_pkt`` cycle (227 words), 355 in all. Words left from the packet before
+are already inside this count, because the same wait applies to them. Up to
+13 earlier write requests without ``wr_done`` are accesses the engine has
+already taken and do not hold the buffer. Once a write request is always
+pending the builder gets 64 words every 70 clocks less port 0 and refresh,
+and the backlog falls as long as port 0 and refresh together take under 27%
+of the clocks, against the 106 M words a second of the cipher. At 64-byte line
+rate port 0 takes about 9% (``sdram_budget.rst``), so the bound holds at every
+frame size. The builder checks in simulation that the buffer never fills
+while SDRAM is up.
+
+The commit of a packet follows its last word into the buffer by at most the
+drain of 355 words after one 2.72 µs wait (6.1 µs), the ring entry's write
+behind two accesses and a refresh (1.4 µs), the ``wr_done`` crossing (0.1 µs)
+and the commit's turn in bearer_ctx (0.7 µs), 8.3 µs in all. A report of the
+bearer waits at most that long.
 
 Bound
 ~~~~~
 
 The probe's path is the MAC's receive FIFO, the parser, the lookup, the
-reserve, the builder and the egress. None of them takes an SDRAM grant.
+reserve, the builder and the egress. None of them waits for an SDRAM grant.
 
 .. list-table::
    :header-rows: 1
@@ -356,51 +391,48 @@ reserve, the builder and the egress. None of them takes an SDRAM grant.
      - 0.3
    * - reserve, behind other operations of bearer_ctx
      - 0.1
-     - 2.7
-   * - earlier packets still in the builder
-     - 0
-     - 0
-   * - key read, cipher of 1,456 bytes
-     - 6.1
+     - 0.4
+   * - key read, cipher of 1,456 bytes, the builder's earlier packets
+     - 5.8
      - 6.1
    * - last word through the bypass FIFO, the encapsulator and the TX FIFO
        crossing
-     - 0.2
+     - 0.1
      - 0.2
    * - TX FIFO start, preamble
      - 0.1
      - 0.2
    * - total against 20 µs
-     - 7.0
-     - 9.7
+     - 6.6
+     - 7.4
 
-The worst terms come from these counts:
+The unloaded column follows ``latency_1500_unloaded`` (6.45 to 6.69 µs). The
+worst terms come from these counts:
 
-* Reserve. A reserve goes after abort, host commands, a report that has
-  waited through four other picks, the host's flush scan, commits,
-  completions, credit steps and the ends of range mappings. With no host
-  command or flush under way, the builder's commit queue offers at most 16
-  commits, the completion FIFO 8, and the credit steps and range ends one at a
-  time, each after a walk or a mapping of its own that takes longer than an
-  operation. Counting a forced report after every four of them, at most 32
-  operations (224 cycles, 2.7 µs) can go first. A host flush scan holds
-  reserves for 2,048 operations and is outside this bound.
-* Earlier packets. The builder needs at most a frame's own wire time for any
-  packet (a 1,518-byte frame takes 508 of the 1,025 cycles it spends on the
-  wire, and full-rate runs at 64 bytes hold no backlog). With the builder's
-  lag behind a packet's arrival at most the longest wire time, a
-  largest-size probe finds the builder free by the time its own SDU arrives.
+* Reserve. A reserve goes after an abort step, a host command and a report
+  forced after four picks, and before everything else. Descriptors come at
+  most one per 21 cycles, the time the parser takes for a frame, and a
+  reserve and a forced report take 7 cycles each, so the probe finds at most
+  the operation under way, one forced report and one earlier reserve ahead of
+  it (28 cycles, 0.34 µs).
+* Earlier packets. The builder needs less than a frame's own wire time for
+  any packet (a 1,518-byte frame takes 508 of the 1,025 cycles it spends on
+  the wire, and full-rate runs at 64 bytes hold no backlog). Its lag behind a
+  packet's arrival is then at most the longest wire time of a frame ahead of
+  it, so a largest-size probe finds the builder free by the time its SDU
+  arrives.
 * Cipher. The write buffer never fills (above), so the cipher runs at its own
   rate whatever the SDRAM does.
-* Egress. The encapsulator sends the 15 header words first and the PDU words
-  as they come from the bypass FIFO, one a cycle, faster than the cipher
-  makes them. The frame's last word reaches the TX FIFO a few cycles after
-  the cipher's last word, and its start crosses to ``clk_125`` in 0.1 µs.
+* Egress. The result reaches egress k at the reserve's write-back, long
+  before the cipher ends. The encapsulator sends the 15 header words and then
+  the PDU words as they come from the bypass FIFO, one a cycle, faster than
+  the cipher makes them. The frame's last word reaches the TX FIFO a few
+  cycles after the cipher's last word, and its start crosses to ``clk_125``
+  in 0.1 µs.
 
 The bound does not depend on the other two ports, on resends, refresh or port
-0, so the adversarial cases with both other ports restarting are covered by
-the same 9.7 µs. A probe that finds its port busy, or its bearer with a PDU
-still to send, takes the SDRAM path and is not covered by the requirement.
+0, so the adversarial cases with both other ports restarting on idle ports
+are covered by the same 7.4 µs.
 
 The parser gives the descriptor as soon as the extension chain has been
 checked and reserves the SDU's words in its FIFO at that moment, so the parse
@@ -432,11 +464,11 @@ Every context keeps five positions in COUNT space:
      - COUNT given to the next reserve
 
 They are ordered walked <= window low <= next new <= next to assign and
-walked <= committed <= next to assign. Next new passes committed only by PDUs
-sent through the idle-port bypass, and a report can then confirm a COUNT
-whose ring entry is not yet written. The trim walker therefore never walks past
-committed. A walk is cut there and the rest is left to the timer scan. The
-window is window low up to next new. The ring holds next to assign
+window low <= committed <= next to assign. Next new passes committed only by
+a PDU sent through the idle-port bypass, and until that PDU is committed the
+bearer's reports wait (section Latency), so window low never passes
+committed. The bearer has new data to send while next new is below
+committed. The window is window low up to next new. The ring holds next to assign
 minus walked entries, so reserve refuses a packet when that reaches the ring
 size, or when the DU's slot quota is full, or when no slot is free. Ring space
 is measured from walked, not from window low, because an entry must survive

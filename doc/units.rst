@@ -567,6 +567,9 @@ flushed. A report with h out of range gives ``ev_h_range`` alone.
    * - ``rv_key``
      - 128
      - UE key, byte 0 in ``[127:120]``
+   * - ``rv_bypass``, ``rv_du``
+     - 1, 2
+     - sent at once on DU ``rv_du`` (specification, section Latency)
 
 .. list-table:: Commit
    :header-rows: 1
@@ -606,7 +609,15 @@ Commits of one bearer come in COUNT order because the builder keeps order.
      - to egress k, one per dequeue
    * - ``eg_ok[k]``
      - 1
-     - 0: nothing to send (left the window, capped, frozen)
+     - 0: nothing to send (left the window, capped, frozen, a resend not yet
+       committed)
+   * - ``eg_bypass[k]``
+     - 1
+     - a PDU sent at its reserve; its words come from the builder
+   * - ``port_idle[k]``, ``bp_take[k]``
+     - 1, 1
+     - from scheduler k, no dequeue open; to scheduler k, a reserve sent a
+       PDU of DU k at once and holds a place
    * - ``eg_bearer[k]``, ``eg_slot[k]``, ``eg_len[k]``
      - 11, 15, 11
      - slot and PDU length from the ring entry
@@ -843,10 +854,6 @@ budget is in ``sdram_budget.rst``.
      - 7
      - 0 to 4
      - 1 to 64
-   * - ``req_urgent``
-     - 1
-     - 2 to 4
-     - the read belongs to a cut-through frame; taken with the request
    * - ``wr_valid``, ``wr_ready``, ``wr_data``
      - 1, 1, 32
      - 0, 1
@@ -902,10 +909,10 @@ budget is in ``sdram_budget.rst``.
      - first
    * - 1
      - pdcp_builder (slot and ring entry writes)
-     - second, alternating with urgent egress reads
+     - second
    * - 2 to 4
      - egress 1 to 3 slot reads
-     - second, in turn, when ``req_urgent``; otherwise last, in turn
+     - last, in turn
 
 Requests of one port complete in the order given. A read sees the data of a
 write made on another port only when it is requested after that write's
@@ -1015,6 +1022,13 @@ is high at any time in that interval, the requests it has not yet issued are
 dropped and it commits with ``cm_ok`` = 0. The requests already accepted are
 still counted off by their ``wr_done``.
 
+A packet whose reserve result has ``rv_bypass`` set is also sent at once on
+DU ``rv_du``. Every PDU word of it leaves on ``bypass_*`` in the cycle after
+it enters the write buffer, unless the packet is marked to fail. Once
+``sd_down`` rises, the rest of its words are held back. The write buffer
+holds 512 words in one EBR, which the SDRAM never fills (specification,
+section Latency), so the cipher does not wait for the SDRAM.
+
 The two engines give 64 bytes of keystream every 20 cycles. A packet of n SDU
 bytes therefore holds the cipher for 20 × ceil(n / 64) cycles, which is 480
 cycles (5.8 µs) at 1,500 bytes and leaves the cipher at about 2.1 Gb/s.
@@ -1046,6 +1060,10 @@ cycles (5.8 µs) at 1,500 bytes and leaves the cipher at about 2.1 Gb/s.
    * - ``cm_*``
      - commit
      - as in the commit table
+   * - ``bypass_valid``, ``bypass_du``, ``bypass_data``
+     - 1, 2, 32
+     - PDU words of a bypassed packet, to the egress of DU ``bypass_du``,
+       one a cycle at most
    * - ``ev_commit``, ``ev_commit_fail``
      - 1
      -
@@ -1179,14 +1197,12 @@ ticket when the last word of the slot read has arrived. It keeps the
 
 Results are taken in order into eight places. A result with ``eg_ok`` = 0
 is dropped. For the others the slot is read in requests of at most 64 words,
-and several packets can have reads open at once. A slot read that begins
-while ``tx_idle`` is high and no earlier frame of the port is being built
-goes cut-through: its frame is written with ``tx_cut``, every request of it
-carries ``sd_req_urgent``, and each request waits until ``tx_level`` plus
-the words requested and not yet written is below ``URGENT_WORDS`` (271).
-``URGENT_WORDS`` must be larger than the MAC's ``CUT_WORDS`` (143), because
-the frame does not start before that many words are in. The other reads go
-as refills as fast as the port has room. The SDRAM port signals carry the prefix ``sd_``
+and several packets can have reads open at once. The reads go as fast as
+the port has room. A result with ``eg_bypass`` reads no slot. Its PDU words
+come from the builder on ``bypass_*`` into a 512-word bypass FIFO (one EBR),
+often before the result itself, and are moved into the read data FIFO once
+every earlier read has returned. Its ticket goes back after its last word.
+The SDRAM port signals carry the prefix ``sd_``
 (``sd_req_valid`` to ``sd_rd_last``). Read data lands in a 32-word FIFO, and
 ``sd_rd_ready`` falls when it is full. A frame is started once its first read
 is issued, so its header goes out while the PDU is fetched. ``eg_free``
@@ -1201,7 +1217,8 @@ TEID is written while its header goes out carries the whole old or the whole
 new TEID.
 
 While ``sdram_down`` is high, every result held or arriving is dropped with
-no frame and no ticket, and a frame being sent ends at once with ``tx_last``.
+no frame and no ticket, the bypass FIFO is emptied and takes no word, and a
+frame being sent ends at once with ``tx_last``.
 That frame's IPv4 and UDP lengths no longer match, so the DU discards it.
 Reads accepted before the controller went down are drained and thrown away,
 and no new read is issued until they are.

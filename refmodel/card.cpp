@@ -35,7 +35,7 @@ void Card::rx_clock(Time t, int port, bool alive)
     s.rx_alive[port] = alive ? 1 : 0;
 }
 
-Verdict Card::check_frame(Time t, int du, const Bytes& frame) { return state_->check_frame(t, du, frame); }
+Verdict Card::check_frame(Time t, int du, const Bytes& frame, bool cut) { return state_->check_frame(t, du, frame, cut); }
 
 std::optional<Bytes> Card::next_frame(Time t, int du) { return state_->next_frame(t, du); }
 

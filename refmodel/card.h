@@ -59,7 +59,7 @@ public:
     // ETHERNET PORTS (port 0 is N3, ports 1 to 3 the DUs, frames without FCS)
     void receive(Time t, int port, const Bytes& frame, RxStatus status = RxStatus::Good);
     void rx_clock(Time t, int port, bool alive);
-    Verdict check_frame(Time t, int du, const Bytes& frame);
+    Verdict check_frame(Time t, int du, const Bytes& frame, bool cut = false);
     std::optional<Bytes> next_frame(Time t, int du);
     void advance(Time t);
 

@@ -684,7 +684,7 @@ bool Card::State::match_pdu(Bearer& b, int64_t count, const Bytes& pdu, bool gar
     return false;
 }
 
-Verdict Card::State::check_frame(Time t, int du, const Bytes& frame)
+Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
 {
     catch_up(t);
     if (du < 1 || du > kDus)
@@ -884,9 +884,13 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame)
         settle(b);
     }
 
-    counters.add(kDuFrames + du - 1, dequeued, t, true);
-    if (retx)
-        counters.add(kDuRetx + du - 1, dequeued, t, true);
+    // The card counts a frame when its last word goes out, so a frame cut
+    // short by SDRAM going down is not counted.
+    if (!cut) {
+        counters.add(kDuFrames + du - 1, dequeued, t, true);
+        if (retx)
+            counters.add(kDuRetx + du - 1, dequeued, t, true);
+    }
     if (stall || stall_possible) {
         counters.add(kStallResend + du - 1, dequeued, t, stall);
         irq_event(8, dequeued, t + timing.command, !stall);

@@ -300,7 +300,12 @@ void Card::State::classify(const AttemptPtr& a)
     if (shown_accepted || (reasons.empty() && a->forced != 0)) {
         a->state = Attempt::State::Accepted;
         a->reasons.clear();
-        a->commit_event = counters.add(kCommitted, t0, commit_late, true);
+        // A PDU sent at its reserve reaches its DU before its commit, so a
+        // frame seen while SDRAM went down does not show that it committed.
+        bool may_discard = shown_accepted && (a->straddle || sdram_down_during(t0, commit_late) != Tri::No);
+        a->commit_event = counters.add(kCommitted, t0, commit_late, !may_discard);
+        if (may_discard)
+            counters.add(kDiscarded, t0, commit_late, false);
         tally(a, true);
         for (uint64_t id : a->chain_events)
             counters.resolve(id, true);

@@ -476,7 +476,7 @@ struct Card::State {
     void update_busy(Time t, Bearer& bearer);
 
     // card_egress.cpp
-    Verdict check_frame(Time t, int du, const Bytes& frame);
+    Verdict check_frame(Time t, int du, const Bytes& frame, bool cut = false);
     std::optional<Bytes> next_frame(Time t, int du);
     void report(Time t, int du, const Bytes& frame, bool certain);
     void supervise(int du, Time t);

@@ -33,6 +33,8 @@ module bearer_ctx (
     output wire         rv_sdap,
     output wire [4:0]   rv_bearer_id,
     output wire [127:0] rv_key,
+    output wire         rv_bypass,
+    output wire [1:0]   rv_du,
 
     // COMMIT
     input  wire         cm_valid,
@@ -50,9 +52,12 @@ module bearer_ctx (
     input  wire [32:0]  dq_bearer,
     input  wire [3:1]   dq_retx,
     input  wire [95:0]  dq_count,
+    input  wire [3:1]   port_idle,
+    output wire [3:1]   bp_take,
     output wire [3:1]   eg_valid,
     input  wire [3:1]   eg_ready,
     output wire [3:1]   eg_ok,
+    output wire [3:1]   eg_bypass,
     output wire [32:0]  eg_bearer,
     output wire [44:0]  eg_slot,
     output wire [32:0]  eg_len,
@@ -145,6 +150,7 @@ module bearer_ctx (
     wire [5:0]   mq_words;
     wire [61:0]  mq_tag;
     wire [4:0]   mq_space;
+    wire [67:0]  bp_result;
     wire         walk_push;
     wire [23:0]  walk_addr;
     wire [5:0]   walk_words;
@@ -186,9 +192,12 @@ module bearer_ctx (
         .meta_rd_ready  (meta_rd_ready),
         .meta_rd_data   (meta_rd_data),
         .meta_rd_last   (meta_rd_last),
+        .bp_valid       (bp_take),
+        .bp_result      (bp_result),
         .eg_valid       (eg_valid),
         .eg_ready       (eg_ready),
         .eg_ok          (eg_ok),
+        .eg_bypass      (eg_bypass),
         .eg_bearer      (eg_bearer),
         .eg_slot        (eg_slot),
         .eg_len         (eg_len),
@@ -409,6 +418,8 @@ module bearer_ctx (
         .rv_sdap           (rv_sdap),
         .rv_bearer_id      (rv_bearer_id),
         .rv_key            (rv_key),
+        .rv_bypass         (rv_bypass),
+        .rv_du             (rv_du),
         .cm_valid          (cm_valid),
         .cm_ready          (cm_ready),
         .cm_ok             (cm_ok),
@@ -418,6 +429,9 @@ module bearer_ctx (
         .dq_bearer         (dq_bearer),
         .dq_retx           (dq_retx),
         .dq_count          (dq_count),
+        .port_idle         (port_idle),
+        .bp_take           (bp_take),
+        .bp_result         (bp_result),
         .rp_valid          (rp_valid),
         .rp_ready          (rp_ready),
         .rp_foreign        (rp_foreign),

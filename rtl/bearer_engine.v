@@ -35,11 +35,13 @@ module bearer_engine (
     output reg          rv_sdap,
     output reg  [4:0]   rv_bearer_id,
     output reg  [127:0] rv_key,
+    output reg          rv_bypass,
+    output reg  [1:0]   rv_du,
 
     // COMMIT
     input  wire         cm_valid,
     output reg          cm_ready,
-    /* verilator lint_off UNUSEDSIGNAL */ // commits arrive in COUNT order, and a failed one is cleared by the abort sweep
+    /* verilator lint_off UNUSEDSIGNAL */ // a failed commit never reaches an operation, checked below
     input  wire         cm_ok,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [10:0]  cm_bearer,
@@ -50,6 +52,9 @@ module bearer_engine (
     input  wire [32:0]  dq_bearer,
     input  wire [3:1]   dq_retx,
     input  wire [95:0]  dq_count,
+    input  wire [3:1]   port_idle,      // scheduler has no dequeue open
+    output reg  [3:1]   bp_take,
+    output reg  [67:0]  bp_result,      // bearer, slot, length, NR-U SN, poll, ticket
 
     // REPORTS
     input  wire [3:1]   rp_valid,
@@ -457,18 +462,22 @@ module bearer_engine (
 
     wire        pick_time = !initializing && (phase == 3'd0 || phase == 3'd7);
     wire        want_abort = q_abort;
+    reg  [2:0]  report_wait;        // picks that passed a waiting report over
+    wire        force_report = q_report && report_wait[2];
     wire        want_host = q_host;
-    wire        want_scan = q_scan;
-    wire        want_commit = q_commit;
-    wire        want_resolve = q_resolve;
-    wire        want_credit = q_credit;
-    wire        want_ranges = q_ranges;
-    wire        want_reserve = q_reserve;
+    wire        want_scan = q_scan && !force_report;
+    wire        want_commit = q_commit && !force_report;
+    wire        want_resolve = q_resolve && !force_report;
+    wire        want_credit = q_credit && !force_report;
+    wire        want_ranges = q_ranges && !force_report;
+    wire        want_reserve = q_reserve && !force_report;
     // Reports and dequeues take turns, so a surge of dequeues never holds
-    // the reports back for long and the report parsers do not overflow.
-    wire        want_report = q_report && (report_due || !q_dequeue);
+    // the reports back for long and the report parsers do not overflow. A
+    // report passed over in four picks goes before everything but an abort
+    // step and a host command, which bounds its wait under any burst.
+    wire        want_report = q_report && (force_report || report_due || !q_dequeue);
     wire        want_dequeue = q_dequeue && !want_report;
-    wire        want_kick = q_kick;
+    wire        want_kick = q_kick && !force_report;
 
     // COMPUTE, PHASE 3
     reg  [15:0] d_low, d_next_new, d_walked;
@@ -600,6 +609,9 @@ module bearer_engine (
     // slots, walker places and lost-range places, so room found here is
     // still there at the write-back.
     reg         ticket_ok, slot_ok, lr_ok, job_ok;
+    reg         bp_fresh, bp_idle, bp_room;     // bypass: nothing left to send, port idle, history write room
+    reg  [25:0] outstanding_sent;                   // outstanding with this PDU counted as sent
+    reg         sent_uncommitted;       // next new is above committed
     reg         flush_commit_end, resend_take, report_foreign, stall_ready, install_refused;
     reg         has_ranges;
     reg         host_install, host_read, host_bad, host_missing, host_remove;
@@ -624,9 +636,10 @@ module bearer_engine (
             h_walked <= walk_next_new == h_distance[15:0];
             credit_walked <= walk_low == a_entries;
             all_walked <= d_walked == 16'd0;
-            busy_before <= c_installed && {8'd0, d_committed} != d_low;
+            busy_before <= c_installed && d_low > ({8'd0, d_committed} < d_next_new ? {8'd0, d_committed} : d_next_new);
             ring_full <= {1'b0, d_walked} >= size;
-            retx_in <= d_count[31:16] == 16'd0 && d_count[15:0] <= d_low && d_count[15:0] > d_next_new;
+            retx_in <= d_count[31:16] == 16'd0 && d_count[15:0] <= d_low && d_count[15:0] > d_next_new &&
+                       d_count[15:0] > {8'd0, d_committed};
             counted_sent <= res_depth <= d_walked;
             outstanding_plus <= c_outstanding + {15'd0, a_len};
             cum_plus <= c_cum + {15'd0, pdu_len};
@@ -669,6 +682,12 @@ module bearer_engine (
             flush_command <= c_installed && (op == OP_HOST || c_du == scan_du);
             flush_from_idle <= c_installed && (op == OP_HOST || c_du == scan_du) && c_flush == F_IDLE;
             ticket_ok <= ticket_room[op_du];
+            bp_fresh <= d_next_new == 16'd0;
+            bp_idle <= (c_du == 2'd1 && port_idle[1]) || (c_du == 2'd2 && port_idle[2]) ||
+                       (c_du == 2'd3 && port_idle[3]);
+            bp_room <= mq_space >= 5'd2 && !mq_second;
+            outstanding_sent <= c_outstanding + {15'd0, pdu_len};
+            sent_uncommitted <= {8'd0, d_committed} > d_next_new;
             slot_ok <= slot_valid;
             lr_ok <= lr_ready[c_du];
         end
@@ -680,12 +699,15 @@ module bearer_engine (
     // Phase 5 works out the operation itself, phase 6 the window, the walk
     // and the end of a flush from what phase 5 left.
     reg         w_ok;
+    reg         w_bypass;
+    reg         w_send, w_send_retx;    // a frame goes out, and is a resend
     reg  [31:0] w_count;
     reg         w_record;
     reg         w_poll;
     reg  [2:0]  w_status;
     reg  [255:0] w_rdata;
     reg         w_foreign;
+    reg         w_retry;
     reg         w_map;
     reg         w_drain;
     reg         w_stall;
@@ -724,8 +746,8 @@ module bearer_engine (
             n_last_sent = c_last_sent; n_dbs = c_dbs; n_outstanding = c_outstanding; n_cum = c_cum;
             n_pending = c_pending; n_resend = c_resend; n_hist_head = c_hist_head; n_hist_full = c_hist_full;
 
-            w_ok = 1'b0; w_record = 1'b0; w_poll = 1'b0; w_status = 3'd0; w_rdata = 256'd0;
-            w_foreign = 1'b0; w_map = 1'b0; w_drain = 1'b0; w_stall = 1'b0; w_stamp = 1'b0;
+            w_ok = 1'b0; w_bypass = 1'b0; w_send = 1'b0; w_send_retx = 1'b0; w_record = 1'b0; w_poll = 1'b0; w_status = 3'd0; w_rdata = 256'd0;
+            w_foreign = 1'b0; w_retry = 1'b0; w_map = 1'b0; w_drain = 1'b0; w_stall = 1'b0; w_stamp = 1'b0;
             w_walk_wanted = timer_q[15]; w_event = 4'd0; w_h_range = 1'b0; w_job = 1'b0; w_skip = 1'b0;
             resend_skip <= h_above_low ? window_used - h_distance[15:0] : 16'd0;
             w_job_count = 16'd0;
@@ -757,6 +779,17 @@ module bearer_engine (
                         n_cum = cum_plus;
                         n_assign = assign_plus;
                         n_uncommitted = uncommitted_plus;
+
+                        // idle-port bypass, the reserve also does the new-data dequeue
+                        if (bp_fresh && bp_idle && resend_zero && !c_mapping && credit_ok && cap_ok &&
+                            ticket_ok && bp_room) begin
+                            w_bypass = 1'b1;
+                            w_send = 1'b1;
+                            w_stamp = window == 16'd0;
+                            n_next_new = next_new_plus;
+                            n_outstanding = outstanding_sent;
+                            w_poll = poll_new;
+                        end
                     end
                     w_cum = cum_plus;
                 end
@@ -813,16 +846,9 @@ module bearer_engine (
                     if (dq_refuse || aborting || !ticket_ok)
                         w_ok = 1'b0;
                     if (w_ok) begin
+                        w_send = 1'b1;
+                        w_send_retx = a_retx;
                         w_stamp = !a_retx && window == 16'd0;
-                        w_record = c_no_run || !(a_retx ? last_retx : last_next);
-                        n_no_run = 1'b0;
-                        n_last_sent = w_count[15:0];
-                        n_nru_sn = nru_plus;
-                        if (w_record) begin
-                            n_hist_head = hist_plus;
-                            if (hist_last)
-                                n_hist_full = 1'b1;
-                        end
                         if (!a_retx) begin
                             n_next_new = next_new_plus;
                             n_pending = pending_plus;
@@ -833,8 +859,13 @@ module bearer_engine (
                 end
 
                 OP_REPORT: begin
+                    // A report waits while a PDU sent at its reserve is not
+                    // committed, so that no report confirms or names a COUNT
+                    // whose slot and ring entry are not written yet.
                     if (report_foreign)
                         w_foreign = 1'b1;
+                    else if (sent_uncommitted)
+                        w_retry = 1'b1;
                     else begin
                         if (c_flush != F_IDLE) begin
                             n_dbs = a_dbs;
@@ -967,6 +998,20 @@ module bearer_engine (
                 default: ;
             endcase
 
+            // every frame sent, by a dequeue or at a reserve, takes an NR-U SN
+            // and starts a new run when it does not follow the last one
+            if (w_send) begin
+                w_record = c_no_run || !(w_send_retx ? last_retx : last_next);
+                n_no_run = 1'b0;
+                n_last_sent = w_count[15:0];
+                n_nru_sn = nru_plus;
+                if (w_record) begin
+                    n_hist_head = hist_plus;
+                    if (hist_last)
+                        n_hist_full = 1'b1;
+                end
+            end
+
         end else if (at_settle) begin
             // An RLC AM window low follows confirmed, and a queued resend left
             // below it is dropped at dequeue. An RLC UM window low waits until
@@ -1078,7 +1123,11 @@ module bearer_engine (
     wire [23:0] hist_base = {op_bearer[5:4], 8'b00011111, op_bearer[10:6], op_bearer[3:0], 5'd0};
     wire [23:0] ring_addr = {ring_word[10:9], 3'd0, ring_word[20:11], ring_word[8:0]};
     wire [19:0] walk_index = {n_base, 4'd0} | ({4'd0, n_walked} & ring_mask);
-    wire        busy_after = n_installed && (n_assign[15:0] - n_low) != {8'd0, n_uncommitted};
+    // Busy while window low is below the higher of committed and next new
+    wire [15:0] busy_low = n_assign[15:0] - n_low;
+    wire [15:0] busy_sent = n_assign[15:0] - n_next_new;
+    wire        busy_after = n_installed &&
+                             busy_low > ({8'd0, n_uncommitted} < busy_sent ? {8'd0, n_uncommitted} : busy_sent);
     reg         busy_update, busy_new, busy_old;
     reg  [1:0]  busy_new_du, busy_old_du;
 
@@ -1096,6 +1145,7 @@ module bearer_engine (
         mq_valid <= 1'b0;
         job_valid <= 1'b0;
         ticket_take <= 3'd0;
+        bp_take <= 3'd0;
         slot_take <= 1'b0;
         tb_done <= 1'b0;
         tb_status <= 3'd0;
@@ -1121,8 +1171,10 @@ module bearer_engine (
             initializing <= 1'b1;
             init_addr <= 12'd0;
             rv_valid <= 1'b0;
+            rv_bypass <= 1'b0;
             stall_lr_valid <= 3'd0;
             host_pending <= 1'b0;
+            report_wait <= 3'd0;
             scan_busy <= 1'b0;
             // Leave reset as if an abort had just swept, because the contexts
             // are cleared anyway. Ports then open 256 cycles after the SDRAM
@@ -1227,6 +1279,7 @@ module bearer_engine (
                 rv_len <= cl_len;
                 rv_qfi <= cl_qfi;
                 rv_rqi <= cl_rqi;
+                rv_bypass <= 1'b0;
                 ev_not_installed <= cl_hit;
             end
             if (aborting && cm_valid && !cm_ready)
@@ -1235,6 +1288,9 @@ module bearer_engine (
             // SDRAM DOWN
             if (holding && phase == 3'd0) begin
                 abort <= 1'b1;
+                // a reserve result not yet taken loses its bypass with the
+                // result that the meta queue now drops
+                rv_bypass <= 1'b0;
                 aborting <= 1'b1;
                 abort_sweep <= 1'b1;
                 sweep_index <= 12'd0;
@@ -1254,6 +1310,8 @@ module bearer_engine (
             // PHASES
             if (phase != 3'd0 && phase != 3'd7)
                 phase <= phase + 3'd1;
+            if (phase == 3'd3 && op == OP_RESERVE)
+                op_du <= c_du;
 
             if (phase == 3'd7) begin
                 // write-back
@@ -1289,7 +1347,21 @@ module bearer_engine (
                         rv_sdap <= c_sdap;
                         rv_bearer_id <= c_bid;
                         rv_key <= key_q;
+                        rv_bypass <= w_bypass;
+                        rv_du <= c_du;
                         slot_take <= w_ok;
+                        if (w_bypass) begin
+                            ticket_take[op_du] <= 1'b1;
+                            bp_take[op_du] <= 1'b1;
+                            bp_result <= {op_bearer, slot, pdu_len, c_nru_sn, w_poll, ticket_pick};
+                            if (w_record) begin
+                                mq_valid <= 1'b1;
+                                mq_kind <= K_HWRITE;
+                                mq_addr <= hist_addr;
+                                mq_words <= 6'd2;
+                                mq_tag <= {6'd0, w_count, c_nru_sn};
+                            end
+                        end
                         if (w_ok)
                             held[c_du] <= held[c_du] + 15'd1;
                         ev_ring_full <= w_event[3];
@@ -1324,10 +1396,10 @@ module bearer_engine (
                         end
                     end
                     OP_REPORT: begin
-                        rp_ready[op_du] <= 1'b1;
+                        rp_ready[op_du] <= !w_retry;
                         rp_foreign[op_du] <= w_foreign;
                         ev_h_range[op_du] <= w_h_range;
-                        ev_report_ok[op_du] <= !w_foreign && !w_h_range;
+                        ev_report_ok[op_du] <= !w_foreign && !w_h_range && !w_retry;
                         if (w_map || w_drain) begin
                             map_start <= 1'b1;
                             map_on <= w_map;
@@ -1407,6 +1479,11 @@ module bearer_engine (
                 end else if (want_host) begin
                     op <= OP_HOST;
                     op_bearer <= tb_addr[10:0];
+                end else if (want_reserve) begin
+                    op <= OP_RESERVE;
+                    op_bearer <= cl_bearer;
+                    a_len <= cl_len;
+                    reserve_busy <= 1'b1;
                 end else if (want_scan) begin
                     op <= OP_SCAN;
                     op_bearer <= scan_index[10:0];
@@ -1428,11 +1505,6 @@ module bearer_engine (
                     op <= OP_RANGES;
                     op_bearer <= map_done_bearer;
                     a_entries <= map_done_count;
-                end else if (want_reserve) begin
-                    op <= OP_RESERVE;
-                    op_bearer <= cl_bearer;
-                    a_len <= cl_len;
-                    reserve_busy <= 1'b1;
                 end else if (want_dequeue) begin
                     op <= OP_DEQUEUE;
                     op_du <= dq_pick;
@@ -1470,8 +1542,14 @@ module bearer_engine (
                     op_bearer <= kick_bearer;
                 end
                 if (want_abort || want_host || want_scan || want_commit || want_resolve || want_credit ||
-                    want_ranges || want_reserve || want_dequeue || want_report || want_kick)
+                    want_ranges || want_reserve || want_dequeue || want_report || want_kick) begin
                     phase <= 3'd1;
+                    if (!q_report || (want_report && !want_abort && !want_host && !want_reserve && !want_scan &&
+                                      !want_commit && !want_resolve && !want_credit && !want_ranges))
+                        report_wait <= 3'd0;
+                    else if (!report_wait[2])
+                        report_wait <= report_wait + 3'd1;
+                end
             end
         end
     end
@@ -1488,6 +1566,18 @@ module bearer_engine (
         ctx_addr = op_bearer;
         timer_raddr = phase == 3'd1 ? op_bearer : scan_timer;
     end
+
+`ifndef SYNTHESIS
+    // CHECKS
+    // A commit with cm_ok low comes only for a packet in flight when SDRAM
+    // went down. Those are taken without an operation while aborting, and no
+    // operation is picked while SDRAM is down, so a commit operation never
+    // starts on one.
+    always @(posedge clk)
+        if (!rst && !initializing && pick_time && !holding && want_commit && !want_abort && !want_host &&
+            !want_reserve && !want_scan && !cm_ok)
+            $error("bearer_engine: commit operation on a failed commit");
+`endif
 
     // TIMER SCAN
     // The scan reads the timer memory whenever the engine does not, and

@@ -27,9 +27,12 @@ module bearer_meta (
     input  wire         meta_rd_last,
 
     // EGRESS RESULTS
+    input  wire [3:1]   bp_valid,       // a PDU sent at its reserve
+    input  wire [67:0]  bp_result,      // bearer, slot, length, NR-U SN, poll, ticket
     output reg  [3:1]   eg_valid,
     input  wire [3:1]   eg_ready,
     output reg  [3:1]   eg_ok,
+    output reg  [3:1]   eg_bypass,
     output reg  [32:0]  eg_bearer,
     output reg  [44:0]  eg_slot,
     output reg  [32:0]  eg_len,
@@ -282,11 +285,29 @@ module bearer_meta (
             // The copy of the head still holds the finished entry in the
             // cycle after finish, so the results are given from it then.
             finished <= finish;
+
+            // A PDU sent at its reserve goes to its egress at once. Its port
+            // had no dequeue open, so no result of that DU is in the queue.
+            for (k = 1; k <= 3; k = k + 1)
+                if (bp_valid[k]) begin
+                    eg_valid[k] <= 1'b1;
+                    eg_ok[k] <= 1'b1;
+                    eg_bypass[k] <= 1'b1;
+                    eg_bearer[11*k-1 -: 11] <= bp_result[67:57];
+                    eg_slot[15*k-1 -: 15] <= bp_result[56:42];
+                    eg_len[11*k-1 -: 11] <= bp_result[41:31];
+                    eg_nru_sn[24*k-1 -: 24] <= bp_result[30:7];
+                    eg_retx[k] <= 1'b0;
+                    eg_poll[k] <= bp_result[6];
+                    eg_ticket[6*k-1 -: 6] <= bp_result[5:0];
+                end
+
             if (finished) begin
                 for (k = 1; k <= 3; k = k + 1)
                     if (ring_result && du == k[1:0]) begin
                         eg_valid[k] <= 1'b1;
                         eg_ok[k] <= ring_ok;
+                        eg_bypass[k] <= 1'b0;
                         eg_bearer[11*k-1 -: 11] <= bearer;
                         eg_slot[15*k-1 -: 15] <= entry_slot;
                         eg_len[11*k-1 -: 11] <= entry_len;
@@ -308,6 +329,15 @@ module bearer_meta (
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // CHECKS
+    always @(posedge clk)
+        if (!rst)
+            for (k = 1; k <= 3; k = k + 1)
+                if (bp_valid[k] && ((eg_valid[k] && !eg_ready[k]) || (finished && ring_result && du == k[1:0])))
+                    $error("bearer_meta: bypass result meets another result of DU %0d", k);
+`endif
 
 endmodule
 

@@ -227,7 +227,7 @@ module hirta_top (
     assign egress_tx_data[31:0] = 32'd0;
     assign egress_tx_last[0]    = 1'b0;
     assign egress_tx_empty[1:0] = 2'd0;
-    assign egress_tx_cut[0]     = 1'b0;
+    assign egress_tx_cut        = 4'b0000;
 
     // PHY 1 (DU 1)
     wire [7:0] phy1_rx_pair;
@@ -512,10 +512,16 @@ module hirta_top (
     wire [14:0]  cm_slot;
 
     wire [3:1]   dq_valid, dq_ready, dq_retx;
+    wire [3:1]   sched_idle, port_idle, bp_take;
+    wire         rv_bypass;
+    wire [1:0]   rv_du;
+    wire         bypass_valid;
+    wire [1:0]   bypass_du;
+    wire [31:0]  bypass_data;
     wire [32:0]  dq_bearer;
     wire [95:0]  dq_count;
 
-    wire [3:1]   eg_valid, eg_ready, eg_ok, eg_retx, eg_poll, eg_free;
+    wire [3:1]   eg_valid, eg_ready, eg_ok, eg_bypass, eg_retx, eg_poll, eg_free;
     wire [32:0]  eg_bearer, eg_len;
     wire [44:0]  eg_slot;
     wire [71:0]  eg_nru_sn;
@@ -579,6 +585,8 @@ module hirta_top (
         .rv_sdap           (rv_sdap),
         .rv_bearer_id      (rv_bearer_id),
         .rv_key            (rv_key),
+        .rv_bypass         (rv_bypass),
+        .rv_du             (rv_du),
         .cm_valid          (cm_valid),
         .cm_ready          (cm_ready),
         .cm_ok             (cm_ok),
@@ -590,9 +598,12 @@ module hirta_top (
         .dq_bearer         (dq_bearer),
         .dq_retx           (dq_retx),
         .dq_count          (dq_count),
+        .port_idle         (port_idle),
+        .bp_take           (bp_take),
         .eg_valid          (eg_valid),
         .eg_ready          (eg_ready),
         .eg_ok             (eg_ok),
+        .eg_bypass         (eg_bypass),
         .eg_bearer         (eg_bearer),
         .eg_slot           (eg_slot),
         .eg_len            (eg_len),
@@ -687,6 +698,8 @@ module hirta_top (
         .rv_sdap        (rv_sdap),
         .rv_bearer_id   (rv_bearer_id),
         .rv_key         (rv_key),
+        .rv_bypass      (rv_bypass),
+        .rv_du          (rv_du),
         .sdu_valid      (cipher_sdu_valid),
         .sdu_ready      (cipher_sdu_ready),
         .sdu_data       (cipher_sdu_data),
@@ -710,12 +723,15 @@ module hirta_top (
         .cm_bearer      (cm_bearer),
         .cm_count       (cm_count),
         .cm_slot        (cm_slot),
+        .bypass_valid   (bypass_valid),
+        .bypass_du      (bypass_du),
+        .bypass_data    (bypass_data),
         .ev_commit      (ev_commit),
         .ev_commit_fail (ev_commit_fail)
     );
 
     // SDRAM CONTROLLER
-    wire [3:1]  egress_req_valid, egress_req_ready, egress_req_urgent;
+    wire [3:1]  egress_req_valid, egress_req_ready;
     wire [71:0] egress_req_addr;
     wire [20:0] egress_req_words;
     wire [3:1]  egress_rd_valid, egress_rd_ready, egress_rd_last;
@@ -756,7 +772,6 @@ module hirta_top (
         .p2_req_ready  (egress_req_ready[1]),
         .p2_req_addr   (egress_req_addr[23:0]),
         .p2_req_words  (egress_req_words[6:0]),
-        .p2_req_urgent (egress_req_urgent[1]),
         .p2_rd_valid   (egress_rd_valid[1]),
         .p2_rd_ready   (egress_rd_ready[1]),
         .p2_rd_data    (egress_rd_data[31:0]),
@@ -765,7 +780,6 @@ module hirta_top (
         .p3_req_ready  (egress_req_ready[2]),
         .p3_req_addr   (egress_req_addr[47:24]),
         .p3_req_words  (egress_req_words[13:7]),
-        .p3_req_urgent (egress_req_urgent[2]),
         .p3_rd_valid   (egress_rd_valid[2]),
         .p3_rd_ready   (egress_rd_ready[2]),
         .p3_rd_data    (egress_rd_data[63:32]),
@@ -774,7 +788,6 @@ module hirta_top (
         .p4_req_ready  (egress_req_ready[3]),
         .p4_req_addr   (egress_req_addr[71:48]),
         .p4_req_words  (egress_req_words[20:14]),
-        .p4_req_urgent (egress_req_urgent[3]),
         .p4_rd_valid   (egress_rd_valid[3]),
         .p4_rd_ready   (egress_rd_ready[3]),
         .p4_rd_data    (egress_rd_data[95:64]),
@@ -856,29 +869,35 @@ module hirta_top (
                 .dq_retx    (dq_retx[du]),
                 .dq_count   (dq_count[32*du-1 -: 32]),
                 .eg_free    (eg_free[du]),
+                .bp_take    (bp_take[du]),
+                .idle       (sched_idle[du]),
                 .du_frozen  (du_frozen[du]),
                 .sdram_down (sdram_down)
             );
 
+            // A port is idle for the bypass with nothing open or waiting in its
+            // scheduler, its TX FIFO empty and no injected frame waiting.
+            assign port_idle[du] = sched_idle[du] && tx_idle[du] && !inject_valid[du];
+
             // Results are registered between bearer_ctx and the egress, so
             // the egress's ready never reaches the ring-read retire logic.
-            wire        result_valid, result_ready, result_ok, result_retx, result_poll;
+            wire        result_valid, result_ready, result_ok, result_bypass, result_retx, result_poll;
             wire [10:0] result_bearer, result_len;
             wire [14:0] result_slot;
             wire [23:0] result_nru_sn;
             wire [5:0]  result_ticket;
 
-            stream_slice #(.WIDTH(70)) result_slice (
+            stream_slice #(.WIDTH(71)) result_slice (
                 .clk       (clk_pkt),
                 .rst       (rst_pkt),
                 .in_valid  (eg_valid[du]),
                 .in_ready  (eg_ready[du]),
-                .in_data   ({eg_ok[du], eg_bearer[11*du-1 -: 11], eg_slot[15*du-1 -: 15],
+                .in_data   ({eg_ok[du], eg_bypass[du], eg_bearer[11*du-1 -: 11], eg_slot[15*du-1 -: 15],
                              eg_len[11*du-1 -: 11], eg_nru_sn[24*du-1 -: 24], eg_retx[du],
                              eg_poll[du], eg_ticket[6*du-1 -: 6]}),
                 .out_valid (result_valid),
                 .out_ready (result_ready),
-                .out_data  ({result_ok, result_bearer, result_slot, result_len, result_nru_sn,
+                .out_data  ({result_ok, result_bypass, result_bearer, result_slot, result_len, result_nru_sn,
                              result_retx, result_poll, result_ticket})
             );
 
@@ -888,6 +907,7 @@ module hirta_top (
                 .eg_valid       (result_valid),
                 .eg_ready       (result_ready),
                 .eg_ok          (result_ok),
+                .eg_bypass      (result_bypass),
                 .eg_bearer      (result_bearer),
                 .eg_slot        (result_slot),
                 .eg_len         (result_len),
@@ -905,20 +925,19 @@ module hirta_top (
                 /* verilator lint_on PINCONNECTEMPTY */
                 .sd_req_addr    (egress_req_addr[24*du-1 -: 24]),
                 .sd_req_words   (egress_req_words[7*du-1 -: 7]),
-                .sd_req_urgent  (egress_req_urgent[du]),
                 .sd_rd_valid    (egress_rd_valid[du]),
                 .sd_rd_ready    (egress_rd_ready[du]),
                 .sd_rd_data     (egress_rd_data[32*du-1 -: 32]),
                 .sd_rd_last     (egress_rd_last[du]),
                 .sdram_down     (sdram_down),
+                .bypass_valid   (bypass_valid),
+                .bypass_du      (bypass_du),
+                .bypass_data    (bypass_data),
                 .tx_valid       (egress_tx_valid[du]),
                 .tx_ready       (egress_tx_ready[du]),
                 .tx_data        (egress_tx_data[32*du +: 32]),
                 .tx_last        (egress_tx_last[du]),
                 .tx_empty       (egress_tx_empty[2*du +: 2]),
-                .tx_cut         (egress_tx_cut[du]),
-                .tx_idle        (tx_idle[du]),
-                .tx_level       (tx_level[11*du +: 11]),
                 .tb_valid       (tb_valid),
                 .tb_table       (tb_table),
                 .tb_op          (tb_op),

@@ -2,8 +2,7 @@
 `default_nettype none
 
 module nru_encap #(
-    parameter DU = 1,
-    parameter URGENT_WORDS = 271    // a cut-through frame's next read waits until fewer words are ahead
+    parameter DU = 1
 ) (
     input  wire         clk_pkt,
     input  wire         rst_pkt,
@@ -11,6 +10,7 @@ module nru_encap #(
     input  wire         eg_valid,
     output wire         eg_ready,
     input  wire         eg_ok,
+    input  wire         eg_bypass,
     input  wire [10:0]  eg_bearer,
     input  wire [14:0]  eg_slot,
     input  wire [10:0]  eg_len,
@@ -28,21 +28,21 @@ module nru_encap #(
     output wire         sd_req_write,
     output reg  [23:0]  sd_req_addr,
     output reg  [6:0]   sd_req_words,
-    output wire         sd_req_urgent,
     input  wire         sd_rd_valid,
     output wire         sd_rd_ready,
     input  wire [31:0]  sd_rd_data,
     input  wire         sd_rd_last,
     input  wire         sdram_down,
 
+    input  wire         bypass_valid,
+    input  wire [1:0]   bypass_du,
+    input  wire [31:0]  bypass_data,
+
     output reg          tx_valid,
     input  wire         tx_ready,
     output reg  [31:0]  tx_data,
     output reg          tx_last,
     output reg  [1:0]   tx_empty,
-    output reg          tx_cut,
-    input  wire         tx_idle,
-    input  wire [10:0]  tx_level,
 
     input  wire         tb_valid,
     input  wire [3:0]   tb_table,
@@ -134,7 +134,7 @@ module nru_encap #(
     // PACKET TABLE
     // Eight results are held from eg_* until their frame is out. The
     // scheduler keeps at most eight dequeues open, so eg_ready stays high.
-    reg  [32:0] issue_entry [0:7];  // ok, slot, length, ticket
+    reg  [33:0] issue_entry [0:7];  // bypass, ok, slot, length, ticket
     reg  [48:0] frame_entry [0:7];  // ok, bearer, length, NR-U SN, retx, poll
     reg  [3:0]  put;
     reg  [3:0]  issue_at;
@@ -144,7 +144,7 @@ module nru_encap #(
 
     always @(posedge clk_pkt) begin
         if (eg_valid && eg_ready) begin
-            issue_entry[put[2:0]] <= {eg_ok, eg_slot, eg_len, eg_ticket};
+            issue_entry[put[2:0]] <= {eg_bypass, eg_ok, eg_slot, eg_len, eg_ticket};
             frame_entry[put[2:0]] <= {eg_ok, eg_bearer, eg_len, eg_nru_sn, eg_retx, eg_poll};
         end
     end
@@ -186,13 +186,14 @@ module nru_encap #(
     end
 
     // SLOT READS
-    wire [32:0] issue_next = issue_entry[issue_at[2:0]];
+    wire [33:0] issue_next = issue_entry[issue_at[2:0]];
     wire        issue_ok = issue_next[32];
     wire [10:0] issue_len = issue_next[16:6];
 
     reg         issuing;
+    reg         issue_bypass;
     reg  [14:0] issue_slot;
-    reg  [8:0]  issue_left;         // words still to request
+    reg  [8:0]  issue_left;         // words still to request or to take from the bypass FIFO
     reg  [8:0]  issue_column;
     reg  [5:0]  issue_ticket;
     reg         issue_final;
@@ -200,35 +201,15 @@ module nru_encap #(
     wire        meta_room = meta_put != {!meta_take[4], meta_take[3:0]};
     wire        request_taken = sd_req_valid && sd_req_ready;
     wire [12:0] slot_row = issue_slot[14:2] + 13'd1024;
-
-    // URGENCY
-    // A slot read that begins while the port is idle, with nothing of this
-    // port still being built, goes out cut-through and every grant of it is
-    // urgent. Each request waits until the words in the TX FIFO and on their
-    // way fall below URGENT_WORDS, which keeps the read ahead of the wire
-    // without letting it crowd out the builder.
-    reg         cut_entry [0:7];
-    reg         issue_cut;
-    reg  [9:0]  owed;               // words requested and not yet written out
-    wire        data_pop;
-    wire        build_quiet;
-    wire [11:0] ahead = {1'b0, tx_level} + {2'd0, owed};
-    wire        below_mark = ahead < URGENT_WORDS;
-
-    always @(posedge clk_pkt) begin
-        if (rst_pkt || abort)
-            owed <= 10'd0;
-        else
-            owed <= owed + (request_taken ? {3'd0, sd_req_words} : 10'd0) - (data_pop ? 10'd1 : 10'd0);
-    end
+    wire        bypass_take;
+    wire        bypass_done = bypass_take && issue_left == 9'd1;
 
     assign sd_req_write = 1'b0;
-    assign sd_req_urgent = issue_cut;
 
     always @(posedge clk_pkt) begin
         if (rst_pkt) begin
             issuing <= 1'b0;
-            issue_cut <= 1'b0;
+            issue_bypass <= 1'b0;
             issue_at <= 4'd0;
             sd_req_valid <= 1'b0;
             sd_req_words <= 7'd0;
@@ -236,13 +217,19 @@ module nru_encap #(
             if (abort) begin
                 issuing <= 1'b0;
                 sd_req_valid <= 1'b0;
+            end else if (bypass_take) begin
+                issue_left <= issue_left - 9'd1;
+                if (bypass_done) begin
+                    issuing <= 1'b0;
+                    issue_at <= issue_at + 4'd1;
+                end
             end else if (request_taken) begin
                 sd_req_valid <= 1'b0;
                 if (issue_final) begin
                     issuing <= 1'b0;
                     issue_at <= issue_at + 4'd1;
                 end
-            end else if (issuing && !sd_req_valid && meta_room && (!issue_cut || below_mark)) begin
+            end else if (issuing && !issue_bypass && !sd_req_valid && meta_room) begin
                 sd_req_valid <= 1'b1;
                 sd_req_addr <= {issue_slot[1:0], slot_row, issue_column};
                 sd_req_words <= issue_left > 9'd64 ? 7'd64 : issue_left[6:0];
@@ -255,15 +242,33 @@ module nru_encap #(
                     issue_at <= issue_at + 4'd1;
                 end else if (!abort) begin
                     issuing <= 1'b1;
-                    issue_cut <= tx_idle && build_quiet;
-                    cut_entry[issue_at[2:0]] <= tx_idle && build_quiet;
+                    issue_bypass <= issue_next[33];
                     issue_slot <= issue_next[31:17];
-                    issue_left <= issue_len[10:2] + (issue_len[1:0] != 2'd0);
+                    issue_left <= issue_len[10:2] + {8'd0, issue_len[1:0] != 2'd0};
                     issue_column <= 9'd4;
                     issue_ticket <= issue_next[5:0];
                 end
             end
         end
+    end
+
+    // BYPASS FIFO
+    // The builder gives a bypassed PDU's words here while it ciphers them,
+    // often before the result arrives. A port holds one bypass frame at a
+    // time, so 512 words always have room. Words are taken into the data FIFO
+    // once no slot read of an earlier result is still owed.
+    (* ram_style = "block" *) reg [31:0] bypass_mem [0:511];
+    reg  [9:0]  bypass_put, bypass_get;
+    reg  [31:0] bypass_q;
+    reg         bypass_q_valid, bypass_q_last;
+
+    wire        bypass_in = bypass_valid && bypass_du == DU[1:0] && !abort;
+    wire        bypass_ready = bypass_put != bypass_get;
+
+    always @(posedge clk_pkt) begin
+        if (bypass_in)
+            bypass_mem[bypass_put[8:0]] <= bypass_data;
+        bypass_q <= bypass_mem[bypass_get[8:0]];
     end
 
     // READ DATA
@@ -274,16 +279,43 @@ module nru_encap #(
     wire        data_ready = data_put != data_take;
     wire [31:0] data_head = data_fifo[data_take[4:0]];
 
+    wire        data_pop;
     wire [6:0]  meta_head = read_meta[meta_take[3:0]];
     wire        word_in = sd_rd_valid && sd_rd_ready;
+    wire [5:0]  data_count = data_put - data_take;
 
     assign sd_rd_ready = abort || !data_full;
+    assign bypass_take = issuing && issue_bypass && bypass_ready && meta_put == meta_take &&
+                         data_count < 6'd30 && !abort;
 
     always @(posedge clk_pkt) begin
         if (word_in && !abort)
             data_fifo[data_put[4:0]] <= sd_rd_data;
+        else if (bypass_q_valid && !abort)
+            data_fifo[data_put[4:0]] <= bypass_q;
         if (request_taken)
             read_meta[meta_put[3:0]] <= {issue_final, issue_ticket};
+    end
+
+    reg  [5:0]  bypass_ticket;
+
+    always @(posedge clk_pkt) begin
+        if (rst_pkt) begin
+            bypass_put <= 10'd0;
+            bypass_get <= 10'd0;
+            bypass_q_valid <= 1'b0;
+        end else begin
+            if (abort)
+                bypass_get <= bypass_put;
+            else if (bypass_take)
+                bypass_get <= bypass_get + 10'd1;
+            if (bypass_in)
+                bypass_put <= bypass_put + 10'd1;
+            bypass_q_valid <= bypass_take;
+        end
+        bypass_q_last <= bypass_done;
+        if (bypass_take)
+            bypass_ticket <= issue_ticket;
     end
 
     always @(posedge clk_pkt) begin
@@ -297,7 +329,7 @@ module nru_encap #(
             if (abort) begin
                 data_take <= data_put;
             end else begin
-                if (word_in)
+                if (word_in || bypass_q_valid)
                     data_put <= data_put + 6'd1;
                 if (data_pop)
                     data_take <= data_take + 6'd1;
@@ -309,6 +341,10 @@ module nru_encap #(
                 meta_take <= meta_take + 5'd1;
                 tk_valid <= meta_head[6] && !abort;
                 tk_id <= meta_head[5:0];
+            end
+            if (bypass_q_valid && bypass_q_last && !abort) begin
+                tk_valid <= 1'b1;
+                tk_id <= bypass_ticket;
             end
         end
     end
@@ -335,7 +371,6 @@ module nru_encap #(
     reg  [23:0] frame_sn;
     reg         frame_retx;
     reg         frame_poll;
-    reg         frame_cut;
     reg  [15:0] ip_length;
     reg  [15:0] udp_length;
     reg  [15:0] gtp_length;
@@ -346,7 +381,6 @@ module nru_encap #(
     reg         retire;
 
     wire        started = build_at != issue_at || issuing;
-    assign      build_quiet = build_at == issue_at && build_state == B_IDLE;
     wire        tx_free = !tx_valid || tx_ready;
     wire        need_data = data_used != data_words;
     wire        frame_dropped = dropped[build_at[2:0]];
@@ -388,7 +422,6 @@ module nru_encap #(
             tx_valid <= 1'b0;
             tx_last <= 1'b0;
             tx_empty <= 2'd0;
-            tx_cut <= 1'b0;
             retire <= 1'b0;
             eg_free <= 1'b0;
             ev_frame <= 1'b0;
@@ -412,7 +445,6 @@ module nru_encap #(
                             frame_sn <= frame_next[25:2];
                             frame_retx <= frame_next[1];
                             frame_poll <= frame_next[0];
-                            frame_cut <= cut_entry[build_at[2:0]];
                             /* verilator lint_off WIDTHEXPAND */ // lengths widen to the header fields
                             ip_length <= 16'd48 + frame_next_len;
                             udp_length <= 16'd28 + frame_next_len;
@@ -436,7 +468,6 @@ module nru_encap #(
                     if (tx_free) begin
                         tx_valid <= 1'b1;
                         tx_data <= header_word;
-                        tx_cut <= frame_cut;
                         tx_last <= frame_dropped;
                         tx_empty <= 2'd0;
                         teid_low <= teid[15:0];
@@ -481,6 +512,17 @@ module nru_encap #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // CHECKS
+    always @(posedge clk_pkt)
+        if (!rst_pkt) begin
+            if (bypass_in && bypass_put - bypass_get == 10'd512)
+                $error("nru_encap: bypass FIFO overflow");
+            if (word_in && !abort && bypass_q_valid)
+                $error("nru_encap: slot read data during a bypass frame");
+        end
+`endif
 
 endmodule
 

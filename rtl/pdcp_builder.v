@@ -22,6 +22,8 @@ module pdcp_builder (
     input  wire         rv_sdap,
     input  wire [4:0]   rv_bearer_id,
     input  wire [127:0] rv_key,
+    input  wire         rv_bypass,
+    input  wire [1:0]   rv_du,
 
     // SDU STREAM
     input  wire         sdu_valid,
@@ -51,6 +53,11 @@ module pdcp_builder (
     output reg  [10:0]  cm_bearer,
     output reg  [31:0]  cm_count,
     output reg  [14:0]  cm_slot,
+
+    // BYPASS WORDS
+    output reg          bypass_valid,
+    output reg  [1:0]   bypass_du,
+    output reg  [31:0]  bypass_data,
 
     output reg          ev_commit,
     output reg          ev_commit_fail
@@ -96,7 +103,7 @@ module pdcp_builder (
     );
 
     // PACKET QUEUE
-    localparam integer PACKET_BITS = 164;
+    localparam integer PACKET_BITS = 167;
 
     wire                   packet_valid;
     wire                   packet_pop;
@@ -107,13 +114,15 @@ module pdcp_builder (
         .rst       (rst),
         .in_valid  (accept),
         .in_ready  (assemble_in_ready),
-        .in_data   ({rv_ok, rv_len, rv_qfi, rv_rqi, rv_count, rv_sn18, rv_sdap,
+        .in_data   ({rv_bypass, rv_du, rv_ok, rv_len, rv_qfi, rv_rqi, rv_count, rv_sn18, rv_sdap,
                      rv_bearer, rv_slot, rv_ring_entry, rv_cum_bytes, now_us, next_tag}),
         .out_valid (packet_valid),
         .out_ready (packet_pop),
         .out_data  (packet)
     );
 
+    wire        p_bypass = packet[166];
+    wire [1:0]  p_du    = packet[165:164];
     wire        p_ok    = packet[163];
     wire [10:0] p_len   = packet[162:152];
     wire [5:0]  p_qfi   = packet[151:146];
@@ -129,14 +138,14 @@ module pdcp_builder (
     wire [6:0]  p_tag   = packet[6:0];
 
     // WRITE BUFFER
-    // 128 words in distributed RAM. The assembler writes at write_ptr, the
-    // writer covers words with requests up to claim_ptr, and the words leave
-    // for the SDRAM port at read_ptr.
-    (* ram_style = "distributed" *)
-    reg [31:0] buffer [0:127];
-    reg [7:0]  write_ptr, claim_ptr, read_ptr;
+    // 512 words in one EBR, so the cipher never waits for the SDRAM. The
+    // assembler writes at write_ptr, the writer covers words with requests up
+    // to claim_ptr, and the words leave for the SDRAM port at read_ptr.
+    (* ram_style = "block" *)
+    reg [31:0] buffer [0:511];
+    reg [9:0]  write_ptr, claim_ptr, read_ptr;
 
-    wire buffer_space = !(write_ptr[6:0] == read_ptr[6:0] && write_ptr[7] != read_ptr[7]);
+    wire buffer_space = !(write_ptr[8:0] == read_ptr[8:0] && write_ptr[9] != read_ptr[9]);
 
     // ASSEMBLER
     localparam [2:0] A_IDLE   = 3'd0,
@@ -217,7 +226,7 @@ module pdcp_builder (
 
     always @(posedge clk)
         if (buffer_write)
-            buffer[write_ptr[6:0]] <= buffer_word;
+            buffer[write_ptr[8:0]] <= buffer_word;
 
     assign packet_pop = (a_state == A_IDLE && packet_valid && !p_ok)
                      || (a_state == A_RING && buffer_space && a_step[0]);
@@ -225,10 +234,10 @@ module pdcp_builder (
     always @(posedge clk) begin
         if (rst) begin
             a_state   <= A_IDLE;
-            write_ptr <= 8'd0;
+            write_ptr <= 10'd0;
         end else begin
             if (buffer_write)
-                write_ptr <= write_ptr + 8'd1;
+                write_ptr <= write_ptr + 10'd1;
 
             case (a_state)
                 A_IDLE:
@@ -332,6 +341,39 @@ module pdcp_builder (
 
     wire w_marked = fail_pending && fail_tag - w_tag < 7'd64;
 
+    // BYPASS WORDS
+    // A packet sent at its reserve gives every PDU word to its egress as the
+    // word enters the write buffer. A packet marked to fail gives none, and
+    // one under way stops once SDRAM goes down, because the egress drops its
+    // result then.
+    reg        a_bypass;
+    reg  [1:0] a_bypass_du;
+    wire       p_marked = fail_pending && fail_tag - p_tag < 7'd64;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            a_bypass <= 1'b0;
+            bypass_valid <= 1'b0;
+        end else begin
+            if (start) begin
+                a_bypass <= p_bypass && !p_marked && !sd_down;
+                a_bypass_du <= p_du;
+            end else if (sd_down)
+                a_bypass <= 1'b0;
+            bypass_valid <= pdu_step && a_bypass && !sd_down;
+        end
+        bypass_du <= a_bypass_du;
+        bypass_data <= pdu_word;
+    end
+
+`ifndef SYNTHESIS
+    // The specification derives that SDRAM writes keep the buffer from
+    // filling while SDRAM is up.
+    always @(posedge clk)
+        if (!rst && !sd_down && a_state == A_PDU && !buffer_space)
+            $error("pdcp_builder: write buffer full, the cipher waits for the SDRAM");
+`endif
+
     // WRITER
     localparam [1:0] W_IDLE    = 2'd0,
                      W_SLOT    = 2'd1,
@@ -346,8 +388,8 @@ module pdcp_builder (
     wire       commit_in_ready;
     wire [6:0] chunk     = (w_state == W_RING) ? 7'd2
                          : (w_left > 9'd64) ? 7'd64 : w_left[6:0];
-    wire [7:0] filled    = write_ptr - claim_ptr;
-    wire       chunk_in  = (w_state == W_SLOT || w_state == W_RING) && filled >= {1'b0, chunk};
+    wire [9:0] filled    = write_ptr - claim_ptr;
+    wire       chunk_in  = (w_state == W_SLOT || w_state == W_RING) && filled >= {3'd0, chunk};
     wire       skip      = sd_down || w_marked;
     wire       skip_now  = chunk_in && skip && claim_ptr == read_ptr;
 
@@ -368,10 +410,10 @@ module pdcp_builder (
     always @(posedge clk) begin
         if (rst) begin
             w_state   <= W_IDLE;
-            claim_ptr <= 8'd0;
+            claim_ptr <= 10'd0;
         end else begin
             if (chunk_done)
-                claim_ptr <= claim_ptr + {1'b0, chunk};
+                claim_ptr <= claim_ptr + {3'd0, chunk};
 
             case (w_state)
                 W_IDLE:
@@ -405,16 +447,16 @@ module pdcp_builder (
 
     always @(posedge clk) begin
         if (word_out)
-            sd_wr_data <= buffer[read_ptr[6:0]];
+            sd_wr_data <= buffer[read_ptr[8:0]];
 
         if (rst) begin
-            read_ptr    <= 8'd0;
+            read_ptr    <= 10'd0;
             sd_wr_valid <= 1'b0;
         end else begin
             if (skip_now)
-                read_ptr <= read_ptr + {1'b0, chunk};
+                read_ptr <= read_ptr + {3'd0, chunk};
             else if (word_out)
-                read_ptr <= read_ptr + 8'd1;
+                read_ptr <= read_ptr + 10'd1;
 
             if (word_out)
                 sd_wr_valid <= 1'b1;

@@ -26,6 +26,8 @@ module scheduler #(
     output reg  [31:0]  dq_count,
 
     input  wire         eg_free,
+    input  wire         bp_take,        // a reserve sent a PDU of this DU at once
+    output wire         idle,
     input  wire         du_frozen,
     input  wire         sdram_down
 );
@@ -272,6 +274,10 @@ module scheduler #(
     reg  [4:0]  outstanding;
     wire        resend_waiting = head_valid || head_loading || !ranges_empty;
 
+    // Idle for the bypass: nothing open, and no resend waits, because new
+    // data of a DU never goes ahead of its lost ranges.
+    assign idle = outstanding == 5'd0 && !resend_waiting;
+
     assign take = (!dq_valid || dq_ready) && outstanding < EG_SLOTS && !du_frozen &&
                   !sdram_down && (head_valid || (pick_valid && !resend_waiting));
 
@@ -289,7 +295,7 @@ module scheduler #(
                 dq_retx <= head_valid;
                 dq_count <= head_valid ? head_count : 32'd0;
             end
-            outstanding <= outstanding + take - (eg_free && outstanding != 5'd0);
+            outstanding <= outstanding + take + bp_take - (eg_free && outstanding != 5'd0);
         end
     end
 

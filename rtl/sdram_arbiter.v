@@ -11,8 +11,10 @@ module sdram_arbiter (
     input  wire [32:0] meta_data,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire        meta_pop,
-    input  wire [3:0]  req_valid,           // ports 1 to 4: requests, urgent in bit 31
+    input  wire [3:0]  req_valid,           // ports 1 to 4: requests
+    /* verilator lint_off UNUSEDSIGNAL */ // [31:30] of each request name the port
     input  wire [127:0] req_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [3:0]  req_pop,
     input  wire        wd_valid,            // port 1: write data
     output wire        wd_pop,
@@ -61,8 +63,9 @@ module sdram_arbiter (
     // GRANT
     // Port 0 goes first. Its write data follows its request in the same
     // crossing, so a request word is at the head only once that data is gone.
-    // Urgent reads come next, in turn between the ports and alternating with
-    // builder writes, then refills in turn. While the engine runs, a grant
+    // Builder writes come next, then refills in turn between the ports, so
+    // the cipher's write buffer drains ahead of every read that can wait
+    // because every frame is sent store-and-forward. While the engine runs, a grant
     // is made only when the engine can take it at once, so no choice waits
     // behind the access that is opening its bank.
     reg        offer_valid;
@@ -70,8 +73,6 @@ module sdram_arbiter (
     reg        offer_write;
     reg [23:0] offer_addr;
     reg  [5:0] offer_words;
-    reg        builder_turn;
-    reg  [1:0] urgent_last;
     reg  [1:0] refill_last;
 
     function [1:0] next_egress(input [2:0] want, input [1:0] last);
@@ -84,27 +85,24 @@ module sdram_arbiter (
 
     wire       meta_ok   = meta_valid && meta_data[32];
     wire [2:0] egress    = req_valid[3:1];
-    wire [2:0] urgent    = egress & {req_data[127], req_data[95], req_data[63]};
     wire       builder   = req_valid[0];
 
     wire       want_meta    = meta_ok;
-    wire       want_builder = !want_meta && builder && (builder_turn || urgent == 3'b000);
-    wire       want_urgent  = !want_meta && !want_builder && urgent != 3'b000;
+    wire       want_builder = !want_meta && builder;
     wire       want_any     = meta_ok || req_valid != 4'd0;
 
     // The choice is registered a cycle ahead of the grant, which keeps it off
     // the pop of the crossings. Only a grant removes a request from a head,
     // and the next grant comes two cycles after one at the earliest, so a
     // registered choice always names a request that is still there.
-    reg        pick_meta, pick_builder, pick_urgent, pick_any;
+    reg        pick_meta, pick_builder, pick_any;
     reg  [1:0] pick_egress;
     wire       grant;
 
     always @(posedge clk) begin
         pick_meta    <= want_meta;
         pick_builder <= want_builder;
-        pick_urgent  <= want_urgent;
-        pick_egress  <= want_urgent ? next_egress(urgent, urgent_last) : next_egress(egress, refill_last);
+        pick_egress  <= next_egress(egress, refill_last);
         if (por)
             pick_any <= 1'b0;
         else
@@ -122,22 +120,14 @@ module sdram_arbiter (
     always @(posedge clk) begin
         if (por) begin
             offer_valid <= 1'b0;
-            builder_turn <= 1'b0;
-            urgent_last <= 2'd2;
             refill_last <= 2'd2;
         end else begin
             if (grant)
                 offer_valid <= 1'b1;
             else if (take)
                 offer_valid <= 1'b0;
-            if (grant) begin
-                if (pick_urgent || pick_builder)
-                    builder_turn <= pick_urgent;
-                if (pick_urgent)
-                    urgent_last <= pick_egress;
-                else if (!pick_meta && !pick_builder)
-                    refill_last <= pick_egress;
-            end
+            if (grant && !pick_meta && !pick_builder)
+                refill_last <= pick_egress;
         end
 
         if (grant) begin

@@ -45,7 +45,6 @@ module sdram_ctrl #(
     output wire        p2_req_ready,
     input  wire [23:0] p2_req_addr,
     input  wire [6:0]  p2_req_words,
-    input  wire        p2_req_urgent,
     output wire        p2_rd_valid,
     input  wire        p2_rd_ready,
     output wire [31:0] p2_rd_data,
@@ -55,7 +54,6 @@ module sdram_ctrl #(
     output wire        p3_req_ready,
     input  wire [23:0] p3_req_addr,
     input  wire [6:0]  p3_req_words,
-    input  wire        p3_req_urgent,
     output wire        p3_rd_valid,
     input  wire        p3_rd_ready,
     output wire [31:0] p3_rd_data,
@@ -65,7 +63,6 @@ module sdram_ctrl #(
     output wire        p4_req_ready,
     input  wire [23:0] p4_req_addr,
     input  wire [6:0]  p4_req_words,
-    input  wire        p4_req_urgent,
     output wire        p4_rd_valid,
     input  wire        p4_rd_ready,
     output wire [31:0] p4_rd_data,
@@ -414,9 +411,9 @@ module sdram_ctrl #(
     assign reader_accept[3:1] = {p4_req_valid && p4_req_ready, p3_req_valid && p3_req_ready,
                                  p2_req_valid && p2_req_ready};
     assign request_push[3:1] = reader_accept[3:1];
-    assign request_word[127:32] = {p4_req_urgent, 1'b0, p4_req_addr, p4_req_words[5:0],
-                                   p3_req_urgent, 1'b0, p3_req_addr, p3_req_words[5:0],
-                                   p2_req_urgent, 1'b0, p2_req_addr, p2_req_words[5:0]};
+    assign request_word[127:32] = {2'b00, p4_req_addr, p4_req_words[5:0],
+                                   2'b00, p3_req_addr, p3_req_words[5:0],
+                                   2'b00, p2_req_addr, p2_req_words[5:0]};
 
     genvar port;
     generate

@@ -222,7 +222,7 @@ void TopBench::frame_out(int port, const std::vector<uint8_t>& received)
   bool cut = frame.size() >= 60 && size_t(get16(&frame[16])) + 14 > frame.size();
   if (cut && cut_frames_allowed) {
     frame.resize(size_t(get16(&frame[16])) + 14, 0);
-    check(model.check_frame(t, port, frame), "DU " + std::to_string(port) + " frame cut by SDRAM down");
+    check(model.check_frame(t, port, frame, true), "DU " + std::to_string(port) + " frame cut by SDRAM down");
     return;
   }
   DuFrame info = parse(port, frame);
