@@ -88,40 +88,51 @@ close.
      - Interleaved
      - Measured
      - Same bank, ACTIVE to ACTIVE
-   * - Ring entry read or write, run-history write
+   * - Ring entry or run-history record, read
      - 2
      - 5
-     - 5.8
+     - 4.5
+     - 9
+   * - Ring entry or run-history record, write
+     - 2
+     - 5
+     - 10 on port 0 alone
      - 9
    * - Trim read (eight entries)
      - 16
      - 18
-     -
+     - 17
      - 22
    * - Run-history read
      - 32
      - 34
-     -
+     - 33
      - 38
    * - Slot write at 64-byte frames
      - 6
      - 8
-     -
+     - 9
      - 13
    * - Slot grant, read
      - 64
      - 66
-     - 69.4 with writes between
+     - 65
      - 70
    * - Slot grant, write
      - 64
      - 66
-     -
+     - 67, 68 after a read
      - 71
 
-The measured column comes from the development testbench with the engine
-fed back to back on rotating banks. The 64-word run alternates reads and
-writes, so an access averages 66 clocks and half a turnaround, 68 in all.
+The measured column is the spacing of the ACTIVEs with the arbiter and the
+engine alone in a scratch bench, fed one kind of access back to back on
+rotating banks, refresh left out. A write waits two clocks after the write
+before it for its first data word, which the turnaround after a read
+overlaps, so a 64-word write takes 67 clocks after a write and 68 after a
+read. Two-word writes on port 0 alone take 10 clocks, because a port 0
+request reaches the head of its crossing only once the data of the write
+before it has gone (section Arbiter order). Other ports' accesses go in
+between, so this is port 0's own rate and not the engine's.
 
 Access and bit budget
 ---------------------
@@ -229,7 +240,7 @@ packet are:
    * - 1,518
      - 1.31
      - 2.03
-     - 71.2
+     - 71.3
      - 57%
      - 54%
 
@@ -242,9 +253,175 @@ engine. No stream fell more than 0.15 µs behind its schedule at any size.
 
 The crossings set two more limits. Read data goes to ``clk_pkt`` through
 one crossing at one word per ``clk_pkt`` clock, 83.3 M words or 2.67 Gb/s,
-against at most 1.1 Gb/s of reads. Each of ports 1 to 4 has a request
+against 1.1 Gb/s of reads in the budget. Each of ports 1 to 4 has a request
 crossing of two entries of its own, so the arbiter sees every port's oldest
 request at once.
+
+The budget above is the load we expect. A bypassed PDU reads no slot, so its
+slot read is counted here although it never happens.
+
+Capacity
+--------
+
+The controller has 125 M clocks a second. Refresh takes at most 20 clocks in
+every 960, 2.60 M clocks a second, which leaves 122.4 M clocks for accesses.
+We charge each access its interleaved figure from the table above,
+``max(n, 3) + 2`` clocks, and a write 4 clocks more for the turnaround, as if
+it followed a read:
+
+* a 64-word read grant 66 clocks and a 64-word write grant 70;
+* a ring entry or run-history record 5 clocks read and 9 written;
+* a trim read of eight entries 18 clocks, a run-history read 34.
+
+These charges are at or above the engine's measured figures above, where
+the 10 clocks of back-to-back port 0 writes are port 0's own rate. An access
+to the bank just used costs up to 4 clocks more.
+Slot ``n`` is in bank ``n mod 4`` and consecutive grants mostly belong to
+different ports, so that case is rare under load. We do not charge it, and
+the charges stand one to three clocks above the measured figures for every
+64-word grant.
+
+At the budget's mix the capacity is 16.1 M accesses a second (1.65 Gb/s) at
+64-byte frames and 2.34 M accesses a second (3.62 Gb/s) at 1,518 bytes,
+against the 8.37 M and 1.31 M that the budget needs. The requirements' 70%
+efficiency (2.8 Gb/s) is therefore cautious for large frames and far too
+generous for small ones, where the load is in accesses and not in bits.
+
+Two more limits apply whatever the clocks: the read crossing's 83.3 M words
+a second, and the DU wires, each of which carries at most one frame of
+L + 8 bytes per (L + 28) × 8 ns.
+
+Loss
+----
+
+A DU that loses a fraction p of its frames loses resends at the same rate,
+so the card resends p / (1 − p) frames for every packet, 0.111 at p = 10%.
+The budget charges every resend as a lost range of its own: a ring read, the
+slot read, two run-history records and one run-history read. That is 5
+accesses and 62 clocks at 64 bytes, and 10 accesses and 434 clocks at
+1,518 bytes. Without resends a packet takes 36.6 clocks at 64 bytes and
+801.6 clocks at 1,518 bytes.
+
+.. list-table:: Highest DU frame loss at N3 line rate
+   :header-rows: 1
+
+   * - Frame (bytes)
+     - Clocks per packet available
+     - Resends per packet at most
+     - Loss, SDRAM clocks
+     - Loss, read crossing
+     - Loss, three DU wires
+   * - 64
+     - 82.3
+     - 0.74
+     - 42%
+     - 58%
+     - 64%
+   * - 1,518
+     - 1,506
+     - 1.62
+     - 62%
+     - 62%
+     - 66%
+
+The SDRAM therefore carries line rate up to a loss of 42% at 64-byte frames
+and 62% at 1,518 bytes. Stall resends, which repeat a COUNT that a report
+also names, come on top of p / (1 − p). The 64-byte run, whose DU models
+lose about a tenth, resent 13.1% of its packets against 11.1%, and with
+resends a fifth above p / (1 − p) the limit at 64 bytes is 38%.
+
+At 64 bytes bearer_ctx reaches its 11.9 M operations a second at about the
+same point. ``loss_rate_64`` used 10.39 M against 10.05 M without loss, about
+1.7 operations per resend, so the 1.85 M left without loss allow about
+1.06 M resends a second, 0.71 per packet or a loss of 42%. The lost-range
+queue and the report intake are not part of this limit.
+
+The requirements give the SDRAM 2.8 Gb/s against 1 Gb/s written, 1 Gb/s read
+and a tenth more for resends and descriptors. The budget turned that tenth
+into a tenth of the packets resent and counted the descriptors in full. A
+10% loss and the tenth agree in bits but not in accesses:
+
+* at 1,518 bytes the card writes 0.97 Gb/s and reads 0.96 Gb/s. A 10% loss
+  adds 0.12 Gb/s of resends and the descriptors 0.02 Gb/s, together 0.13 of
+  the 0.19 Gb/s that a tenth of the writes and reads allows, and
+  ``loss_rate_1518`` moved 2.03 Gb/s;
+* in accesses the descriptors alone (ring entry write, ring read, trim) are
+  3.1 of the 15.1 accesses per packet at 1,518 bytes and 3.1 of 5.1 at
+  64 bytes, before any resend;
+* a 10% loss needs 11.1% of the packets resent, not 10%, so even with the
+  descriptors counted in full the budget's 16.12 accesses per packet at
+  1,518 bytes become 16.24.
+
+``loss_rate_1518`` took 16.87 accesses per packet and 1.37 M a second
+against 16.12 and 1.31 M. Split by kind, almost all of the difference is
+run-history writes:
+
+.. list-table:: Accesses per packet in the loss runs, budget against measured
+   :header-rows: 1
+
+   * - Access
+     - 64 bytes, budget
+     - 64 bytes, measured
+     - 1,518 bytes, budget
+     - 1,518 bytes, measured
+   * - slot write grants
+     - 1
+     - 1.000
+     - 6
+     - 6.001
+   * - ring entry writes
+     - 1
+     - 1.000
+     - 1
+     - 1.001
+   * - ring reads (dequeue, resend, trim)
+     - 2.225
+     - 1.997
+     - 2.225
+     - 2.092
+   * - run-history writes
+     - 0.2
+     - 0.230
+     - 0.2
+     - 1.098
+   * - run-history reads
+     - 0.1
+     - 0.099
+     - 0.1
+     - 0.087
+   * - slot read grants
+     - 1.1
+     - 1.131
+     - 6.6
+     - 6.588
+   * - all
+     - 5.625
+     - 5.457
+     - 16.125
+     - 16.867
+   * - clocks, refresh included (M/s)
+     - 66.3
+     - 65.1
+     - 71.3
+     - 71.8
+
+The first frame of a bearer after install always starts a run-history record
+(``no run`` in the context, ``units.rst``). The 1,518-byte run sends 1,790
+packets to 2,048 bearers, so every packet is its bearer's first and writes a
+record, one per packet, and each resend writes one more. At 64 bytes every
+bearer has sent its first frame before the window opens. Without the
+first-frame records the 1,518-byte run takes 15.87 accesses per packet, under
+the budget, and in clocks they cost 9 of its 883 per packet. We keep the
+requirements' tenth as the sizing figure. What decides whether the
+card carries a loss is the capacity, and at 10% loss the runs took 52.1% and
+57.4% of the clocks.
+
+The measured figures come from ``loss_rate_64`` and ``loss_rate_1518`` on
+the RTL of 73957bf, which still grants urgent reads, seed 1, over their 20 ms
+windows. Each loss case charges every access the SDRAM model sees as above,
+adds 20 clocks for every REFRESH, and fails when a 5 ms slice or the window
+needs more than 125 M clocks a second or reads more than 83.3 M words a
+second.
 
 Arbiter order
 -------------
@@ -257,72 +434,103 @@ bank. The choice itself is registered a clock ahead of the grant. At each
 grant the order is:
 
 #. port 0 (ring, trim and run-history accesses);
-#. urgent slot reads, in turn between ports 2 to 4, alternating with
-   builder writes while both wait;
 #. builder writes;
-#. the other slot reads (refills), in turn between ports 2 to 4.
-
-A slot read is urgent when it belongs to a frame that the egress sends
-cut-through (``units.rst``, section Egress). The egress pushes each request
-of such a frame only once fewer than 271 of the frame's words are in the TX
-FIFO or on their way, so an urgent frame takes no more of the engine than
-its wire needs after its first four grants.
+#. slot reads (refills), in turn between ports 2 to 4.
 
 Port 0 can hold the engine for at most 180 clocks (1.44 µs) in one burst: 7
 reads of 96 words in all, with their ACTIVEs, and 14 two-word writes. After
 that it waits for bearer_ctx to take its words at one a ``clk_pkt`` cycle.
+A port 0 write keeps its data at the head of the shared crossing until the
+engine takes it, so the next port 0 request is not seen before then, and the
+other ports get grants in between.
 
-Cut-through read rate
----------------------
+Builder writes
+--------------
 
-A cut-through frame starts on the wire once 143 of its words are in the TX
-FIFO, the 15 header words and two 64-word grants. The wire then takes a word
-every 32 ns. Let D be the longest time from the push of an urgent request to
-its first word in the TX FIFO. It is the sum of:
+A builder write request waits for at most the two accesses ahead of it
+(70 clocks each), a refresh (20 clocks) and one port 0 burst (180 clocks),
+340 clocks or 2.72 µs. The cipher makes at most one word per ``clk_pkt``
+cycle, 227 words in that time. The 512-word write buffer then holds at most
+the 64 words of the chunk being filled, the 64 of the grant being written
+and those 227, 355 words in all.
 
-* the request crossing, 0.1 µs;
-* two accesses ahead and a refresh, 2 × 70 + 20 clocks, 1.28 µs;
-* one port 0 burst, 1.44 µs;
-* the builder's turn before each urgent grant (0.56 µs each) and the urgent
-  grants of the other ports ahead in turn (0.53 µs each);
-* its own grant, 66 clocks (0.53 µs), after which its words cross to
-  ``clk_pkt`` together, and the first of them reaches the TX FIFO in 0.1 µs.
+While a write request is always pending, every grant that port 0 leaves goes
+to the builder, 64 words per 70 clocks. At 1,518 bytes, with three ports
+draining and a tenth of their frames resent, port 0 takes 4.7 M clocks a
+second and refresh 2.6 M, which leaves more than 106 M words a second against
+the cipher's 83.3 M. The backlog falls, so the buffer never fills and the
+cipher never waits for the SDRAM.
 
-A request is pushed as soon as the frame has fewer than 271 words ahead and
-the port has room, and a port has at most two requests open. When a request
-goes with the other open, the TX FIFO holds at least 271 − 1 − 64 = 206
-words (6.59 µs of wire); when it goes alone, more. The third request goes
-once the first grant's words have left the reader, at least 0.77 µs before
-the wire starts (the 64 words of the second grant at one a ``clk_pkt``
-cycle), so it has 143 × 32 ns + 0.77 µs = 5.3 µs, and every later one has
-6.59 µs.
+Three ports draining at once
+----------------------------
 
-.. list-table:: Longest push-to-data time of an urgent read
+The heaviest mix is three DU ports sending backlog back to back at wire rate
+while N3 runs at line rate, with port 0 bursts and refresh. Each DU frame
+takes its ring read, its slot read and a share of a trim, and each N3 packet
+its slot write and ring entry write.
+
+.. list-table:: Three DU ports at wire rate and N3 at line rate
    :header-rows: 1
 
-   * - Load
-     - Urgent grants of other ports ahead
-     - Builder turns
-     - D (µs)
-     - Least time before the FIFO runs dry (µs)
-   * - One cut-through frame, the other ports busy
-     - 0
-     - 1
-     - 4.0
-     - 5.3
-   * - Two other ports restarting on idle ports, each cut-through
-     - 2
-     - 3
-     - 6.2
-     - 5.3 for the third grant, 6.59 after
+   * - Frame (bytes)
+     - DU frames per port (k/s)
+     - DU reads (M clocks/s)
+     - Builder (M clocks/s)
+     - All, with refresh (M clocks/s)
+     - Read words (M/s)
+     - DU rate share
+   * - 64
+     - 1,359
+     - 63.7
+     - 31.2
+     - 97.5 (78%)
+     - 24.5
+     - 100%
+   * - 128
+     - 801
+     - 73.6
+     - 31.2
+     - 107.5 (86%)
+     - 52.9
+     - 100%
+   * - 256
+     - 440
+     - 82.7
+     - 31.2
+     - 116.5 (93%)
+     - 71.3
+     - 100%
+   * - 512
+     - 232
+     - 89.3
+     - 32.7
+     - 124.6 (99.7%)
+     - 81.9
+     - 100%
+   * - 1,518
+     - 80.9
+     - 94.0
+     - 33.6
+     - 130.3 (104%)
+     - 89.5
+     - 93%
 
-With the other ports busy, as in the specification's latency case, the
-margin is 1.3 µs. When three cut-through frames run together the bound of
-the third grant is 0.9 µs short. That case needs a port 0 burst and a
-builder write before each of the three urgent grants inside one 6 µs window.
-If it happens, the MAC ends the frame with TX_ER (``units.rst``, section
-MAC), the DU finds the gap and the card resends the PDU. The testbench
-asserts that it never happens (``mac_tx``), and no run has shown it.
+At 1,518 bytes the raw rate is already nearly spent before any ACTIVE,
+turnaround or refresh. The three wires take 89.5 M words a second of slot,
+ring and trim reads and the builder writes 30.2 M, together 119.7 M words
+or 3.83 Gb/s of the 4.0 Gb/s raw (96%). Refills come last, so the three
+ports' reads share what the builder and refresh leave, 88.8 M of the 94.0 M
+clocks they ask for (94%), and the read crossing passes 83.3 M of the 89.5 M
+words (93%), which is the tighter limit.
+
+No frame underruns. The TX FIFO starts a frame only when its last word is
+in, so a slow refill delays the start and lengthens the gap before it. At
+93% each port sends 75.3 k frames a second instead of 80.9 k, and a
+12.37 µs wire slot becomes 13.3 µs on average. A port 0 burst delays the
+next frame of each port by at most 1.44 µs. The three ports together still
+send 2.8 times the N3 packet rate, so the backlog drains and the mix does
+not last. At 512 bytes and below the mix fits, at 512 bytes with 0.3% to
+spare.
 
 I/O timing
 ----------

@@ -358,12 +358,13 @@ being written, and what the cipher makes in 2.72 µs at one word per
 are already inside this count, because the same wait applies to them. Up to
 13 earlier write requests without ``wr_done`` are accesses the engine has
 already taken and do not hold the buffer. Once a write request is always
-pending the builder gets 64 words every 70 clocks less port 0 and refresh,
-and the backlog falls as long as port 0 and refresh together take under 27%
-of the clocks, against the 106 M words a second of the cipher. At 64-byte line
-rate port 0 takes about 9% (``sdram_budget.rst``), so the bound holds at every
-frame size. The builder checks in simulation that the buffer never fills
-while SDRAM is up.
+pending the builder gets 64 words every 70 clocks less port 0 and refresh.
+With 1,518-byte frames and three DU ports draining, port 0 takes 4.7 M clocks
+a second and refresh 2.6 M, which leaves more than 106 M words a second
+against the cipher's 83.3 M (``sdram_budget.rst``, section Builder writes), so
+the backlog falls. Smaller packets make far fewer cipher words a second, and
+the cipher runs at its full rate only for the length of one packet. The
+builder checks in simulation that the buffer never fills while SDRAM is up.
 
 The commit of a packet follows its last word into the buffer by at most the
 drain of 355 words after one 2.72 µs wait (6.1 µs), the ring entry's write
@@ -688,6 +689,15 @@ that reload is done.
      - the next transfer is decoded from its first clock
 
 ``reset_n`` or a loss of PLL lock resets every domain together.
+
+A commit with ``cm_ok`` = 0 comes only for a packet that was in flight when
+SDRAM went down. bearer_ctx stops picking operations the cycle SDRAM goes
+down and takes every commit without an operation from then until its abort
+sweep is done. The sweep starts only once no reserved packet is left
+uncommitted, so every failed commit arrives while the engine aborts, and the
+sweep then resets the bearer's window. No commit operation starts on a failed
+commit, which ``bearer_engine`` checks in simulation at every pick, and
+``sdram_abort_alone`` drives an SDRAM abort on its own under traffic.
 
 Limits
 ------

@@ -211,6 +211,33 @@ bool install_full(TopBench& bench, const TeidPlan& plan, const char* label)
   return true;
 }
 
+// SDRAM CAPACITY
+// Every access is charged as the SDRAM budget charges it: its words, at least
+// three, and two clocks, with four more for a write as if it followed a read.
+// Every REFRESH is charged 20 clocks. Read data crosses to clk_pkt at one
+// word a cycle.
+constexpr double kSdramClocks = 125e6;
+constexpr double kReadCrossingWords = 83.33e6;
+constexpr uint64_t kRefreshClocks = 20;
+constexpr int kHistoryRow = 992, kSlotRow = 1024;
+
+struct AccessTally {
+  enum Kind { RingWrite, EntryRead, GroupRead, HistoryWrite, HistoryRead, SlotWrite, SlotRead, Kinds };
+  uint64_t count[Kinds] = {}, words[Kinds] = {};
+  uint64_t clocks = 0;
+
+  void add(int row, bool write, int length)
+  {
+    Kind kind;
+    if (row < kHistoryRow) kind = write ? RingWrite : length <= 2 ? EntryRead : GroupRead;
+    else if (row < kSlotRow) kind = write ? HistoryWrite : HistoryRead;
+    else kind = write ? SlotWrite : SlotRead;
+    ++count[kind];
+    words[kind] += uint64_t(length);
+    clocks += uint64_t(std::max(length, 3) + 2 + (write ? 4 : 0));
+  }
+};
+
 // PORT AND SDRAM COUNTS
 
 struct Snapshot {
@@ -219,6 +246,7 @@ struct Snapshot {
   uint64_t du_frames[4] = {0, 0, 0, 0}, du_resends[4] = {0, 0, 0, 0}, du_wire[4] = {0, 0, 0, 0};
   uint64_t reports = 0, ranged = 0, ranges = 0;
   uint64_t reads = 0, writes = 0, activates = 0, refreshes = 0, busy = 0, cycles = 0;
+  AccessTally sdram;
 };
 
 // N3 feed and port counts. The N3 PHY is kept at least 2,200 bytes ahead,
@@ -245,12 +273,14 @@ class Traffic {
       du_wire_[f.du] += uint64_t(f.pdu_bytes + 62 + 4 + 20) * kSymbol;
       if (on_frame) on_frame(f);
     };
+    bench.harness_.sdram().on_access = [this](int row, bool write, int words) { tally_.add(row, write, words); };
   }
   ~Traffic()
   {
     *alive_ = false;
     bench_.harness_.phy(0).on_sent = previous_;
     bench_.on_frame_info = nullptr;
+    bench_.harness_.sdram().on_access = nullptr;
   }
 
   void start()
@@ -283,6 +313,7 @@ class Traffic {
     s.refreshes = m.refreshes;
     s.busy = m.busy_cycles;
     s.cycles = m.cycles;
+    s.sdram = tally_;
     return s;
   }
 
@@ -310,6 +341,7 @@ class Traffic {
   uint64_t queued_ = 0;
   uint64_t n3_frames_ = 0, n3_wire_ = 0;
   uint64_t du_frames_[4] = {0, 0, 0, 0}, du_resends_[4] = {0, 0, 0, 0}, du_wire_[4] = {0, 0, 0, 0};
+  AccessTally tally_;
 };
 
 // SDRAM budget per N3 packet and per second, from the access and bit budget
@@ -333,6 +365,7 @@ struct Figures {
   double seconds = 0, n3_per_second = 0, n3_share = 0;
   double du_per_second[4] = {0, 0, 0, 0}, du_share[4] = {0, 0, 0, 0};
   double accesses = 0, gbps = 0, per_packet = 0, operations = 0;
+  double clocks = 0, read_words = 0;  // SDRAM clocks and read words per second
 };
 
 // One line per interval and a block for the whole window, in a form that
@@ -353,14 +386,16 @@ Figures print_window(const char* label, const Snapshot& a, const Snapshot& b, si
   f.gbps = double((b.reads - a.reads) + (b.writes - a.writes)) * kSdramWordBits / f.seconds / 1e9;
   f.per_packet = packets ? double(b.activates - a.activates) / double(packets) : 0;
   double busy = b.cycles > a.cycles ? 100.0 * double(b.busy - a.busy) / double(b.cycles - a.cycles) : 0;
+  f.clocks = double((b.sdram.clocks - a.sdram.clocks) + kRefreshClocks * (b.refreshes - a.refreshes)) / f.seconds;
+  f.read_words = double(b.reads - a.reads) / f.seconds;
   printf("  %-9s %9.1f-%9.1f us  N3 %7.1f k/s (%.2f%% of the wire)  DU %7.1f %7.1f %7.1f k/s  resends %llu  "
-         "reports %5.3f M/s  SDRAM ACT %5.2f M/s %5.2f Gb/s REF %5.1f k/s busy %4.1f%%\n",
+         "reports %5.3f M/s  SDRAM ACT %5.2f M/s %5.2f Gb/s REF %5.1f k/s busy %4.1f%% clocks %5.1f M/s\n",
          label, us(a.time), us(b.time), f.n3_per_second / 1e3, 100.0 * f.n3_share, f.du_per_second[1] / 1e3,
          f.du_per_second[2] / 1e3, f.du_per_second[3] / 1e3,
          (unsigned long long)((b.du_resends[1] + b.du_resends[2] + b.du_resends[3]) -
                               (a.du_resends[1] + a.du_resends[2] + a.du_resends[3])),
          double(b.reports - a.reports) / f.seconds / 1e6, f.accesses / 1e6, f.gbps,
-         double(b.refreshes - a.refreshes) / f.seconds / 1e3, busy);
+         double(b.refreshes - a.refreshes) / f.seconds / 1e3, busy, f.clocks / 1e6);
 
   // bearer_ctx operations as the ports show them: reserve and commit per N3
   // packet, two per new-data dequeue, one per resend, one per report, and at
@@ -387,6 +422,19 @@ Figures print_window(const char* label, const Snapshot& a, const Snapshot& b, si
     else
       printf("  SDRAM     %.2f accesses per packet, %.2f M accesses/s, %.2f Gb/s (no budget line for this load)\n",
              f.per_packet, f.accesses / 1e6, f.gbps);
+    static const char* const kinds[] = {"ring write", "entry read", "group read", "history write",
+                                        "history read", "slot write", "slot read"};
+    printf("  accesses ");
+    for (int kind = 0; kind < AccessTally::Kinds; ++kind)
+      printf(" %s %.3f (%.1f words)", kinds[kind],
+             packets ? double(b.sdram.count[kind] - a.sdram.count[kind]) / double(packets) : 0.0,
+             b.sdram.count[kind] > a.sdram.count[kind]
+                 ? double(b.sdram.words[kind] - a.sdram.words[kind]) / double(b.sdram.count[kind] - a.sdram.count[kind])
+                 : 0.0);
+    printf(" per packet\n");
+    printf("  capacity  %.1f M clocks/s of %.1f M (%.1f%%), %.1f clocks per packet; read words %.1f M/s of %.1f M\n",
+           f.clocks / 1e6, kSdramClocks / 1e6, 100.0 * f.clocks / kSdramClocks,
+           packets ? f.clocks * f.seconds / double(packets) : 0.0, f.read_words / 1e6, kReadCrossingWords / 1e6);
     printf("  bearer_ctx %.2f M operations/s of %.1f M (%.0f%%): reserve and commit %.2f M, dequeue %.2f M new and "
            "%.3f M resend, report and credit %.2f M, range ends %.3f M\n",
            f.operations / 1e6, kOperationsPerSecond / 1e6, 100.0 * f.operations / kOperationsPerSecond,
@@ -463,7 +511,19 @@ struct FullRun {
   int slices = 4;
   double loss = 0;        // single losses at each DU
   double burst = 0;       // burst starts at each DU
+  bool check_sdram = false;  // SDRAM load of every slice within capacity
 };
+
+void check_capacity(CaseResult& result, const Figures& f, const std::string& where)
+{
+  char text[160];
+  snprintf(text, sizeof text, "%s: SDRAM needs %.2f M clocks/s, over its %.2f M", where.c_str(), f.clocks / 1e6,
+           kSdramClocks / 1e6);
+  result.expect(f.clocks > 0 && f.clocks <= kSdramClocks, text);
+  snprintf(text, sizeof text, "%s: SDRAM reads %.2f M words/s, over the read crossing's %.2f M", where.c_str(),
+           f.read_words / 1e6, kReadCrossingWords / 1e6);
+  result.expect(f.read_words > 0 && f.read_words <= kReadCrossingWords, text);
+}
 
 void full_rate(Harness& harness, CaseResult& result, const FullRun& run)
 {
@@ -504,8 +564,12 @@ void full_rate(Harness& harness, CaseResult& result, const FullRun& run)
     marks.push_back(traffic.snapshot());
   }
   traffic.stop();
-  for (size_t i = 1; i < marks.size(); ++i) print_window("slice", marks[i - 1], marks[i], run.frame);
+  for (size_t i = 1; i < marks.size(); ++i) {
+    Figures slice = print_window("slice", marks[i - 1], marks[i], run.frame);
+    if (run.check_sdram) check_capacity(result, slice, "slice " + std::to_string(i));
+  }
   Figures f = print_window("window", marks.front(), marks.back(), run.frame);
+  if (run.check_sdram) check_capacity(result, f, "window");
 
   double du_total = 0;
   for (int du = 1; du <= 3; ++du) du_total += f.du_per_second[du];
@@ -603,6 +667,7 @@ HIRTA_CASE(loss_rate_64, "N3 at line rate, 64-byte frames, 2,048 bearers, the DU
   FullRun run{64, 3};
   run.loss = 0.05;
   run.burst = 0.0125;
+  run.check_sdram = true;
   full_rate(harness, result, run);
 }
 
@@ -610,6 +675,7 @@ HIRTA_CASE(loss_rate_1518, "N3 at line rate, 1,518-byte frames, 2,048 bearers, t
   FullRun run{1518, 3};
   run.loss = 0.05;
   run.burst = 0.0125;
+  run.check_sdram = true;
   full_rate(harness, result, run);
 }
 

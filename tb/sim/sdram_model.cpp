@@ -332,6 +332,7 @@ void SdramModel::area(int bank, const Access& access) {
   int start = access.start, words = access.words, end = access.start + access.words;
   bool allowed;
   const char* where;
+  if (on_access) on_access(access.row, access.write, words);
   if (access.row < kHistoryRow) {
     // ring entry write (2 words), ring or trim read (1 to 8 entries of one group of 8)
     where = "ring rows";

@@ -1,6 +1,7 @@
 #pragma once
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -75,6 +76,7 @@ class SdramModel {
   // Area check: every access against the SDRAM layout of the units note.
   uint64_t area_violations = 0;
   uint64_t ring_accesses = 0, history_accesses = 0, slot_accesses = 0;
+  std::function<void(int row, bool write, int words)> on_access;  // every access the area check judges
 
  private:
   struct Outputs {
