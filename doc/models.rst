@@ -4,11 +4,13 @@ Protocol models
 Two Murphi models check the rules of the retransmit window and of the
 bearer_ctx pipeline before their RTL is written. ``window.m`` follows the
 messages between the card and one DU. ``pipeline.m`` follows the state that
-lives outside the serialized context engine: the write path, the egress reads,
-the trim walker, the release path, flush and the SDRAM-down abort. Both are in
+lives outside the serialized context engine: the write path, the idle-port
+bypass, the egress reads, the trim walker, the release path, flush and the
+SDRAM-down abort. Both are in
 ``murphi/`` and run with ``make -C murphi``. Each is translated by rumur with deadlock detection in ``stuck``
-mode, compiled with ``cc -O2 -mcx16`` and run under a five-minute time-out. A
-run passes only if it exits cleanly and reports no error.
+mode, compiled with ``cc -O2 -mcx16`` and run on four verifier threads under
+a five-minute time-out. A run passes only if it exits cleanly and reports no
+error.
 
 Every fix below has a switch at the top of its model (``FIX_...: true``).
 ``make -C murphi bad`` turns each one off in a copy under the build folder and
@@ -54,6 +56,9 @@ both:
    * - lost ranges per report
      - 2
      - up to 255
+   * - COUNT pieces per report
+     - 4
+     - up to 256 queued
    * - frames or reports on a link
      - 2 each way
      -
@@ -80,11 +85,15 @@ The card follows these rules, which are the ones the RTL must implement.
   PDUs sent since window low, which is the flush point. It does not move
   confirmed. Outside that period a report with an out-of-range h is counted
   and ignored, ranges included.
-* Lost NR-U SNs are mapped through the newest record at or below each SN and
-  clipped to window low up to next new − 1. An SN older than every kept record
-  resends the whole window. The COUNTs are queued as runs. If they do not fit,
-  whole runs are queued while two entries are free and the rest goes into the
-  last free entry as one range from its first to its last COUNT.
+* Lost NR-U SNs are mapped through the newest record at or below each SN.
+  Each lost range gives one COUNT piece for every record it covers, in the
+  order of the report's ranges and of the SNs. Every piece is clipped to
+  window low up to next new − 1 and queued on its own, so a COUNT named by
+  two frames of one report is queued twice. A range that starts below every
+  kept record queues the whole window instead of its pieces, and the later
+  ranges of the report are not mapped. If the pieces do not fit, they are
+  queued while two entries are free and the rest goes into the last free
+  entry as one range from the lowest to the highest COUNT left.
 * RLC UM: window low is max(window low, min(confirmed, lowest first COUNT in
   the lost-range queue)), and the ranges are mapped before window low moves.
   RLC AM: window low is confirmed, and it moves before the ranges are mapped,
@@ -121,6 +130,8 @@ The checks are:
   COUNTs are errors;
 * RLC AM: a resend of a COUNT below confirmed, which the UE already has, is an
   error;
+* reach: a report that queues one COUNT twice must occur in the run (a
+  ``cover`` property, which fails the run if it is never hit);
 * deadlock, and liveness: from every reachable state the bearer can reach the
   end state (everything confirmed or flushed, links empty, not frozen), or the
   state in which the cap blocks after a flush and the host must install the
@@ -139,10 +150,9 @@ flush, which the model does not have, so the AM runs leave out flush and abort
 and with them the stale-h, COUNT-reassignment and cap-after-flush rules. The
 card's RLC UM hold is coarser than the model's: the card keeps window low
 where it is until no resend of the bearer is queued, while the model lets each
-COUNT leave the hold as its resend goes. The model also gathers the lost
-COUNTs of a report into one set before it queues them, while the card queues
-each mapped piece on its own, so the model never sends a COUNT twice for one
-report and never counts a duplicate piece against the queue. A periodic
+COUNT leave the hold as its resend goes. A packet is committed the moment it
+arrives, so the idle-port bypass and the report wait for a bypassed commit are
+not in this model (the pipeline model has them). A periodic
 report is offered only when the card is waiting for credit, after a flush, and
 once at start, because a DU that could always report would hide a deadlock.
 
@@ -150,11 +160,12 @@ Pipeline model
 --------------
 
 Two bearers, each carried by its own DU, share three slots. Each step of the
-model is one action of a unit that can be delayed by any amount: a reserve, an
-SDRAM write of slot and ring entry, a commit, a dequeue, a meta-port
-completion, a slot-read completion, a trim read issue, a report, a release and
-the flush and abort steps. Context operations are atomic, as the engine
-serializes them. The meta port is one in-order queue for egress ring reads and
+model is one action of a unit that can be delayed by any amount: a reserve, a
+reserve that also sends the PDU at once, an SDRAM write of slot and ring
+entry, a commit, a dequeue, a meta-port completion, a slot-read completion, a
+trim read issue, a report, a stall time-out, a release and the flush and abort
+steps. Context operations are atomic, as the engine serializes them. The meta
+port is one in-order queue for egress ring reads and
 trim reads. Each DU's egress completes its slot reads in order.
 
 .. list-table:: Sizes
@@ -179,18 +190,36 @@ trim reads. Each DU's egress completes its slot reads in order.
 The builder holds two packets, the meta port two requests, and the NR-U SN is
 kept modulo 2. Every run picks one special event at its start state: a host
 flush of either bearer, an SDRAM-down abort, or DU 1's transmitter held in
-reset for good. Reports may confirm any point of the window and, once per run,
-name one lost COUNT.
+reset for good. Reports may confirm any point of the window. Once per run a
+report or the stall time-out asks for one resend.
 
 The rules are:
 
 * Reserve needs a free slot, a free ring entry counted from walked (assign −
   walked below the ring size) and the DU's quota. Commits of a bearer come in
   COUNT order.
-* Dequeue takes a resend before new data, skips a resend below window low,
-  takes the next NR-U SN, takes a read ticket of its DU and queues a ring read
-  on the meta port.
-* The trim walker queues a trim read for each entry from walked to window
+* A reserve may also send the PDU at once (the idle-port bypass) when next
+  new equals next to assign, no resend is queued and the DU's port is idle (no
+  packet of the DU in egress). Next new moves past the COUNT, which may leave
+  it above committed. The PDU takes the next NR-U SN and a read ticket, and
+  its result goes to egress with the slot at once. It does not pass the meta
+  port, because nothing of the DU can be queued there ahead of it. The egress
+  takes the words from the builder, so the frame can leave before or after
+  the slot is written. The slot write, ring entry and commit follow as for any
+  reserve. Credit is not modelled, so a reserve that could bypass may also
+  take the ordinary path.
+* A report of a bearer waits while next new is above committed, that is while
+  a PDU sent at its reserve is not committed. No report can then confirm or
+  name as lost a COUNT whose slot and ring entry are not written.
+* The stall time-out resends window low whenever the window holds a PDU and
+  no resend is queued. The model has no time, so the time-out can also reach
+  a bypassed PDU before its commit. The card's time-out cannot, because it
+  starts when the PDU goes out and is far longer than a commit.
+* Dequeue takes a resend before new data, drops a resend below window low or
+  at or above committed, takes the next NR-U SN, takes a read ticket of its DU
+  and queues a ring read on the meta port. New data needs next new below
+  committed.
+* The trim walker queues a trim read for each entry from walked up to window
   low. Walked advances when that read completes. Because trim reads share the
   in-order meta port with egress ring reads, every earlier ring read of the
   same entries has finished by then.
@@ -211,19 +240,34 @@ The checks are:
   slot read is outstanding, never released or cleared while the builder holds
   it, and every slot of a DU that is not stalled is free at the end. The quota
   is never exceeded;
+* bypass: the trim walker never reads a ring entry that is not yet written,
+  no slot is released before its commit, and a resend never reads a ring
+  entry or slot that is not yet written;
 * data: a ring entry read on the meta port is the one written for that COUNT,
   a ring entry is never overwritten before the walker has read it, and a slot
   read returns the bearer, COUNT and PDU that were dequeued;
-* order: commits in COUNT order, new data out of egress in COUNT order, NR-U
-  SNs out of egress consecutive (restarted after an abort), ring positions in
-  order, and outstanding tickets equal to the packets in egress;
+* order: commits in COUNT order, new data out of egress in COUNT order
+  (bypassed or not), NR-U SNs out of egress consecutive (restarted after an
+  abort), outstanding tickets equal to the packets in egress, and the ring
+  positions ordered walked <= window low <= next new <= next to assign and
+  window low <= committed <= next to assign. During a flush walk window low is
+  at committed and may pass next new. Window low <= committed is not checked
+  with ``FIX_REPORT_WAITS_FOR_COMMIT`` off, because it restates that rule;
 * deadlock: the idle rule is enabled only when everything of every DU that is
   not stalled is done and released.
 
 The model leaves out credit, the window cap, the run history and report
 contents, which the window model covers. It does not combine two special
 events in one run, nor a flush with a lost COUNT queued. The walker reads one
-entry per access instead of eight.
+entry per access instead of eight. For the bypass it leaves out the DU
+freeze, the ticket limit other than the model's own sizes, the bypass FIFO
+and its words, and the builder stopping a bypass stream when SDRAM goes down
+(the abort drops the egress packet in one step). The run-history write that
+a bypass puts into the meta queue is left out with the run history. It
+touches neither a ring entry nor egress, so the order on the meta port does
+not depend on it. A waiting report is a report whose rule is not enabled yet.
+The model does not show the report being put back at the head of its DU's
+queue, the reports behind it, or what the wait costs in the engine's picks.
 
 A report is one atomic step of the model, like every context operation. The
 model therefore has no range mapper shared by the DUs, no pick between the
@@ -239,8 +283,9 @@ Results
 -------
 
 These are the runs of ``make -C murphi`` and ``make -C murphi bad`` with rumur
-v2025.02.02-1, two verifier threads for the models and one for the planted
-faults.
+v2025.02.02-1, four verifier threads for the models and one for the planted
+faults. Other runs shared the machine with them, so the times are upper
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -252,27 +297,44 @@ faults.
      - Time
    * - ``window``
      - no error
-     - 5,264,153
-     - 14,433,864
-     - 102 s
+     - 5,330,331
+     - 14,624,627
+     - 150 s
    * - ``pipeline``
      - no error
-     - 1,756,004
-     - 6,489,854
-     - 35 s
+     - 5,125,307
+     - 20,572,680
+     - 100 s
 
 The first full window model, with a DU that could also ask for a zero buffer,
 found no error in 13,689,357 states but took 282 s, too close to the limit, so
 that DU choice was taken out. With RLC UM alone the model had 3,643,678
 states and ran in 60 s. The RLC AM start state, added for the rule on queued
-resends, brings it to the figure in the table, and the slowest planted fault
-is ``FIX_STALE_H`` at 135 s on one thread. The first pipeline model, with
+resends, brought it to 5,264,153 states in 102 s on two threads. The first pipeline model, with
 three packets and two ring entries for each bearer and all special events in one run, did not
 finish in 300 s (19 million states explored). With two packets for bearer 2
 and the NR-U SN modulo 2 it still did not finish (14 million states). Picking
 one special event per run and allowing one lost COUNT per run brought it to
-3.9 million states, and the one-entry ring of bearer 2 (see below) to the
-figure in the table.
+3.9 million states, and the one-entry ring of bearer 2 (see below) to
+1,756,004 states in 35 s on two threads.
+
+The first form of the idle-port bypass, with the trim walk cut at committed
+and the bypass result passed through the meta port, made the pipeline model
+six times larger (10,909,179 states, 251 s on four threads). On two threads
+it did not finish in 300 s, so both models moved to four threads. The report
+wait and the result that goes straight to egress halved it. With the stall
+time-out taken out and ``FIX_RESEND_COMMITTED`` off, the model finds no error
+in 4,231,192 states, so no report reaches that drop.
+
+Queueing a report's lost COUNTs piece by piece instead of as one set changed
+the window model from 5,264,153 to 5,330,331 states. The double resend
+is reached in it (the ``cover`` property was hit 1,080 times), and no check
+fails on it.
+
+Every planted fault fails as expected. The two bypass faults fail after 746
+and 519 states, each in under a second. ``FIX_STALE_H`` takes longest
+(4,770,318 states, 131 s on one thread, found in the liveness pass), then
+``FIX_TICKETS_PER_DU`` (552,276 states, 18 s).
 
 Counterexamples
 ---------------
@@ -333,11 +395,29 @@ carry.
      - deadlock
      - DU 1's transmitter is held in reset with a ticket out. Bearer 2's
        confirmed slot then waits for DU 1's ticket and never returns.
-   * - ``abort_frees_reserved_slot``
+   * - ``flush_before_bypassed_commit``
      - ``FIX_RESERVES_FIRST``
-     - free map cleared while the builder holds a slot
-     - A reserve is followed at once by SDRAM down, and the abort clears the
-       free map while the packet is still in the builder.
+     - ring pointers in order failed
+     - Bearer 1 reserves COUNT 0 and sends it at once. A flush that does not
+       wait for the pending reserve sets next to assign back to committed
+       (0), below next new (1), so COUNT 0 would be given again. Before the
+       bypass the shortest trace was ``abort_frees_reserved_slot``: a reserve
+       followed at once by SDRAM down, whose abort clears the free map while
+       the packet is still in the builder.
+   * - ``report_before_bypassed_commit``
+     - ``FIX_REPORT_WAITS_FOR_COMMIT``
+     - trim walker read an unwritten ring entry
+     - Bearer 1 reserves COUNT 0 and sends it at once. A report taken before
+       the commit confirms COUNT 0, window low moves to 1, and the walker
+       reads ring entry 0 before it is written. With the invariant on window
+       low and committed left in, the same run fails on that invariant right
+       after the report (36 states).
+   * - ``stall_resend_before_commit``
+     - ``FIX_RESEND_COMMITTED``
+     - resend read an unwritten ring entry
+     - Bearer 1 reserves COUNT 0 and sends it at once. The stall time-out
+       resends window low (COUNT 0) before the commit, the resend is
+       dequeued, and its ring read finds no entry for COUNT 0.
 
 With ``FIX_RING_FROM_WALKED`` off and a ring as large as the quota (two
 entries, two slots) the pipeline model found nothing, because a DU cannot hold
@@ -381,6 +461,18 @@ These points were open in the architecture and are fixed by the models.
   at that completion.
 * A resend found below window low at dequeue takes neither a ticket nor an
   NR-U SN.
+* With the idle-port bypass a report waits until every PDU of its bearer
+  sent at its reserve is committed. Window low therefore never passes
+  committed, and the trim walker needs no limit of its own. Without the wait
+  the walker reads a ring entry that is not yet written (see the
+  counterexamples).
+* A resend at or above committed is dropped at the dequeue like one below
+  window low. With the report wait no report can ask for one, and in the
+  model only the untimed stall time-out reaches this drop. In the card the
+  time-out cannot reach it either, so the drop is a second guard there.
+* Queued pieces of one report are not merged in the window model either. A
+  COUNT named by two frames of one report is sent twice, which the model's
+  checks accept.
 
 Open points
 -----------
@@ -391,5 +483,9 @@ Open points
   stops below the missing COUNT.
 * The models do not check the DU's buffer occupancy against the desired buffer
   size.
-* The flush path with ``FIX_RESERVES_FIRST`` off was not run on its own. The
-  counterexample found uses the abort.
+* That the card's stall time-out never fires for a bypassed PDU before its
+  commit rests on the time-out being far longer than the commit bound. The
+  models have no time and do not check it. If it did fire, the resend would
+  be dropped at the dequeue.
+* With ``FIX_RESERVES_FIRST`` off the run now stops at the flush trace. The
+  abort trace that the same switch gave before the bypass was not run again.

@@ -1,5 +1,5 @@
 BUILD ?= ../build/murphi
-THREADS ?= 2
+THREADS ?= 4
 TIMEOUT ?= 300
 
 .PHONY: all window pipeline bad
@@ -32,4 +32,6 @@ bad:
 	./expect_fail.sh $(BUILD) window FIX_AM_DROP_CONFIRMED "resend of a COUNT the DU confirmed"
 	./expect_fail.sh $(BUILD) pipeline FIX_RING_FROM_WALKED "ring entry overwritten before the walker read it"
 	./expect_fail.sh $(BUILD) pipeline FIX_TICKETS_PER_DU "deadlock"
-	./expect_fail.sh $(BUILD) pipeline FIX_RESERVES_FIRST "free map cleared while the builder holds a slot"
+	./expect_fail.sh $(BUILD) pipeline FIX_RESERVES_FIRST 'invariant "ring pointers in order" failed'
+	./expect_fail.sh $(BUILD) pipeline FIX_REPORT_WAITS_FOR_COMMIT "trim walker read an unwritten ring entry"
+	./expect_fail.sh $(BUILD) pipeline FIX_RESEND_COMMITTED "resend read an unwritten ring entry"

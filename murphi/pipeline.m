@@ -9,13 +9,15 @@ const
   BUILDER: 2;                 -- packets between reserve and commit
   META: 2;                    -- requests queued on the meta port
   EGRESS: 2;                  -- packets in flight per DU
-  RESENDS: 1;                 -- reports that name a lost COUNT
+  RESENDS: 1;                 -- resends asked for, by a report or the stall time-out
   QUOTA: 2;                   -- slots one DU may hold
 
   -- fix switches, false brings back the faulty rule
   FIX_RING_FROM_WALKED: true;
   FIX_TICKETS_PER_DU: true;
   FIX_RESERVES_FIRST: true;
+  FIX_REPORT_WAITS_FOR_COMMIT: true;
+  FIX_RESEND_COMMITTED: true;
 
 type
   Bearer: 1..BEARERS;
@@ -56,6 +58,7 @@ type
     pkt: Pkt;                 -- expected contents
     sn: Sn;
     retx: boolean;
+    bypass: boolean;          -- words come from the builder, no slot read
     has_slot: boolean;
     slot: Slot;
   end;
@@ -169,6 +172,25 @@ begin
   meta[nmeta].count := c;
 end;
 
+procedure push_egress(d: Du; c: Count; retx: boolean; bypass: boolean);
+begin
+  negress[d] := negress[d] + 1;
+  egress[d][negress[d]].bearer := d;
+  egress[d][negress[d]].count := c;
+  egress[d][negress[d]].pkt := content[d][c];
+  egress[d][negress[d]].sn := ctx[d].sn;
+  egress[d][negress[d]].retx := retx;
+  egress[d][negress[d]].bypass := bypass;
+  egress[d][negress[d]].has_slot := false;
+  ctx[d].sn := (ctx[d].sn + 1) % NSN;
+  outstanding[d] := outstanding[d] + 1;
+end;
+
+function port_idle(d: Du): boolean;
+begin
+  return negress[d] = 0;
+end;
+
 -- RELEASE PATH
 
 -- A released slot waits for the tickets that were out when it was released.
@@ -176,7 +198,7 @@ end;
 procedure release(s: Slot; d: Du);
 begin
   assert state[s] = OWNED "slot released twice";
-  assert builders[s] = 0 "slot released while the builder holds it";
+  assert builders[s] = 0 "slot released before its commit";
   state[s] := RELEASED;
   for e: Du do
     if FIX_TICKETS_PER_DU & e != d then
@@ -276,26 +298,54 @@ end;
 
 -- WRITE PATH
 
+function can_reserve(b: Bearer; s: Slot): boolean;
+begin
+  return arrived[b] < offered(b) & state[s] = FREE & nbuild < BUILDER
+    & !aborting & ctx[b].flush = IDLE & ring_free(b) & held[b] < QUOTA;
+end;
+
+procedure reserve(b: Bearer; s: Slot);
+begin
+  assert readers[s] = 0 "slot reused while a read is outstanding";
+  state[s] := OWNED;
+  owner[s] := b;
+  held[b] := held[b] + 1;
+  builders[s] := builders[s] + 1;
+  nbuild := nbuild + 1;
+  builder[nbuild].bearer := b;
+  builder[nbuild].count := ctx[b].assign;
+  builder[nbuild].slot := s;
+  builder[nbuild].pkt := arrived[b];
+  builder[nbuild].written := false;
+  content[b][ctx[b].assign] := arrived[b];
+  ctx[b].assign := ctx[b].assign + 1;
+  arrived[b] := arrived[b] + 1;
+end;
+
+-- Credit is not modelled, so a reserve that may bypass may also take the
+-- ordinary path.
 ruleset b: Bearer; s: Slot do
   rule "reserve"
-    arrived[b] < offered(b) & state[s] = FREE & nbuild < BUILDER
-    & !aborting & ctx[b].flush = IDLE & ring_free(b) & held[b] < QUOTA
+    can_reserve(b, s)
   ==>
   begin
-    assert readers[s] = 0 "slot reused while a read is outstanding";
-    state[s] := OWNED;
-    owner[s] := b;
-    held[b] := held[b] + 1;
-    builders[s] := builders[s] + 1;
-    nbuild := nbuild + 1;
-    builder[nbuild].bearer := b;
-    builder[nbuild].count := ctx[b].assign;
-    builder[nbuild].slot := s;
-    builder[nbuild].pkt := arrived[b];
-    builder[nbuild].written := false;
-    content[b][ctx[b].assign] := arrived[b];
-    ctx[b].assign := ctx[b].assign + 1;
-    arrived[b] := arrived[b] + 1;
+    reserve(b, s);
+  end;
+
+  -- The result goes to egress at once and not through the meta port. The
+  -- port is idle, so nothing of the DU is queued ahead of it.
+  rule "reserve and send at once"
+    can_reserve(b, s) & ctx[b].next_new = ctx[b].assign & !ctx[b].has_resend
+    & port_idle(b)
+  ==>
+  var c: Count;
+  begin
+    c := ctx[b].assign;
+    reserve(b, s);
+    ctx[b].next_new := c + 1;
+    push_egress(b, c, false, true);
+    egress[b][negress[b]].has_slot := true;
+    egress[b][negress[b]].slot := s;
   end;
 end;
 
@@ -370,16 +420,10 @@ ruleset d: Du do
       ctx[d].next_new := ctx[d].next_new + 1;
     end;
 
-    if c >= ctx[d].window_low then
-      negress[d] := negress[d] + 1;
-      egress[d][negress[d]].bearer := d;
-      egress[d][negress[d]].count := c;
-      egress[d][negress[d]].pkt := content[d][c];
-      egress[d][negress[d]].sn := ctx[d].sn;
-      egress[d][negress[d]].retx := retx;
-      egress[d][negress[d]].has_slot := false;
-      ctx[d].sn := (ctx[d].sn + 1) % NSN;
-      outstanding[d] := outstanding[d] + 1;
+    -- A resend at or above committed names a bypassed PDU whose slot may not
+    -- be written yet. It is dropped like one below window low.
+    if c >= ctx[d].window_low & (c < ctx[d].committed | !retx | !FIX_RESEND_COMMITTED) then
+      push_egress(d, c, retx, false);
       push_meta(RING_READ, d, c);
     end;
     set_window_low(d);
@@ -389,7 +433,7 @@ end;
 rule "meta port completes"
   nmeta > 0
 ==>
-var m: Meta; e: RingEntry; done: boolean;
+var m: Meta; e: RingEntry; p: Egress; done: boolean; written: boolean;
 begin
   m := meta[1];
   for i := 1 to META - 1 do meta[i] := meta[i + 1]; end;
@@ -397,13 +441,17 @@ begin
   nmeta := nmeta - 1;
 
   e := ring[m.bearer][m.count % ring_size(m.bearer)];
-  assert e.count = m.count "ring entry read is not the one written";
+  written := !isundefined(e.count);
+  if written then written := e.count = m.count; end;
 
   if m.kind = RING_READ then
     done := false;
     for i := 1 to EGRESS do
       if !done & i <= negress[m.bearer] & !egress[m.bearer][i].has_slot then
-        assert egress[m.bearer][i].count = m.count "ring read answers the wrong packet";
+        p := egress[m.bearer][i];
+        assert p.count = m.count & !p.bypass "ring read answers the wrong packet";
+        assert written | !p.retx "resend read an unwritten ring entry";
+        assert written "ring entry read is not the one written";
         egress[m.bearer][i].has_slot := true;
         egress[m.bearer][i].slot := e.slot;
         readers[e.slot] := readers[e.slot] + 1;
@@ -412,6 +460,7 @@ begin
     end;
     assert done "ring read with no packet waiting";
   else
+    assert written "trim walker read an unwritten ring entry";
     assert m.count = ctx[m.bearer].walked "trim read out of order";
     release(e.slot, m.bearer);
     ctx[m.bearer].walked := ctx[m.bearer].walked + 1;
@@ -429,10 +478,14 @@ ruleset d: Du do
     undefine egress[d][EGRESS];
     negress[d] := negress[d] - 1;
 
-    assert state[p.slot] != FREE "slot read after the slot was freed";
-    assert tag[p.slot].bearer = p.bearer & tag[p.slot].count = p.count
-      & tag[p.slot].pkt = p.pkt "slot read returned another PDU";
-    readers[p.slot] := readers[p.slot] - 1;
+    -- A bypass frame takes its words from the builder, whatever SDRAM holds.
+    if !p.bypass then
+      assert state[p.slot] != FREE "slot read after the slot was freed";
+      assert !isundefined(tag[p.slot].count) | !p.retx "resend read an unwritten slot";
+      assert tag[p.slot].bearer = p.bearer & tag[p.slot].count = p.count
+        & tag[p.slot].pkt = p.pkt "slot read returned another PDU";
+      readers[p.slot] := readers[p.slot] - 1;
+    end;
     retire(d);
 
     assert p.sn = next_out_sn[p.bearer] "NR-U SN not consecutive";
@@ -456,9 +509,12 @@ end;
 -- REPORTS, TRIM WALKER, RELEASE
 
 -- A report confirms up to any point in the window and may name one lost COUNT.
+-- It waits while a PDU sent at its reserve is not committed, so that it never
+-- confirms or names a COUNT whose slot and ring entry are not written.
 ruleset b: Bearer; h: Count; lost: Count do
   rule "report"
     !aborting & ctx[b].flush = IDLE & ctx[b].window_low < ctx[b].next_new
+    & (ctx[b].next_new <= ctx[b].committed | !FIX_REPORT_WAITS_FOR_COMMIT)
     & h >= ctx[b].confirmed & h <= ctx[b].next_new
     & (lost = PACKETS | (lost >= ctx[b].window_low & lost < ctx[b].next_new
                          & resends < RESENDS & !ctx[b].has_resend))
@@ -475,7 +531,19 @@ ruleset b: Bearer; h: Count; lost: Count do
   end;
 end;
 
+-- The stall time-out has no time here, so it may resend window low as soon as
+-- the window holds a PDU. It takes the run's one lost COUNT.
 ruleset b: Bearer do
+  rule "stall time-out resends window low"
+    !aborting & ctx[b].flush = IDLE & ctx[b].window_low < ctx[b].next_new
+    & !ctx[b].has_resend & resends < RESENDS
+  ==>
+  begin
+    ctx[b].resend := ctx[b].window_low;
+    ctx[b].has_resend := true;
+    resends := resends + 1;
+  end;
+
   rule "trim walker reads"
     !aborting & ctx[b].walk_issued < ctx[b].window_low & nmeta < META
   ==>
@@ -544,7 +612,7 @@ begin
   undefine meta; nmeta := 0;
   for d: Du do
     for i := 1 to EGRESS do
-      if i <= negress[d] & egress[d][i].has_slot then
+      if i <= negress[d] & egress[d][i].has_slot & !egress[d][i].bypass then
         readers[egress[d][i].slot] := readers[egress[d][i].slot] - 1;
       end;
     end;
@@ -589,8 +657,20 @@ end;
 invariant "ring pointers in order"
   forall b: Bearer do
     ctx[b].walked <= ctx[b].walk_issued & ctx[b].walk_issued <= ctx[b].window_low
-    & ctx[b].window_low <= ctx[b].committed & ctx[b].next_new <= ctx[b].committed
-    & ctx[b].committed <= ctx[b].assign
+    & (ctx[b].window_low <= ctx[b].next_new | ctx[b].flush = WALKING)
+    & ctx[b].next_new <= ctx[b].assign
+    & ctx[b].walked <= ctx[b].committed & ctx[b].committed <= ctx[b].assign
+  end;
+
+-- The report wait is what holds this. With the wait off the invariant is not
+-- checked, so that the run goes on to the read of an unwritten entry.
+invariant "window low at or below committed"
+  FIX_REPORT_WAITS_FOR_COMMIT -> forall b: Bearer do ctx[b].window_low <= ctx[b].committed end;
+
+-- A flush walks up to committed, past next new.
+invariant "flush window"
+  forall b: Bearer do
+    ctx[b].flush != WALKING | ctx[b].window_low = ctx[b].committed
   end;
 
 invariant "slot quota"

@@ -7,6 +7,7 @@ const
   QUEUE: 2;                   -- lost-range queue entries
   HISTORY: 2;                 -- run-history records
   RANGES: 2;                  -- lost NR-U SN ranges in one report
+  PIECES: 4;                  -- COUNT pieces one report can map to
   DBS_MAX: 2;                 -- desired buffer size, in PDUs
   LOSSES: 2;
   REPEATS: 1;
@@ -232,84 +233,108 @@ begin
   queue[queued].last := last;
 end;
 
--- Lost COUNTs are collected as a bit set, then queued as runs. The remainder of
--- a report that does not fit is merged into the last free entry.
-procedure queue_lost(lostset: array [Entry] of boolean);
-var runs: 0..PACKETS; run_first: array [1..PACKETS] of Count;
-    run_last: array [1..PACKETS] of Count; keep: 0..PACKETS;
+-- Each run of the history that a lost range covers gives one piece, and the
+-- pieces are queued in report order without merging, so one COUNT can be
+-- queued twice. Pieces that do not fit go into the last free entry as one
+-- range from the lowest to the highest COUNT left.
+procedure queue_pieces(npieces: 0..PIECES; first: array [1..PIECES] of Count;
+                       last: array [1..PIECES] of Count);
+var keep: 0..PIECES; low: Count; high: Count;
 begin
-  runs := 0;
-  for c := 0 to PACKETS - 1 do
-    if lostset[c] then
-      if c = 0 | !lostset[c - 1] then
-        runs := runs + 1;
-        run_first[runs] := c;
-      end;
-      run_last[runs] := c;
-    end;
-  end;
-  if runs = 0 then return; end;
+  if npieces = 0 then return; end;
 
-  if runs <= QUEUE - queued then
-    keep := runs;
+  if npieces <= QUEUE - queued then
+    keep := npieces;
   else
     keep := QUEUE - queued - 1;
   end;
-  for i := 1 to PACKETS do
-    if i <= keep then push_range(run_first[i], run_last[i]); end;
+  for i := 1 to PIECES do
+    if i <= keep then push_range(first[i], last[i]); end;
   end;
-  if keep < runs then
-    push_range(run_first[keep + 1], run_last[runs]);
-  end;
-end;
-
--- A lost NR-U SN maps through the newest record at or below it. One older
--- than every record kept sends the whole window again.
-procedure map_sn(s: Sn; var lostset: array [Entry] of boolean; var rewind: boolean);
-var c: Count; found: boolean;
-begin
-  found := false;
-  for i := 1 to recorded do
-    if !found & history[i].sn <= s then
-      c := history[i].count + (s - history[i].sn);
-      found := true;
+  if keep < npieces then
+    low := PACKETS; high := -1;
+    for i := 1 to PIECES do
+      if i > keep & i <= npieces then
+        low := min(low, first[i]);
+        high := max(high, last[i]);
+      end;
     end;
+    push_range(low, high);
   end;
-
-  if !found then
-    assert history_lost "run history has no record for an NR-U SN";
-    rewind := true;
-    return;
-  end;
-
-  assert c = sent_count[s] "run history maps an NR-U SN to the wrong COUNT";
-  if c >= window_low & c < next_new then lostset[c] := true; end;
 end;
 
+-- A lost NR-U SN maps through the newest record at or below it. A range that
+-- starts below every record kept sends the whole window again, and the later
+-- ranges of the report are not mapped.
 procedure map_ranges(r: Report);
-var lostset: array [Entry] of boolean; rewind: boolean;
+var npieces: 0..PIECES; first: array [1..PIECES] of Count;
+    last: array [1..PIECES] of Count; run: 0..HISTORY; previous: 0..HISTORY;
+    c: Count; rewind: boolean; twice: boolean; keep: 0..PIECES;
 begin
-  for i: Entry do lostset[i] := false; end;
+  npieces := 0;
   rewind := false;
 
   for k := 1 to RANGES do
-    if k <= r.nranges then
+    if k <= r.nranges & !rewind then
       assert r.ranges[k].last < next_sn & r.ranges[k].first <= r.ranges[k].last
         "report names an NR-U SN never sent";
+      previous := 0;
       for s := 0 to MAXSN - 1 do
-        if s >= r.ranges[k].first & s <= r.ranges[k].last then
-          map_sn(s, lostset, rewind);
+        if !rewind & s >= r.ranges[k].first & s <= r.ranges[k].last then
+          run := 0;
+          for i := 1 to recorded do
+            if run = 0 & history[i].sn <= s then run := i; end;
+          end;
+
+          if run = 0 then
+            assert history_lost "run history has no record for an NR-U SN";
+            rewind := true;
+          else
+            c := history[run].count + (s - history[run].sn);
+            assert c = sent_count[s] "run history maps an NR-U SN to the wrong COUNT";
+            if run != previous then
+              assert npieces < PIECES "model out of report pieces";
+              npieces := npieces + 1;
+              first[npieces] := c;
+              previous := run;
+            end;
+            last[npieces] := c;
+          end;
         end;
       end;
     end;
   end;
 
   if rewind then
-    for i := 0 to PACKETS - 1 do
-      if i >= window_low & i < next_new then lostset[i] := true; end;
+    assert npieces < PIECES "model out of report pieces";
+    npieces := npieces + 1;
+    first[npieces] := window_low;
+    last[npieces] := next_new - 1;
+  end;
+
+  -- clip to the window, drop empty pieces
+  keep := 0;
+  for i := 1 to PIECES do
+    if i <= npieces then
+      if max(first[i], window_low) <= min(last[i], next_new - 1) then
+        keep := keep + 1;
+        first[keep] := max(first[i], window_low);
+        last[keep] := min(last[i], next_new - 1);
+      end;
     end;
   end;
-  queue_lost(lostset);
+
+  twice := false;
+  for i := 1 to PIECES do
+    for j := 1 to PIECES do
+      if i < j & j <= keep then
+        if first[i] <= last[j] & first[j] <= last[i] then twice := true; end;
+      end;
+    end;
+  end;
+  cover twice "one report queues a COUNT twice";
+
+  queue_pieces(keep, first, last);
 end;
 
 procedure take_report(r: Report);

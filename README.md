@@ -107,8 +107,8 @@ Each item names its reason and where it is recorded.
 - **A COUNT named by two frames of one report is resent twice.** The card
   queues a report's lost ranges piece by piece, so a report that names both
   the first frame and a resend of one COUNT queues it twice. The UE's PDCP
-  drops the duplicate. The Murphi window model gathers lost COUNTs as a set
-  and does not cover this.
+  drops the duplicate. The Murphi window model queues the pieces the same way
+  and reaches this case without a failing check.
 - **bearer_ctx is over its estimate**: about 9,500 logic cells and 46 EBRs
   against 5,000 and 40, and an operation takes 7 cycles (11.9 M per second;
   10.05 M per second used at 64-byte line rate with 2,048 bearers). The
