@@ -267,9 +267,8 @@ Instance paths start below ``hirta_top``, and ``macK`` stands for ``mac0`` to
      - ``clk_125``
      - frame FIFO
      - ``macK.cdc_tx_fifo``
-     - frames to send, 1,024 words of 36 bits with end and abort marks
-       (``mac_tx_fifo``); a frame given with ``tx_cut`` crosses word by word
-       once 143 words are in
+     - frames to send, 1,024 words of 35 bits with end marks
+       (``mac_tx_fifo``); a frame crosses once its last word is in
    * - ``clk_125``
      - ``clk_pkt``
      - two levels
@@ -356,11 +355,11 @@ committed frames forward (``cdc_wr_frames``) and the words and frames read
 back (``cdc_rd_words``, ``cdc_rd_frames``). The read side reads the word
 memory and the descriptor memory (``cdc_desc_mem``) only for frames whose
 count has crossed. The TX FIFO of each MAC (``mac_tx_fifo``, instance
-``cdc_tx_fifo``) passes its write pointer forward as a gray count as well (``cdc_wr_ptr``), because the
-pointer only moves forward by one word a cycle, beside the count of frames
-that may start (``cdc_wr_starts``). A start is published a cycle after the
-word that allows it, so the read side never sees a start before that word's
-pointer, and it reads only words whose pointer has crossed.
+``cdc_tx_fifo``) has no descriptors. It passes forward the count of frames
+whose last word is written (``cdc_wr_frames``) and back the words and frames
+read (``cdc_rd_ptr``, ``cdc_rd_frames``). The read side begins a frame only
+once its count has crossed and follows it to the end mark stored with its
+last word.
 
 A toggle (``cdc_pulse``) holds one event in flight and one waiting, with
 ``cdc_req`` forward and ``cdc_ack`` back. A held bus is captured by flops

@@ -780,7 +780,9 @@ only when every coverage point on it was hit. Four files are under 90%:
 * ``mac_tx.v`` (80.0%): the padding of a frame under 60 bytes, which no
   frame of the card needs (DL USER DATA frames are longer and injected
   frames under 60 bytes are refused), and the underrun end with TX_ER, which
-  the egress design never lets happen (lines 39, 94, 110 to 134, 173, 174).
+  the egress design never let happen (lines 39, 94, 110 to 134, 173, 174).
+  The underrun end has since been removed, because every frame now starts
+  only once it is whole in the TX FIFO.
 * ``stream_slice.v`` (70.6%): the spare register, which holds a word only
   when the consumer stalls while a word is taken; the builder never stalls
   the SDU slice in the runs (lines 40 to 50).

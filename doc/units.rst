@@ -141,13 +141,6 @@ Port 0 faces the core (N3). Ports 1 to 3 face DU 1 to DU 3.
    * - ``tx_*``
      - stream
      - ``clk_pkt``, frame without FCS; padded to 60 bytes and FCS added
-   * - ``tx_cut``
-     - 1
-     - ``clk_pkt``, with the first word of a frame: the frame may start
-       before its last word is in
-   * - ``tx_level``
-     - 11
-     - ``clk_pkt``, words in the TX FIFO not yet taken by the transmitter
    * - ``tx_idle``
      - 1
      - ``clk_pkt``, TX FIFO empty and transmitter idle
@@ -160,25 +153,23 @@ Port 0 faces the core (N3). Ports 1 to 3 face DU 1 to DU 3.
        full, runt or over 1,522 bytes)
 
 The RX FIFO (4 KB) commits a frame only on a good FCS. The TX FIFO
-(``mac_tx_fifo``, 1,024 words) starts a frame once its last word is in, or,
-for a frame given with ``tx_cut``, once 143 of its words are in
-(``CUT_WORDS``). Every word carries its own end mark, so the transmitter
-follows a frame that is still being written. A writer that sets ``tx_cut``
-must then keep the frame ahead of the wire, one word per 32 ns on average;
-the egress does this (section Egress), and a writer that cannot must leave
-``tx_cut`` low. ``tx_ready`` is low while the transmitter is in reset.
+(``mac_tx_fifo``, 1,024 words) is store and forward: a frame starts only
+once its last word is in, so the transmitter never waits for a word inside
+a frame. Every word carries its own end mark. The block RAM output goes
+straight into an output register, and the read side fetches the next word
+of a frame while the transmitter sends the current one, at most one word
+every two ``clk_125`` cycles against one every four on the wire.
+``tx_ready`` is low while the transmitter is in reset.
 
-A cut-through frame whose next word is missing when the transmitter needs
-it ends at once with TX_ER on one byte, and its remaining words are dropped
-as they arrive. A ``clk_pkt`` reset closes a frame being written with an
-abort word. A frame that had not started is then dropped unsent, and one
-already on the wire ends with TX_ER. A transmitter reset drops every frame
-that had started before the reset ended, words still to come included.
-Under Verilator ``mac_tx`` stops the run with an error when its FIFO is
-empty inside a frame.
+A ``clk_pkt`` reset drops the frame being written, which the transmitter
+has not seen. A transmitter reset drops every frame committed before the
+reset ended, the one on the wire included. Under Verilator ``mac_tx`` stops
+the run with an error when its FIFO is empty inside a frame, and
+``mac_tx_fifo`` when it reads a word of a frame whose last word is not yet
+written.
 Each ``tx_*`` input is driven by a ``tx_merge`` (see the inject buffer),
-which passes ``tx_cut`` for encapsulator frames and holds it low for
-injected frames, so those are always sent store and forward.
+which hands the port between encapsulator and injected frames only at frame
+boundaries.
 
 The DDR registers of the RGMII pins sit in ``mac_rgmii_io``, one per PHY,
 which ``hirta_top`` places beside each MAC. TXC leaves through an ODDRX1F

@@ -145,10 +145,6 @@ module hirta_top (
     wire [3:0]   mac_tx_valid, mac_tx_ready, mac_tx_last;
     wire [127:0] mac_tx_data;
     wire [7:0]   mac_tx_empty;
-    wire [3:0]   mac_tx_cut, egress_tx_cut;
-    /* verilator lint_off UNUSEDSIGNAL */ // N3 has no encapsulator
-    wire [43:0]  tx_level;
-    /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_off UNUSEDSIGNAL */ // N3 has no egress scheduler
     wire [3:0]   tx_idle;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -212,8 +208,6 @@ module hirta_top (
         .tx_data      (mac_tx_data[31:0]),
         .tx_last      (mac_tx_last[0]),
         .tx_empty     (mac_tx_empty[1:0]),
-        .tx_cut       (mac_tx_cut[0]),
-        .tx_level     (tx_level[10:0]),
         .tx_idle      (tx_idle[0]),
         .rx_alive     (rx_alive[0]),
         .ev_rx_good   (ev_rx_good[0]),
@@ -227,7 +221,6 @@ module hirta_top (
     assign egress_tx_data[31:0] = 32'd0;
     assign egress_tx_last[0]    = 1'b0;
     assign egress_tx_empty[1:0] = 2'd0;
-    assign egress_tx_cut        = 4'b0000;
 
     // PHY 1 (DU 1)
     wire [7:0] phy1_rx_pair;
@@ -274,8 +267,6 @@ module hirta_top (
         .tx_data      (mac_tx_data[63:32]),
         .tx_last      (mac_tx_last[1]),
         .tx_empty     (mac_tx_empty[3:2]),
-        .tx_cut       (mac_tx_cut[1]),
-        .tx_level     (tx_level[21:11]),
         .tx_idle      (tx_idle[1]),
         .rx_alive     (rx_alive[1]),
         .ev_rx_good   (ev_rx_good[1]),
@@ -329,8 +320,6 @@ module hirta_top (
         .tx_data      (mac_tx_data[95:64]),
         .tx_last      (mac_tx_last[2]),
         .tx_empty     (mac_tx_empty[5:4]),
-        .tx_cut       (mac_tx_cut[2]),
-        .tx_level     (tx_level[32:22]),
         .tx_idle      (tx_idle[2]),
         .rx_alive     (rx_alive[2]),
         .ev_rx_good   (ev_rx_good[2]),
@@ -384,8 +373,6 @@ module hirta_top (
         .tx_data      (mac_tx_data[127:96]),
         .tx_last      (mac_tx_last[3]),
         .tx_empty     (mac_tx_empty[7:6]),
-        .tx_cut       (mac_tx_cut[3]),
-        .tx_level     (tx_level[43:33]),
         .tx_idle      (tx_idle[3]),
         .rx_alive     (rx_alive[3]),
         .ev_rx_good   (ev_rx_good[3]),
@@ -969,7 +956,6 @@ module hirta_top (
                 .in_data      (egress_tx_data[32*tx +: 32]),
                 .in_last      (egress_tx_last[tx]),
                 .in_empty     (egress_tx_empty[2*tx +: 2]),
-                .in_cut       (egress_tx_cut[tx]),
                 .inject_valid (inject_valid[tx]),
                 .inject_ready (inject_ready[tx]),
                 .inject_data  (inject_data),
@@ -979,8 +965,7 @@ module hirta_top (
                 .tx_ready     (mac_tx_ready[tx]),
                 .tx_data      (mac_tx_data[32*tx +: 32]),
                 .tx_last      (mac_tx_last[tx]),
-                .tx_empty     (mac_tx_empty[2*tx +: 2]),
-                .tx_cut       (mac_tx_cut[tx])
+                .tx_empty     (mac_tx_empty[2*tx +: 2])
             );
         end
     endgenerate

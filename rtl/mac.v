@@ -31,8 +31,6 @@ module mac #(
     input  wire [31:0] tx_data,
     input  wire        tx_last,
     input  wire [1:0]  tx_empty,
-    input  wire        tx_cut,         // with the first word: may start before its last word is in
-    output wire [10:0] tx_level,       // words in the TX FIFO
 
     output reg         tx_idle,
     output reg         rx_alive,
@@ -130,7 +128,6 @@ module mac #(
     wire [31:0] tx_rd_data;
     wire        tx_rd_last;
     wire [1:0]  tx_rd_tail;
-    wire        tx_rd_abort;
     wire        tx_busy;
     wire        tx_frame;
     wire        tx_busy_pkt;
@@ -149,9 +146,7 @@ module mac #(
         .wr_data    (tx_data),
         .wr_last    (tx_last),
         .wr_tail    (tx_empty),
-        .wr_cut     (tx_cut),
         .wr_drained (tx_drained),
-        .wr_level   (tx_level),
         .rd_clk     (clk_125),
         .rd_por     (por_tx),
         .rd_rst     (tx_reset),
@@ -159,8 +154,7 @@ module mac #(
         .rd_ready   (tx_rd_ready),
         .rd_data    (tx_rd_data),
         .rd_last    (tx_rd_last),
-        .rd_tail    (tx_rd_tail),
-        .rd_abort   (tx_rd_abort)
+        .rd_tail    (tx_rd_tail)
     );
 
     assign tx_ready = tx_fifo_ready && !tx_reset_pkt;
@@ -173,7 +167,6 @@ module mac #(
         .rd_data  (tx_rd_data),
         .rd_last  (tx_rd_last),
         .rd_tail  (tx_rd_tail),
-        .rd_abort (tx_rd_abort),
         .txd      (rgmii_txd),
         .tx_ctl   (rgmii_tx_ctl),
         .busy     (tx_busy),

@@ -10,7 +10,6 @@ module mac_tx (
     input  wire [31:0] rd_data,
     input  wire        rd_last,
     input  wire [1:0]  rd_tail,
-    input  wire        rd_abort,
 
     output reg  [7:0]  txd,          // [3:0] rising edge, [7:4] falling edge
     output reg  [1:0]  tx_ctl,       // [0] rising edge, [1] falling edge
@@ -23,8 +22,7 @@ module mac_tx (
                      S_DATA = 3'd2,
                      S_PAD  = 3'd3,
                      S_FCS  = 3'd4,
-                     S_GAP  = 3'd5,
-                     S_SKIP = 3'd6;
+                     S_GAP  = 3'd5;
 
     reg  [2:0]  state;
     reg  [3:0]  step;
@@ -48,14 +46,8 @@ module mac_tx (
     assign crc_byte = ~crc[7:0];
     assign busy     = state != S_IDLE;
 
-    // A cut-through frame can find its next word missing, or an abort word
-    // in its place after a clk_pkt reset. The frame then ends with TX_ER on
-    // one byte, so the PHY sends an error symbol and the DU drops it, and
-    // the rest of its words are thrown away as they arrive. A frame whose
-    // first word carries the abort mark never started and is dropped unsent.
-    wire next_missing = !rd_valid || rd_abort;
-    reg  skip_wait;
-
+    // A frame starts only once its last word is in the FIFO, so every next
+    // word is taken without a look at rd_valid.
     always @(posedge clk)
         if (rst) begin
             state    <= S_IDLE;
@@ -64,7 +56,6 @@ module mac_tx (
             tx_ctl   <= 2'b00;
             ev_frame <= 1'b0;
             step     <= 4'd0;
-            skip_wait <= 1'b0;
         end else begin
             rd_ready <= 1'b0;
             ev_frame <= 1'b0;
@@ -73,10 +64,7 @@ module mac_tx (
                 S_IDLE: begin
                     txd    <= 8'h00;
                     tx_ctl <= 2'b00;
-                    if (rd_valid && rd_abort) begin
-                        state     <= S_SKIP;
-                        skip_wait <= 1'b0;
-                    end else if (rd_valid) begin
+                    if (rd_valid) begin
                         state <= S_PRE;
                         step  <= 4'd0;
                     end
@@ -107,13 +95,6 @@ module mac_tx (
                     if (word_left != 2'd0) begin
                         word      <= {word[23:0], 8'h00};
                         word_left <= word_left - 1'b1;
-                    end else if (!word_last && next_missing) begin
-                        txd       <= 8'h00;
-                        tx_ctl    <= 2'b01;
-                        rd_ready  <= rd_valid;
-                        skip_wait <= rd_valid;
-                        state     <= rd_valid ? S_GAP : S_SKIP;
-                        step      <= 4'd0;
                     end else if (!word_last) begin
                         rd_ready  <= 1'b1;
                         word      <= rd_data;
@@ -152,22 +133,6 @@ module mac_tx (
                     step   <= step + 1'b1;
                     if (step == 4'd11)
                         state <= S_IDLE;
-                end
-
-                // A word popped here leaves the FIFO's output a cycle later,
-                // so every other cycle is skipped.
-                S_SKIP: begin
-                    txd       <= 8'h00;
-                    tx_ctl    <= 2'b00;
-                    skip_wait <= 1'b0;
-                    if (rd_valid && !skip_wait) begin
-                        rd_ready  <= 1'b1;
-                        skip_wait <= 1'b1;
-                        if (rd_last) begin
-                            state <= S_GAP;
-                            step  <= 4'd0;
-                        end
-                    end
                 end
 
                 default:

@@ -10,7 +10,6 @@ module tx_merge (
     input  wire [31:0] in_data,
     input  wire        in_last,
     input  wire [1:0]  in_empty,
-    input  wire        in_cut,             // with the first word: start before the frame is all in
 
     input  wire        inject_valid,       // host frames
     output wire        inject_ready,
@@ -22,8 +21,7 @@ module tx_merge (
     input  wire        tx_ready,
     output wire [31:0] tx_data,
     output wire        tx_last,
-    output wire [1:0]  tx_empty,
-    output wire        tx_cut
+    output wire [1:0]  tx_empty
 );
 
     // The owner is a register, so the data path passes through one
@@ -35,7 +33,6 @@ module tx_merge (
     assign tx_data      = owner ? inject_data  : in_data;
     assign tx_last      = owner ? inject_last  : in_last;
     assign tx_empty     = owner ? inject_empty : in_empty;
-    assign tx_cut       = !owner && in_cut;
     assign in_ready     = !owner && tx_ready;
     assign inject_ready = owner && tx_ready;
 
