@@ -1,4 +1,8 @@
 BUILD ?= build
+
+# A check that fails leaves no result behind, so the next run checks again
+.DELETE_ON_ERROR:
+
 RTL_DIRS := rtl rtl/cdc
 
 # OUT-OF-CONTEXT TIMING OF ONE UNIT
@@ -58,10 +62,21 @@ $(BUILD)/full/seed%/hold.md: $(BUILD)/full/seed%/route.json scripts/check_hold.p
 $(BUILD)/full/seed%/placement.png: $(BUILD)/full/seed%/route.json scripts/placement_png.py
 	python3 scripts/placement_png.py $< $@ > $(@D)/placement.txt
 
-full: $(BUILD)/full/seed$(SEED)/hirta.bit $(BUILD)/full/seed$(SEED)/crossings.md $(BUILD)/full/seed$(SEED)/hold.md \
-	$(BUILD)/full/seed$(SEED)/placement.png
+# I/O registers that the interface budgets place in the I/O cells, from the RTL
+$(BUILD)/full/io_registers.json: $(BUILD)/full/rtl.stamp scripts/io_registers.tcl
+	cd $(@D) && ROOT=$(CURDIR) yosys -q -l io_registers.log -c $(CURDIR)/scripts/io_registers.tcl
 
-release: $(foreach s,$(SEEDS),$(BUILD)/full/seed$(s)/hirta.bit $(BUILD)/full/seed$(s)/crossings.md $(BUILD)/full/seed$(s)/hold.md)
+$(BUILD)/full/seed%/io_cells.md: $(BUILD)/full/seed%/route.json $(BUILD)/full/io_registers.json scripts/check_io_cells.py
+	python3 scripts/check_io_cells.py $(BUILD)/full/io_registers.json $< --out $@
+
+.PHONY: io-cells
+io-cells: $(BUILD)/full/seed$(SEED)/io_cells.md
+
+full: $(BUILD)/full/seed$(SEED)/hirta.bit $(BUILD)/full/seed$(SEED)/crossings.md $(BUILD)/full/seed$(SEED)/hold.md \
+	$(BUILD)/full/seed$(SEED)/io_cells.md $(BUILD)/full/seed$(SEED)/placement.png
+
+release: $(foreach s,$(SEEDS),$(BUILD)/full/seed$(s)/hirta.bit $(BUILD)/full/seed$(s)/crossings.md \
+	$(BUILD)/full/seed$(s)/hold.md $(BUILD)/full/seed$(s)/io_cells.md)
 
 # TOP-LEVEL TESTBENCH
 TB_SOURCES = $(sort $(wildcard tb/sim/*.cpp tb/proto/*.cpp refmodel/*.cpp))

@@ -333,3 +333,6 @@ write data use OFS1P3DX. The DQ output enables use OFS1P3BX, so DQ powers up
 released. Read data is captured by IFS1P3DX. ``sdram_clk`` leaves through an ODDRX1F on ``clk_sdram``. The RGMII
 inputs enter through IDDRX1F on their RXC, and the outputs, TXC included,
 leave through ODDRX1F on ``clk_125``.
+The QSPI read nibble leaves through OFS1P3DX on ``qspi_sck``. ``make full``
+checks on every routed seed that each of these registers is packed in the
+I/O cell of its pad (``io_budget.rst``, I/O cell check).

@@ -1,0 +1,421 @@
+RGMII, MDIO and reference clock budget
+======================================
+
+The four PHY ports run RGMII at 1 Gb/s, so data moves on both edges of a
+125 MHz clock. Receive data enters IDDRX1F registers in the I/O cells,
+clocked by the PHY's RXC, which comes in on the PCLKT pin of its bank and is
+put on a global network by a DCCA. Transmit data, TX_CTL and TXC leave
+ODDRX1F registers in the I/O cells on ``clk_125``. The two MDIO buses are slow
+and run from fabric flip-flops on ``clk_pkt``. The 25 MHz oscillator feeds
+the PLL that makes ``clk_125``, ``clk_sdram`` and ``clk_pkt``
+(``clocks.rst``). The SDRAM and QSPI interfaces have budgets of their own
+(``sdram_budget.rst``, ``qspi_budget.rst``).
+
+Each figure names its source:
+
+* nextpnr: a routed delay of the seed-1 image of run 08 (73957bf), read with
+  ``scripts/io_delays.py`` (below) or taken from that run's timing report;
+* assumed, database: the Trellis timing database for speed grade 8, from which
+  nextpnr builds its timing model, given as minimum to maximum. These are the
+  tools' figures, not measurements, and must be checked against the family
+  data sheet;
+* assumed: a board, PHY or part figure that no run of ours has produced.
+
+nextpnr gives the DCCA and the global network no delay at all, so every clock
+insertion beyond the route into the DCCA is assumed.
+
+RGMII receive
+-------------
+
+Each IDDRX1F takes the rising-edge nibble into Q0 and the falling-edge
+nibble into Q1. ``mac_rgmii_io`` instantiates no delay element, and the routed
+I/O cells have ``DEL_VALUE`` 0, so the data reaches the register through the
+input buffer alone. The clock reaches it through the input buffer, the route
+to the DCCA and the global network. The capture point is therefore fixed by
+the clock insertion I, the clock path less the data path. The routed figures
+are the same on all four ports (see the port table below).
+
+.. list-table:: Receive paths
+   :header-rows: 1
+
+   * - Item
+     - Min (ns)
+     - Max (ns)
+     - Source
+   * - input buffer, LVCMOS25, pad to PADDI
+     - 0.826
+     - 0.876
+     - assumed, database
+   * - data, PADDI to IDDRX1F
+     - 0.05
+     - 0.05
+     - nextpnr
+   * - RXC, PCLKT pin to DCCA
+     - 0.25
+     - 0.25
+     - nextpnr
+   * - RXC, DCCA and global network to the I/O cell (G)
+     - 1.0
+     - 2.0
+     - assumed (nextpnr gives 0)
+   * - IDDRX1F setup, hold
+     - 0.305, 0.197
+     -
+     - assumed, database
+   * - RXC against RXD trace mismatch
+     - −0.1
+     - 0.1
+     - assumed
+
+The data path is 0.876 to 0.926 ns and the clock path 2.076 to 3.126 ns, so
+I is 1.15 to 2.25 ns. Referred to the card's pins, the card needs each data
+bit valid from I\ :sub:`min` − 0.305 = 0.845 ns after the RXC edge until
+I\ :sub:`max` + 0.197 = 2.447 ns after it.
+
+Two PHY settings are possible. The figures are those of the RGMII 2.0
+specification, and the PHY's own datasheet must replace them (assumed):
+
+* internal RX delay off: data changes within ±0.5 ns of each RXC edge at the
+  PHY, and RXC is high and low for at least 3.6 ns (45% duty cycle);
+* internal RX delay on: data is valid from 1.2 ns before to 1.2 ns after each
+  RXC edge at the PHY.
+
+With the trace mismatch, the data is valid at the card's pins from 0.6 to
+3.0 ns after the edge with the delay off, and from −1.1 to 1.1 ns with it
+on.
+
+.. list-table:: Receive margin at the card's pins (ns)
+   :header-rows: 1
+
+   * - PHY RX delay
+     - Setup margin
+     - Hold margin
+     - Works for G
+   * - off
+     - 0.845 − 0.6 = 0.245
+     - 3.0 − 2.447 = 0.553
+     - 0.76 to 2.55 ns
+   * - on
+     - 0.845 + 1.1 = 1.945
+     - 1.1 − 2.447 = −1.347
+     - 0.65 ns or less
+
+The budget therefore assumes the PHY's internal RX delay off. The clock
+insertion of the global network then plays the part that the delay would
+play on the PHY side. The setup margin is small and rests wholly on the
+assumed global delay. Below 0.76 ns the delay-off setting fails setup, and
+between 0.65 and 0.76 ns neither setting works. A DELAYG on RXD and RX_CTL
+would make the capture point adjustable, but the RTL has none. The RX delay
+setting must be fixed on the board (strap or PHY register) before the first
+bring-up, and the insertion checked on the board.
+
+.. list-table:: Receive, port by port, with the PHY's RX delay off
+   :header-rows: 1
+
+   * - Port
+     - RXC ball, bank
+     - RXC to DCCA (ns, nextpnr)
+     - RXD and RX_CTL into the I/O logic (ns, nextpnr)
+     - Setup, hold margin (ns)
+   * - ``phy0`` (N3)
+     - F2, 7
+     - 0.25
+     - 0.05
+     - 0.245, 0.553
+   * - ``phy1`` (DU 1)
+     - H2, 6
+     - 0.25
+     - 0.05
+     - 0.245, 0.553
+   * - ``phy2`` (DU 2)
+     - J20, 2
+     - 0.25
+     - 0.05
+     - 0.245, 0.553
+   * - ``phy3`` (DU 3)
+     - L19, 3
+     - 0.25
+     - 0.05
+     - 0.245, 0.553
+
+RGMII transmit
+--------------
+
+TXD, TX_CTL and TXC each leave an ODDRX1F on ``clk_125``. TXC is the ODDRX1F
+with D0 = 1 and D1 = 0, so it changes on the same ``clk_125`` edges as the
+data, through the same kind of register and buffer. TXC is therefore edge
+aligned with the data, and the PHY's internal TX delay is required. The
+PHY delays TXC by about 2 ns inside (assumed) and samples in the middle of
+each bit, as the testbench's PHY model does.
+
+.. list-table:: Transmit paths
+   :header-rows: 1
+
+   * - Item
+     - Min (ns)
+     - Max (ns)
+     - Source
+   * - ODDRX1F clock to output
+     - 0.739
+     - 0.743
+     - assumed, database
+   * - output buffer, LVCMOS25
+     - 1.736
+     - 1.766
+     - assumed, database
+   * - ``clk_125`` to pad, total
+     - 2.475
+     - 2.509
+     -
+   * - ``clk_125`` skew between the I/O cells of one port
+     - −0.1
+     - 0.1
+     - assumed (nextpnr gives 0)
+   * - TXC against TXD trace mismatch
+     - −0.1
+     - 0.1
+     - assumed
+
+Data and TXC differ by at most 0.034 + 0.1 + 0.1 = 0.234 ns at the PHY's pins.
+With its TX delay on, the PHY accepts data that changes within ±0.5 ns of each
+TXC edge at its pins (assumed, RGMII 2.0), so the margin is 0.266 ns on
+either side. With the delay off the PHY would need the data valid about 1 ns
+before and after each edge, which an edge-aligned TXC cannot give, so the TX
+delay must be on. TXC high and low times are those of ``clk_125``, 4.0 ns each
+from the even CLKOP divider (assumed within the 45 to 55% that RGMII allows).
+
+MDIO
+----
+
+Each ``mdio_master`` toggles MDC every 17 ``clk_pkt`` cycles, so MDC runs at
+``clk_pkt`` / 34 = 2.45 MHz with a period of 408 ns and high and low times of
+204 ns. MDC and the MDIO output are fabric flip-flops on ``clk_pkt``, and the
+MDIO output changes on the same ``clk_pkt`` edge as the falling edge of MDC.
+
+.. list-table:: MDIO figures
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - MDC period, high and low time, minimum
+     - 400 ns, 160 ns
+     - assumed, IEEE 802.3 clause 22
+   * - MDIO setup and hold at the PHY around MDC rising
+     - 10 ns, 10 ns
+     - assumed, clause 22
+   * - PHY output delay after MDC rising
+     - 0 to 300 ns
+     - assumed, clause 22
+   * - flip-flop clock to pad buffer, MDC left and right
+     - 2.23 to 2.30 ns, 3.83 to 3.89 ns
+     - nextpnr
+   * - flip-flop clock to pad buffer, MDIO out left and right
+     - 2.17 to 2.23 ns, 4.32 to 4.38 ns
+     - nextpnr
+   * - pad to synchronizer route, MDIO in left and right
+     - 1.99 ns, 3.28 ns
+     - nextpnr
+   * - output and input buffer, LVCMOS25
+     - 1.74 to 1.77 ns, 0.83 to 0.88 ns
+     - assumed, database
+   * - board trace each way, MDC against MDIO
+     - 0.5 to 1.0 ns, ±0.5 ns
+     - assumed
+   * - oscillator
+     - ±50 ppm
+     - assumed
+
+The MDC period is 408 ns against 400 ns, a margin of 8 ns that the oscillator
+changes by 0.02 ns, and the high and low times keep 44 ns over 160 ns.
+
+On a write the card changes MDIO with the falling edge of MDC. The two paths
+differ by at most 0.55 ns at the card's pins and by 1.05 ns at the PHY, so the
+PHY sees about 203 ns of setup and of hold against 10 ns. The first bit is on
+the pin from the start of the frame, 204 ns before the first rising edge.
+
+On a read the card releases MDIO with the falling edge of MDC that starts the
+turnaround. The enable goes from a flip-flop through an inverter LUT to the
+pad, a fabric path of a few ns (the LUT alone is up to 4.4 ns from the pad,
+nextpnr), and the output buffer is off 1.94 ns later (assumed, database), long
+before the PHY drives the second turnaround bit after the next rising edge.
+The read data is taken from the synchronizer (``cdc_mdio_i``) as MDC rises,
+and the synchronizer shows the pin as it was two ``clk_pkt`` cycles earlier.
+The pin is therefore sampled 384 ns after the previous rising edge of the MDC
+flip-flop. Setup is taken on the slower right bus and hold on the faster left
+bus:
+
+* setup: MDC reaches the PHY at most 3.89 + 1.77 + 1.0 = 6.7 ns after the
+  flip-flop's clock edge, the PHY drives within 300 ns and the bit reaches
+  the synchronizer 1.0 + 0.88 + 3.28 = 5.2 ns later, at 311.8 ns, so the
+  margin is 72 ns;
+* hold: the PHY keeps the bit until the next rising edge reaches it, at least
+  408 + 2.23 + 1.74 + 0.5 = 412.5 ns on the left bus, and the change takes
+  another 3.3 ns to the synchronizer, so the card samples at least 31 ns
+  before the bit changes.
+
+nextpnr does not time these pad paths, and the first flip-flop is a
+synchronizer, but the figures above keep every sample far from a change.
+
+Reference clock and PLL
+-----------------------
+
+``clk_25m`` enters on A6, the input of the upper-left PLL, at LVCMOS33. The
+LPF gives it 25 MHz, and nextpnr derives the three PLL outputs from the
+dividers. Neither the LPF nor nextpnr carries any jitter, so every timing
+report of the card is without jitter and the jitter must fit in the slack.
+The same pin also drives the root reset counter through a DCCA, 2.80 ns from
+the pad (nextpnr).
+
+.. list-table:: Reference and PLL assumptions
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - oscillator frequency, duty cycle
+     - 25 MHz ± 50 ppm, 40 to 60%
+     - assumed
+   * - oscillator period jitter
+     - 0.1 ns peak to peak
+     - assumed
+   * - PLL input jitter tolerance at a 25 MHz PFD
+     - 0.4 ns peak to peak
+     - assumed
+   * - PLL output period jitter, 125 and 83.33 MHz
+     - 0.15 ns peak to peak
+     - assumed
+   * - PLL lock time
+     - 15 ms at most
+     - assumed
+
+The reference keeps 0.3 ns of its jitter tolerance. The PLL's output jitter
+comes out of these slacks:
+
+* fabric timing: the least slack over the four seeds of run 08 is 0.70 ns on
+  ``clk_125`` (136.93 MHz, seed 3) and 1.13 ns on ``clk_pkt`` (92.02 MHz,
+  seed 4), which leaves 0.55 ns and 0.98 ns;
+* SDRAM: ``clk_125`` and ``clk_sdram`` come from one VCO, and the SDRAM budget
+  has no jitter term. At the nominal phase the least margin there is 1.07 ns
+  (read setup), which leaves 0.92 ns;
+* RGMII transmit: TXC and data leave on the same edges, so jitter moves them
+  together and the PHY sees it as TXC jitter;
+* RGMII receive, QSPI and MDIO do not use the PLL's edges at their pins.
+
+The PLL's RST input is tied low. LOCK goes to ``reset_ctrl`` and, through a
+synchronizer, to the host status word. In ``reset_ctrl`` a low LOCK asserts the
+root reset at once, and the root reset is released 1,024 ``clk_25m`` cycles
+(41 µs) after LOCK has stayed high. If LOCK chatters while the PLL acquires,
+each drop restarts that count, so no domain leaves reset before lock has held
+for 41 µs. The card is ready at most 15 ms and
+41 µs after the oscillator is stable and ``reset_n`` is high. A phase step of
+``clk_sdram`` moves CLKOS only, while the feedback is taken from CLKOP, so it
+is assumed not to disturb LOCK.
+
+I/O cell check
+--------------
+
+The RGMII budget above and the SDRAM and QSPI budgets assume that the
+interface registers sit in the I/O cells, with nothing of the fabric between pad and
+register. nextpnr packs a register into an I/O cell only when it can and
+otherwise leaves it in a slice without a warning, so ``make full`` and
+``make release`` check every routed seed (``make io-cells SEED=n`` runs the
+check alone). The result is ``build/full/seedn/io_cells.md``, which is written
+only when the check passes.
+
+The list of registers comes from the RTL. ``scripts/io_registers.tcl``
+elaborates and flattens ``hirta_top`` with the ECP5 cells of Yosys as black
+boxes and writes the I/O primitives, pad buffers and tristate buffers.
+``scripts/check_io_cells.py`` follows every IFS1P3, OFS1P3, IDDRX1F and
+ODDRX1F from its pad-side pin, through a BB or a tristate assignment, to its
+port. That gives each pad the registers its budget assumes (input, output or
+tristate register, or a DDR register) and their clock. In the routed image
+(the ``--write`` output of nextpnr) it then requires, for each such pad:
+
+* no fabric cell left under the register's own name (a packed register is
+  merged into the I/O logic cell);
+* the I/O logic at the pad's site in the register's mode, clocked by the
+  expected clock from a DCCA;
+* on an output, pad data or enable taken from the I/O logic only, with
+  nothing on the pad's fabric inputs and no other sink on the register
+  output;
+* on an input, the pad feeding the I/O logic and nothing in the fabric.
+
+An I/O primitive that the check does not handle, a register that reaches its
+port through anything but a pad buffer, a missing file or a structure that it
+cannot read stops the check with an error.
+
+.. list-table:: Result on the four seeds of run 08 (73957bf), each the same
+   :header-rows: 1
+
+   * - Interface
+     - Pads
+     - Registers
+     - By kind
+     - Faults
+   * - QSPI
+     - 4
+     - 4
+     - output 4
+     - 0
+   * - RGMII
+     - 44
+     - 44
+     - DDR input 20, DDR output 24
+     - 0
+   * - SDRAM
+     - 57
+     - 121
+     - input 32, output 56, tristate 32, DDR output 1
+     - 0
+
+.. code-block:: text
+
+   io cells: 169 registers on 105 pads, 0 faults
+
+``make full SEED=1`` on the current tree rebuilt the seed-1 image of run 08
+bit for bit and wrote the same table. The QSPI output enables and the MDIO
+pins are fabric paths by design and are not in the list.
+
+We saw the check fail on a routed image with one register moved into the
+fabric. The same RTL was synthesized with ``syn_useioff`` taken off
+``memory.pins.iologic.dq[5].reg_in`` after ``synth_ecp5``, then placed and
+routed on seed 1 with the flags of ``make full``. nextpnr kept that register
+in a slice and met every clock, because it does not time the pad path. The
+check failed with exit status 1:
+
+.. code-block:: text
+
+   | SDRAM | 57 | 121 | IREG 32, ODDR 1, OREG 56, TSREG 32 | 3 |
+
+   - sdram_dq[5]: memory.pins.iologic.dq[5].reg_in is a TRELLIS_FF in the fabric at X68/Y5/SLICED.FF0
+   - sdram_dq[5]: IREG (memory.pins.iologic.dq[5].reg_in): input register not in use in memory.pins.pad[5].buffer$IOL (MODE IREG_OREG)
+   - sdram_dq[5]: IREG (memory.pins.iologic.dq[5].reg_in): pad input does not enter the I/O logic
+   io cells: 169 registers on 105 pads, 3 faults
+
+The pad reached that flip-flop through 2.97 ns of routing instead of 0.05 ns
+into the I/O cell (nextpnr, on that image). That would bring the read setup limit of the
+SDRAM budget from 5.07 ns down to about 2.1 ns, below the 2.55 ns that writes
+need, so no phase of ``clk_sdram`` would work.
+
+Routed delays
+-------------
+
+``scripts/io_delays.py`` prints the routed delay into every input of the I/O
+logic, pad and DCCA cells of a routed image. It runs inside nextpnr:
+
+.. code-block:: text
+
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/full/seed1/route.json \
+       --run scripts/io_delays.py > io_delays.txt
+
+Not checked
+-----------
+
+The global clock insertion, the PHY, oscillator and PLL figures and the board
+traces are assumed, and the RX delay setting of the PHYs follows from the
+assumed insertion. No figure has been measured on a board. The MDIO PHY
+addresses are assumed (``interface.rst``). The I/O cell check was seen to
+fail on a routed image only for an input register left in the fabric. Its
+other rules (clock, output data and enable from the fabric, a second sink)
+were tried only on edited copies of a routed netlist held in memory.

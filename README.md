@@ -19,6 +19,7 @@ works through a QSPI register port.
 | `doc/design_review.rst` | the review table: each fault found, its fix and the test or run that covers it |
 | `doc/pins.rst`, `doc/clocks.rst` | pin and bank plan, clock and reset plan, crossings, floorplan note |
 | `doc/sdram_budget.rst`, `doc/qspi_budget.rst` | SDRAM access and I/O timing budget, QSPI read timing budget |
+| `doc/io_budget.rst` | RGMII, MDIO and reference clock timing budget, and the check that the interface registers sit in their I/O cells |
 | `doc/testbench.rst`, `doc/rates.rst`, `doc/netlist_checks.rst` | the top-level testbench and its cases, the rate and latency runs, the netlist and four-state runs |
 | `runs/` | records of the runs that decided something |
 
@@ -44,8 +45,9 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full SEED=n` | synthesis, placement and routing of the whole card on seed n, bitstream, crossing bounds, hold check, placement picture (in `build/full/seedn/`) |
+| `make full SEED=n` | synthesis, placement and routing of the whole card on seed n, bitstream, crossing bounds, hold check, I/O cell check, placement picture (in `build/full/seedn/`) |
 | `make release` | `make full` on the committed seed 1 and on seeds 2, 3 and 4, without any allow-fail option |
+| `make io-cells SEED=n` | the I/O cell check alone: every SDRAM, RGMII and QSPI register that the budgets place in an I/O cell is packed there in the routed image of seed n, with no fabric between pad and register (`io_budget.rst`) |
 | `make ooc UNIT=m FREQ=f` | one unit placed alone with `--out-of-context` |
 | `make model` | the two Murphi models (rumur, from apt) |
 | `make sim SIM_ARGS='--case NAME'` | one testbench case; `--list` lists them all |
@@ -70,6 +72,7 @@ documents only, and no file under `rtl/` or `constraints/`.
 | Every clock (clk_pkt 83.33, clk_125 125, four RXC 125, qspi_sck 50, clk_25m 25 MHz), no allow-fail option | met on the committed seed 1 and on seeds 2, 3 and 4 (clk_pkt 99.9, 97.7, 94.7, 92.0 MHz; clk_125 146.6, 140.3, 136.9, 143.9 MHz; RXC 146.9 MHz at least) | run 08, 73957bf |
 | Hold on every clock, every crossing bounded | met on all four seeds (least hold slack 0.227 ns, worst crossing 3.91 ns of 6.40 ns, 18 clock pairs) | run 08, 73957bf |
 | Bitstream packs with ecppack | yes, all four seeds | run 08, 73957bf |
+| Every SDRAM, RGMII and QSPI interface register in its I/O cell, no fabric between pad and register | met on all four seeds (169 registers on 105 pads) | `io_budget.rst`, run 08 images, 73957bf |
 | Each unit a third faster than its clock alone | met by every unit but `mac` (`clk_125` 159.6 MHz against 167 on seed 1); `sdram_ctrl` 180.6 MHz on `clk_125` | run 09, 421314c |
 | Top-level smoke set, 44 cases | 44 passed | 7a3b893 |
 | Every case of the testbench, 101 cases | 101 passed, seed 1 (`testbench.rst`, Results) | coverage run, 7a3b893 |
@@ -117,12 +120,16 @@ Each item names its reason and where it is recorded.
 - **`mac` alone misses a third over `clk_125`** (159.6 MHz against 167 on
   seed 1): the TX FIFO's block RAM output feeds the transmitter's logic
   without a register. The full image meets `clk_125` at 136.9 MHz or more.
-- **I/O timing is budgeted, not measured.** The RGMII receive window, the
-  SDRAM interface and the QSPI read path rest on assumed board and part
-  figures (`sdram_budget.rst`, `qspi_budget.rst`); the routed I/O delays have
-  not been compared with them, and nextpnr does not time pad-to-register
-  paths. The PLL's analog settings and the dynamic phase step have not been
-  checked on a board. The MDIO PHY addresses are assumed.
+- **I/O timing is budgeted, not measured.** The RGMII, MDIO, SDRAM and QSPI
+  budgets rest on assumed board and part figures (`io_budget.rst`,
+  `sdram_budget.rst`, `qspi_budget.rst`), and nextpnr does not time
+  pad-to-register paths. The SDRAM and QSPI budgets have not been compared
+  with the routed I/O delays. nextpnr gives the global clock network no
+  delay, so the RXC insertion is assumed. With the assumed 1 to 2 ns the
+  RGMII receive capture needs the PHYs' internal RX delay off and has
+  0.245 ns of setup margin. The TX delay must be on. The PLL's analog
+  settings and the dynamic phase step have not been checked on a board. The
+  MDIO PHY addresses are assumed.
 - **Reference model and RTL differ in rare cases** that no case reaches: after
   an SDRAM abort, with a run history that is not yet full, and where an RLC
   UM whole-window resend starts. The model does not know the punt buffer's
