@@ -710,74 +710,493 @@ Ordering
 
 Where two requests can meet on one address or resource, the outcome is fixed
 as below. Where the order is free, either outcome is correct and the
-testbench accepts both.
+testbench accepts both. The last column names the case of ``testbench.rst``
+that drives the meeting, or says that none does. A ``clk_pkt`` cycle is 12 ns.
+
+Every operation on a bearer context (reserve, commit, dequeue, report,
+credit, end of a range mapping, completion of a new-data ring read, timer
+kick, host command and abort step) runs alone in the bearer_ctx engine, so
+two of them on one bearer take effect in the order in which the engine picks
+them. Most rows below follow from that.
+
+Host tables and the data path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 40 22 16
 
    * - Requests that meet
      - Outcome
+     - Held by
+     - Case
    * - Host insert of a TEID and a lookup of the same TEID
-     - A lookup that reads the buckets before the insert's write misses and is
-       counted as unknown TEID; one that reads after finds it. The order is
-       free between the two in the cycle of the write.
+     - A lookup whose bucket read comes before the insert's write misses and
+       is counted as unknown TEID, one that reads after it finds the session.
+       A lookup given after the insert's answer always hits. The order is
+       free in between.
+     - A lookup samples both buckets, the stash and the in-flight entry at
+       one edge.
+     - None. ``host_races_line_rate`` inserts and deletes only TEIDs that
+       carry no traffic.
    * - Cuckoo displacement and a lookup of a displaced TEID
-     - The lookup always finds the TEID. The entry is written at its new place
-       before it is erased from the old one, and lookups also compare the entry
-       held in flight.
+     - The lookup always finds the TEID.
+     - At every edge an installed entry lives in exactly one place (a
+       bucket, the stash or the in-flight register), and lookups compare all
+       of them.
+     - ``host_races_line_rate`` (32 displacements of TEIDs that carry
+       traffic, at 64-byte line rate)
    * - Host delete and a lookup of the same TEID
      - A lookup that reads before the delete's write finds the session, one
-       that reads after misses. Packets already past the lookup are not
-       affected.
+       that reads after misses. A lookup given after the delete's answer
+       always misses. Packets already past the lookup are not affected.
+     - As for an insert
+     - None, as for an insert
    * - Session record write and a lookup of that session
-     - The lookup sees the whole old record or the whole new one, because a
-       record is one memory word.
-   * - Bearer install on a bearer whose ring is not empty
-     - Refused with result 4. The host flushes or removes the bearer first.
+     - The lookup sees the whole old record or the whole new one. It reads
+       the record three cycles after the buckets, so a write in between
+       applies to a lookup that found the TEID before it. To remap a TEID
+       without a window, the host writes the new record before it inserts the
+       TEID, and deletes the TEID before it rewrites or reuses the record.
+     - A record is one memory word.
+     - None. No case writes a record under traffic.
+   * - Bearer install and a reserve of that bearer
+     - A reserve before the install is refused and counted in 24. One after
+       it takes the first COUNT.
+     - Both are engine operations.
+     - None. Every case installs before its traffic.
+   * - Bearer install on an installed bearer
+     - Refused with result 4 while the ring holds an entry that the trim
+       walker has not read, a flush or walk is under way, a report of the
+       bearer is being mapped, or a reserve or new-data ring read of it is
+       open. Otherwise accepted as a fresh install (NR-U SN 0, credit 0).
+     - The install operation checks the context.
+     - None
    * - Bearer flush or remove and its packets in flight
-     - The command is one bearer_ctx operation. Reserves before it finish with
-       their old COUNTs and free their slots at commit. Reserves after it take
-       COUNTs from the new next to assign (or are refused after a remove).
-       Dequeues before it complete and retire their tickets. Dequeues after it
-       find an empty window.
-   * - A report and a dequeue of the same bearer
-     - Both are bearer_ctx operations and take effect in the order they reach
-       the engine. The order is free, so the dequeue may use the credit from
-       before or after the report.
+     - The command is one engine operation and is answered when the flush
+       starts. The flush waits for reserves made before it to commit, walks
+       the ring up to next to assign, and then sets every position to next
+       new, so the COUNTs that were never sent are assigned again. While it
+       runs, reserves of the bearer are refused (counter 24) and its
+       dequeues give ``eg_ok`` = 0. Dequeues made before it complete, and
+       the slots they read are freed only after their tickets retire. A
+       remove then marks the bearer not installed.
+     - Flush phases of the context, read tickets
+     - ``flush_skips_counts``, ``flush_long_queue_keeps_count`` (committed
+       PDUs never sent), ``flush_stale_h_no_credit`` (a sent PDU in flight).
+       No case flushes with a reserve not yet committed or sends a packet
+       while the walk runs.
+   * - Install, read or flush right after a flush or remove of the same
+       bearer
+     - A long walk outlasts the command. Until it ends an install answers 4,
+       a read still finds the bearer, and a second flush changes nothing.
+       Once a remove has ended, an install is accepted at once, even while a
+       report of the old bearer is still being mapped. The COUNTs that report
+       names then reach the lost-range queue and are dropped at dequeue
+       unless they fall in the new window.
+     - The end of a flush does not wait for a range mapping, and an install
+       on a bearer that is not installed checks only its arguments.
+     - ``stale_h_aliases_after_flush`` (install after the walk has ended),
+       ``host_registers`` (remove of an idle bearer, then read and flush
+       answer 1)
    * - UE key write and a reserve of a bearer of that UE
-     - The key is read at reserve. A packet reserved before the write is
-       ciphered with the old key, one reserved after with the new key.
+     - A packet whose reserve reads the key before the write lands is
+       ciphered with the old key, a later one with the new key. The write
+       lands one cycle after the command is answered, so the order is free
+       only for reserves under way at the answer.
+     - The key is one 128-bit word read in the reserve operation.
+     - None. ``host_races_line_rate`` rewrites keys unchanged under traffic
+       and changes a key only while its bearers are quiet.
+   * - UE key write and a packet being ciphered
+     - The packet keeps the key it got at reserve for all its counter
+       blocks.
+     - ``pdcp_keystream`` takes the key with the reserve result.
+     - None, as above
    * - DU TEID write and a frame of that bearer
-     - The encapsulator reads the TEID when it starts the frame's header, so
-       the frame carries the old or the new TEID. The order is free.
+     - The frame carries the whole old TEID or the whole new one. The order
+       is free.
+     - The encapsulator takes the TEID once, with header word 11.
+     - None. DU TEIDs are written only at setup.
+   * - ``DUk_SRC_MAC``, ``DUk_DST_MAC``, ``DUk_SRC_IP`` or ``DUk_DST_IP``
+       write and a frame being built for DU k
+     - Not fixed within a frame. Each header word takes the registers when it
+       is written and the IPv4 checksum is formed at the start of the frame,
+       so a frame built across the write can carry parts of both values and a
+       checksum that does not match. The DU discards it and its PDU is
+       resent through the DU's gap detection. The host changes these
+       registers only while the DU is frozen and after its egress has built
+       the eight frames it may hold (about 100 µs).
+     - The encapsulator reads the configuration as it goes.
+     - None
+   * - ``N3_MAC``, ``N3_IP``, ``REPORT_TEID_BASE``, ``DUk_SRC_MAC`` or
+       ``DUk_SRC_IP`` write and a frame being parsed
+     - Each field is compared when its word arrives, so a frame that arrives
+       during the write is judged on the old values, the new ones or a mix.
+       The order is free. A frame that starts after the write is judged on
+       the new values.
+     - The parsers read the configuration as they go.
+     - None
+   * - ``DUk_SLOT_QUOTA``, ``DUk_POLL_SHIFT`` or ``STALL_TIMEOUT`` write and
+       the data path
+     - Each reserve reads the quota, each dequeue the poll shift and each
+       timer kick the time-out, in its own operation. A quota lowered below
+       the slots the DU holds refuses reserves (counter 23) until enough are
+       freed. A shorter time-out applies at once to every bearer already
+       waiting, and 0 stops stall resends.
+     - Engine operations
+     - None. ``host_registers`` writes them without traffic.
+   * - ``DUk_REPORT_INTERVAL`` write and a running supervision timer
+     - The interval under way ends at its old length, and the later ones use
+       the new value. A write of 0 stops supervision at once.
+     - The timer reloads the interval only when it restarts or an interval
+       ends.
+     - None
+
+Reports, dequeues, flush and freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 22 16
+
+   * - Requests that meet
+     - Outcome
+     - Held by
+     - Case
+   * - A report and a dequeue of the same bearer
+     - Each takes effect in the order it reaches the engine, so the dequeue
+       may use the credit from before or after the report. The order is
+       free.
+     - Engine operations
+     - Every traffic case, for instance ``smoke_path`` and
+       ``one_bearer_95_du1`` to ``_du3``, where reports pace the bearer
+   * - A commit and a dequeue of new data of the same bearer
+     - New data is dequeued only below committed, so no PDU goes before its
+       slot and ring entry are written (the idle-port bypass below is the
+       one exception).
+     - Engine operations
+     - Every traffic case, for instance ``short_frames``
+   * - A report that trims and a resend or slot read of the same slot
+     - The slot returns to the free map only after every ticket of its
+       bearer's DU taken before the release has retired, so a PDU waiting for
+       its slot read never sees the slot reused.
+     - Read tickets
+     - ``r8_duplicate_ranges_trim_busy``,
+       ``ring_entries_overwritten_before_walk`` (both pass if no frame
+       carries another packet's data)
+   * - A reserve and the trim walk of the same ring
+     - Ring space is counted from walked, so a reserve that would overwrite
+       an entry the walker has not read is refused (counter 22).
+     - Engine operations, walked moves only after the walker's read
+     - ``ring_overwrite_before_walk``,
+       ``ring_entries_overwritten_before_walk``
+   * - Reports of two DUs at once
+     - They are taken in turn, starting after the DU taken last, and each is
+       applied whole.
+     - Engine arbitration
+     - ``loss_ranges_two_dus_together``
+   * - A report with lost ranges and a full lost-range queue
+     - The report waits for a free place. Pieces that do not fit are merged
+       into one range and counted (37 to 39).
+     - The mapper takes a report only with room in the queue.
+     - ``r11_two_long_range_reports``
+   * - Stall time-out and a resend of the same bearer
+     - A stall resend is made only while no resend of the bearer is queued
+       and no report of it is being mapped, so it never doubles a resend
+       that a report asked for.
+     - The kick operation checks the context.
+     - ``tail_loss_stall_resend``, ``tail_loss_never_reported``
+   * - A bearer flush and a report of that bearer
+     - A report taken while the flush runs is counted as valid and restarts
+       the supervision timer, but its h is ignored, its lost ranges are
+       dropped, and the credit it sets is cleared when the flush ends. The
+       first report after the end is taken by the rules for reports after a
+       flush (specification, Supervision, freeze, flush and thaw).
+     - Engine operations
+     - ``flush_stale_h_no_credit``, ``flush_then_old_h_regains_credit``
+       (reports after the flush). No case lands a report inside the walk.
+   * - A DU flush and the DU's reports, reserves and dequeues
+     - The command flushes the DU's bearers one operation each, in bearer
+       order, so each report, reserve or dequeue of a bearer goes before or
+       after that bearer's flush as it reaches the engine, and the rows for a
+       bearer flush then hold. The command is answered when the last bearer
+       has been passed, and walks may still run.
+     - Engine operations
+     - ``freeze_flush_thaw_line_rate`` (flush under N3 line rate for the
+       DU), ``r1_dbs0_silent_du``, ``flush_then_old_h_regains_credit``
+   * - A freeze (supervision timer or command op 8) and the DU's dequeues
+       and reserves
+     - The DU is frozen within two cycles of the request. Scheduler k then
+       starts no dequeue, and reserves of the DU's bearers are refused
+       (counter 24). A dequeue already offered to bearer_ctx gives ``eg_ok``
+       = 0 if its operation comes after the freeze, and if it was a resend,
+       its COUNT leaves the lost-range queue unsent. Results already given to
+       the egress are sent.
+     - Each reserve and dequeue reads the frozen flag in its own operation.
+     - ``freeze_flush_thaw_line_rate``, ``r1_dbs0_silent_du`` (supervision
+       freeze with traffic for the DU). No case freezes by command or with a
+       resend waiting.
+   * - A thaw and the DU's reports and dequeues
+     - Reports are applied while the DU is frozen, so the thaw changes
+       nothing for them. Scheduler k picks again from its map, which kept
+       following eligibility during the freeze. Resends queued before a DU
+       flush are dequeued after the thaw and dropped below window low,
+       without a frame or an NR-U SN.
+     - Scheduler map, dequeue rule for resends below window low
+     - ``freeze_flush_thaw_line_rate``, ``flush_then_old_h_regains_credit``
+   * - Thaw command and a supervision freeze in the same cycle
+     - The freeze wins and the DU stays frozen, as ``IRQ_STATUS[k-1]`` says.
+       The host thaws it again once it has handled the interrupt.
+     - The thaw keeps a freeze requested in the same cycle.
+     - None
+   * - Supervision time-out and a valid report in the same cycle
+     - The report wins. The timer restarts and no freeze is requested.
+     - The timer restarts on a report before it counts.
+     - None
+
+Registers, counters and interrupts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 22 16
+
+   * - Requests that meet
+     - Outcome
+     - Held by
+     - Case
    * - Counter read and an update of that counter
      - The read returns the value before or after the update, never a mix.
+       An update it misses shows in the next read.
+     - A counter read stops the sweeps and waits until no write is in flight.
+     - Every case that reads counters under traffic, for instance
+       ``lost_rx_clock_du1`` to ``_du3``. The model accepts either value of
+       an event in flight, and no case aims a read at an update.
+   * - Counter read and the clearing after a ``clk_pkt`` reset
+     - Reads are refused (0xA2) for 64 cycles after the reset, by which time
+       the first sweep has cleared every counter. Events after the release
+       are counted.
+     - The host port is not ready until the sweep ends.
+     - ``r7_pkt_reset_mid_traffic``, ``card_reset_release_access``
+   * - ``IRQ_STATUS`` read and a new event
+     - The read returns ``IRQ_STATUS`` as it stands when the request reaches
+       ``clk_pkt``. A later event shows in the next read. ``IRQ_N`` follows
+       ``IRQ_STATUS`` one cycle later.
+     - One register, read in one cycle
+     - None. Cases read ``IRQ_STATUS`` after the events they wait for.
+   * - ``IRQ_STATUS`` write and a new event of the same bit
+     - An event in the cycle of the write or after it leaves the bit set.
+       An event between the host's read and its write is cleared with the
+       bit, so after clearing the host reads the source again (``PUNT_HEAD``
+       until it reads 0, ``STATUS`` for frozen DUs).
+     - Setting takes precedence over clearing.
+     - None
+   * - ``TBL_CMD``, ``TBL_ADDR`` or ``TBL_DATA`` write while a command is
+       busy
+     - Ignored, so the command keeps the fields it started with. A lookup or
+       read that ends with result 0 then replaces ``TBL_DATA``.
+     - The host port drops these writes while busy.
+     - None. The testbench always waits for busy to clear.
+   * - Table 3, 4 or 6 command in the first 2,048 cycles after a ``clk_pkt``
+       reset ends
+     - Taken, and carried out once bearer_ctx has cleared its contexts, at
+       most 24.6 µs later, while ``TBL_STATUS`` shows busy. Tables 1 and 2
+       answer 4 at once while the session table clears, and table 5 answers
+       as usual.
+     - bearer_ctx latches the command during the clearing and starts it
+       after, because the host port is ready after 64 cycles.
+     - None. The reset cases wait 150 µs before they install again.
+   * - MDIO command or data write while the master is busy
+     - Ignored. ``MDIO_*_DATA`` reads the value from before a read frame
+       until the frame ends.
+     - The host port drops these writes while busy.
+     - ``mdio_all_phys``
+   * - ``SDRAM_PHASE`` step and SDRAM accesses in flight
+     - The step moves ``clk_sdram`` by 250 ps between two of its edges, so
+       one period is 250 ps shorter or longer. Accesses go on unchanged
+       while the phase stays in the working range.
+     - The PLL's dynamic phase port
+     - ``sdram_phase_steps_under_traffic``
+
+Punt and inject
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 22 16
+
+   * - Requests that meet
+     - Outcome
+     - Held by
+     - Case
    * - ``PUNT_POP`` and a frame arriving on any port
      - The arriving frame is kept or dropped by the room in its ring word by
        word. A pop frees room for the words that follow it, but a frame that
-       has already missed a word is dropped even if the pop makes room before
-       its end. The popped frame is never the arriving one, because a frame
-       comes to the head only once it is committed.
+       has already missed a word is dropped even if the pop makes room
+       before its end. The 32-frame limit is checked at the frame's last
+       word, so a pop before then lets it in. The popped frame is never the
+       arriving one, because a frame comes to the head only once it is
+       committed.
+     - Ring pointers of the punt buffer
+     - ``punt_mixed_line_rate`` (pops while N3 frames arrive, with room to
+       spare). No case pops while a frame is losing words.
    * - ``PUNT_HEAD`` or ``PUNT_DATA`` read and a frame arriving
      - The read shows the head frame, which does not change until it is
        popped. A frame that is committed while ``PUNT_HEAD`` reads 0 is shown
        by the next read.
+     - The head is held in registers from its choice to its pop.
+     - ``punt_mixed_line_rate``
+   * - ``PUNT_POP`` and the next ``PUNT_HEAD`` read
+     - The next head is chosen two cycles after the pop, round robin after
+       the popped port, so the next access sees it.
+     - Host accesses are at least 13 cycles apart.
+     - ``punt_gtp_echo_n3``, ``punt_overflow_counted``
    * - ``INJECT_CMD`` and a DL USER DATA frame for the same port
      - The injected frame goes out at the next frame boundary and the data
-       frame waits until it is done. A data frame that has started is finished
-       first. At a boundary where both are ready, the injected frame goes
-       first.
-   * - ``INJECT_DATA`` or ``INJECT_CMD`` write while a frame is being sent
-     - The data write is dropped and the command is refused. The frame being
-       sent is not changed.
+       frame waits until it is done. A data frame that has started is
+       finished first. An injected frame waiting when a data frame ends goes
+       next. If both offer their first word at an idle port in the same
+       cycle, the data frame goes first when the FIFO takes that word.
+     - ``tx_merge`` changes owner only between frames.
+     - ``inject_busy_du_ports``. No case offers both in one cycle.
+   * - ``INJECT_DATA`` or ``INJECT_CMD`` write while a frame is in the buffer
+     - The data write is dropped and the command is refused. The frame in
+       the buffer is not changed.
+     - The buffer is busy from the accepted command to its last word.
+     - ``inject_busy_du_ports`` (second command refused). No case writes
+       ``INJECT_DATA`` while the buffer is busy.
+   * - ``INJECT_CMD`` for port k while transmitter k is in reset
+     - The frame waits in the buffer (status busy) and goes out after the
+       release.
+     - The TX FIFO refuses words in reset.
+     - None
+
+Domain resets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 22 16
+
+   * - Requests that meet
+     - Outcome
+     - Held by
+     - Case
    * - Host access while ``clk_pkt`` is in reset or reloading its crossing
-     - A read returns status 0xA2 and its data is not valid. A write is dropped
-       and sets bit 3 of the next read status.
+     - A read returns status 0xA2 and its data is not valid. A write is
+       dropped and sets bit 3 of the next read status.
+     - The host link answers at once while the register side is not ready.
+     - ``r7_pkt_reset_mid_traffic``
    * - Host access in the first cycle after the ``clk_pkt`` reset ends
      - It is refused as above until the toggle receivers have reloaded, then
        accepted. The status byte tells the host which happened.
-   * - Host access while another domain is in reset
-     - Registers and tables work as usual. A bearer or DU table command
-       during an SDRAM abort waits only until the abort has completed, that
-       is until its second step (positions set and slots freed once the
-       builder is empty) has been applied, and not until the SDRAM is back.
+     - As above
+     - ``r7_pkt_reset_mid_traffic`` (delays in 6 ns steps across the end)
+   * - N3 frame or report arriving across the end of a ``clk_pkt`` reset
+     - Dropped or taken whole. The order is free.
+     - FIFO read sides reload on release.
+     - ``pkt_reset_release_frames``
+   * - Host access and frames while receiver k is in reset
+     - Registers and tables work as usual. The frame being received is
+       dropped, and a frame that starts after the release is received.
+     - Receiver reset and FIFO commit on a good FCS
+     - ``rx_reset_mid_traffic``, ``rx_reset_alone_0`` to ``_3``
+   * - Host access, egress and injected frames while transmitter k is in
+       reset
+     - Registers and tables work as usual. Egress k and a frame injected for
+       port k wait, and the frames in the TX FIFO are dropped although they
+       were counted as sent. The other DUs carry on, and a released slot of
+       DU k waits only for DU k's tickets.
+     - Per-DU tickets, TX FIFO refuses words in reset
+     - ``r7_tx_reset_mid_traffic``, ``tx_reset_alone_1`` to ``_3``,
+       ``du_tx_reset_other_dus_continue``, ``ticket_wait_across_dus``
+   * - Host access while the SDRAM controller is in reset
+     - Registers and tables work as usual. A bearer command waits only until
+       its bearer has had its abort step, a DU flush follows behind the abort
+       sweep, and freeze, thaw, key writes and tables 1, 2 and 5 are taken at
+       once. Nothing waits for the SDRAM to come back.
+     - The abort sweep takes a waiting command's bearer out of turn.
+     - ``r6_sdram_reset_mid_traffic``, ``sdram_reset_release_access``
+   * - Packets in flight when the SDRAM goes down
+     - A packet between reserve and commit commits as discarded (counter 27)
+       and its slot is freed once. Reserves are refused (counter 24) until
+       256 cycles after the controller is back.
+     - Abort sweep
+     - ``abort_frees_reserved_slot``, ``r6_sdram_reset_mid_traffic``
+   * - QSPI transfer cut by ``qspi_cs_n`` or with ``qspi_sck`` stopped
+     - A partial transfer is ignored and the next one is decoded from its
+       first clock. Complete words of a multi-word write are applied.
+     - Framing flops cleared while ``qspi_cs_n`` is high
+     - ``host_reset_mid_transfer``, ``qspi_sck_stops_mid_transfer``
+   * - Host access and frames after ``reset_n``
+     - Reads give 0xA0 or 0xA2 until the power-on reset ends (41 µs), then
+       valid data. Frames inside it are not counted.
+     - Root reset held on the oscillator
+     - ``card_reset_release_access``
+
+Idle-port bypass
+~~~~~~~~~~~~~~~~
+
+These rows follow the idle-port bypass of the specification (sections
+Latency and Retransmit window). No case of the testbench drives the bypass
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 22 16
+
+   * - Requests that meet
+     - Outcome
+     - Held by
+     - Case
+   * - A reserve that can go at once and a dequeue of scheduler k
+     - If the dequeue is open first, port k is not idle and the PDU takes the
+       SDRAM path. If the reserve comes first, scheduler k counts the bypass
+       as an open dequeue (``bp_take[k]``) and its next result follows the
+       bypass frame in the egress. Port k has at most one bypass frame at a
+       time.
+     - Engine operations, the bypass ends the idle state
+     - None yet
+   * - A bypass reserve and a dequeue of the same bearer
+     - A bypass needs next new equal to next to assign and no resend of the
+       bearer queued or being mapped, so nothing of the bearer waits. The
+       reserve moves next new past its COUNT, so no later dequeue sends that
+       COUNT as new data.
+     - Engine operations
+     - None yet
+   * - A bypass reserve and a report of the same bearer
+     - A report before the reserve sets the credit the reserve checks. A
+       report after it may confirm the bypassed COUNT before its commit. The
+       trim walker never walks past committed, so the walk is cut there and
+       the timer scan finishes it after the commit.
+     - Walk cut at committed
+     - None yet
+   * - A lost range or stall resend of a bypassed COUNT before its commit
+     - Refused like a COUNT outside the window (``eg_ok`` = 0, no frame). An
+       RLC AM bearer gets the PDU back through the stall time-out.
+     - Resends of a COUNT at or above committed are refused.
+     - None yet
+   * - A freeze and a bypass
+     - A bypass is decided only while the DU is not frozen. One decided
+       before the freeze goes out, like a dequeue made before it.
+     - The reserve reads the frozen flag in its operation.
+     - None yet
+   * - A flush or remove and a bypassed PDU
+     - The flush waits for the PDU's commit as for any reserve before it,
+       walks up to committed, and the slot returns to the free map only once
+       the egress has retired the bypass frame's ticket.
+     - Flush phases, read tickets
+     - None yet
+   * - SDRAM down and a bypass frame
+     - The builder pushes no bypass word for a packet marked to fail and
+       stops a packet's words once ``sd_down`` rises. The egress empties its
+       bypass FIFO while it drops results, so a frame under way ends short
+       and the DU discards it.
+     - Abort of the builder and the egress
+     - None yet
+   * - ``INJECT_CMD`` and a bypass frame for the same port
+     - An injected frame is not a dequeue, so it does not stop a bypass. The
+       bypass frame waits for an injected frame that has started, and the
+       latency target does not cover that wait (specification, Inject path).
+     - ``tx_merge`` changes owner only between frames.
+     - None yet

@@ -1165,6 +1165,15 @@ module bearer_engine (
         if (rv_ready)
             rv_valid <= 1'b0;
 
+        // A command is taken while the contexts are cleared too, and waits
+        // until they are, because the host port opens before that.
+        if (tb_valid && (tb_table == 4'd3 || tb_table == 4'd4 || tb_table == 4'd6)) begin
+            host_pending <= 1'b1;
+            host_swept <= 1'b0;
+            host_table <= tb_table;
+            host_op <= tb_op;
+        end
+
         if (rst) begin
             phase <= 3'd0;
             op <= OP_NONE;
@@ -1231,12 +1240,6 @@ module bearer_engine (
             du_frozen <= du_frozen | du_freeze;
 
             // host commands that need no context
-            if (tb_valid && (tb_table == 4'd3 || tb_table == 4'd4 || tb_table == 4'd6)) begin
-                host_pending <= 1'b1;
-                host_swept <= 1'b0;
-                host_table <= tb_table;
-                host_op <= tb_op;
-            end
             if (host_pending && host_table == 4'd4) begin
                 host_pending <= 1'b0;
                 tb_done <= 1'b1;
@@ -1255,7 +1258,8 @@ module bearer_engine (
                     du_frozen[tb_addr[1:0]] <= 1'b1;
                     tb_done <= 1'b1;
                 end else if (host_op == 4'd9) begin
-                    du_frozen[tb_addr[1:0]] <= 1'b0;
+                    // a freeze requested in the same cycle wins over the thaw
+                    du_frozen[tb_addr[1:0]] <= du_freeze[tb_addr[1:0]];
                     tb_done <= 1'b1;
                 end else begin
                     scan_busy <= 1'b1;
