@@ -1513,7 +1513,7 @@ Event counters
 The counters sit in banks of 32, one EBR each. Counters 0 to 95 have three
 banks. Counters 96 to 127 have no source, so their bank is left out
 (``counter_bank`` parameter ``BANKS`` = 3) and they read 0. Each event bit
-feeds a pending count of two bits (0 to 3) in flops. In each EBR a sweep visits
+feeds a pending count of three bits (0 to 7) in flops. In each EBR a sweep visits
 one counter per cycle, takes its pending count, reads the word and writes it
 back increased two cycles later, so no word is read while its own update is in
 flight. The first sweep after a reset writes the pending count alone, which
@@ -1524,10 +1524,13 @@ side by side, so adding a bank leaves the sweep at 32 cycles.
 A counter is visited at least once every 36 cycles: 32 for the sweep and 4 for
 a host read, of which at most one falls between two visits, because host reads
 are at least 32 ``qspi_sck`` periods apart. A source that pulses at most once
-every 12 cycles gives at most 3 events in 36 cycles, which the pending count
-holds. Every unit must keep each ``ev`` bit to that rate. Frame events come at
-most once per minimum frame (56 cycles), so they have a wide margin. An event
-that finds its pending count at 3 is lost and sets ``IRQ_STATUS[9]``.
+every 7 cycles gives at most 6 events in 36 cycles, which the pending count
+holds. The operations of bearer_ctx come at that rate, so a run of commits
+after a burst of reserves is the fastest source. The two-bit count held only
+3 and lost commits in such a run (``r5_window_cap_12bit``). Every unit must
+keep each ``ev`` bit to one pulse in 7 cycles. Frame events come at most once
+per minimum frame (56 cycles), so they have a wide margin. An event that
+finds its pending count at 7 is lost and sets ``IRQ_STATUS[9]``.
 
 Supervision
 ~~~~~~~~~~~

@@ -97,23 +97,28 @@ module counter_bank #(
                     slot_index <= position_index;
 
             // PENDING EVENTS
-            wire [31:0] low;            // bit 0 of each pending count
-            wire [31:0] high;
+            // Up to seven events wait for the sweep, which comes every 32
+            // cycles, because an operation of bearer_ctx can raise the same
+            // event every 7 cycles, 4.6 times a sweep.
+            wire [31:0] pending0;       // bits of each pending count
+            wire [31:0] pending1;
+            wire [31:0] pending2;
             wire [31:0] lost;
 
             for (g = 0; g < 32; g = g + 1) begin : counter
-                reg  [1:0] count;
-                wire       full   = count == 2'd3;
+                reg  [2:0] count;
+                wire       full   = count == 3'd7;
                 wire       change = slot[g] || (events[g] && !full);
-                wire [1:0] next   = slot[g] ? {1'b0, events[g]} : {count[1] ^ count[0], !count[0]};
+                wire [2:0] next   = slot[g] ? {2'b00, events[g]} : count + 3'd1;
 
-                assign low[g]  = count[0];
-                assign high[g] = count[1];
-                assign lost[g] = events[g] && full && !slot[g];
+                assign pending0[g] = count[0];
+                assign pending1[g] = count[1];
+                assign pending2[g] = count[2];
+                assign lost[g]     = events[g] && full && !slot[g];
 
                 always @(posedge clk)
                     if (rst)
-                        count <= 2'd0;
+                        count <= 3'd0;
                     else if (change)
                         count <= next;
             end
@@ -130,12 +135,12 @@ module counter_bank #(
             reg         s1_valid;
             reg         s1_clear;
             reg  [4:0]  s1_index;
-            reg  [1:0]  s1_add;
+            reg  [2:0]  s1_add;
 
             reg         s2_valid;
             reg  [4:0]  s2_index;
             reg  [31:0] s2_base;
-            reg  [1:0]  s2_add;
+            reg  [2:0]  s2_add;
 
             wire [4:0]  read_index = rd_go ? rd_index_held[4:0] : slot_index;
 
@@ -151,7 +156,7 @@ module counter_bank #(
                 else
                     q <= counts[read_index];
                 if (s2_valid)
-                    counts[s2_index] <= s2_base + {30'd0, s2_add};
+                    counts[s2_index] <= s2_base + {29'd0, s2_add};
             end
 
             always @(posedge clk)
@@ -164,13 +169,13 @@ module counter_bank #(
                     s1_valid <= running;
                     s1_clear <= clearing;
                     s1_index <= slot_index;
-                    s1_add   <= {|(slot & high), |(slot & low)};
+                    s1_add   <= {|(slot & pending2), |(slot & pending1), |(slot & pending0)};
                     if (running && slot_index == 5'd31) begin
                         clearing <= 1'b0;
                         cleared  <= 1'b1;
                     end
 
-                    s2_valid <= s1_valid && (s1_clear || s1_add != 2'd0);
+                    s2_valid <= s1_valid && (s1_clear || s1_add != 3'd0);
                     s2_index <= s1_index;
                     s2_base  <= q;
                     s2_add   <= s1_add;
