@@ -7,7 +7,10 @@ second reading of the plan. M1 to M8 are the counterexamples that the Murphi
 models found with one fix switched off (``models.rst``). U1 to U3 were found
 while the units were built. C1 records a later change of the architecture
 with the case it must survive. F1 and F2 were found by the full-size rate
-runs.
+runs. V1 to V14 come from a reading of the idle-port bypass (the third
+latency design) against the specification alone, by a reader who took no
+part in it, and O1 to O3 from a reading of the RTL for the ordering tables of
+``interface.rst``.
 
 A row is covered when the test or run that checks it is named, and open when
 something is still missing. The README records which of them pass. A lower-case
@@ -58,19 +61,18 @@ message.
        waited behind 3 µs whole-slot grants before its ring read and again
        before its slot read, and left 21 to 24 µs after arrival.
      - high
-     - No grant is longer than 64 words. Port 0 goes first, then urgent slot
-       reads alternating with ingress writes, then refills, and a grant is
-       made only when the engine can take it, so at most two accesses sit
-       ahead of a ring read or an urgent read. Each egress port has its own
-       request crossing. A slot read that starts on an idle port goes
-       cut-through (C1) and is urgent for all its grants. The latency table
-       is a bound with every term derived (specification, section Latency).
-     - ``latency_1500_worst`` and ``latency_1500_adversarial``, maximum over
-       651 and 600 probes (``runs/06-r3-egress``, ``rates.rst``)
-     - covered with the other ports busy (bound 18.0 µs, measured at most
-       15.80 µs on 1864765); with both other ports restarting on idle ports
-       the bound is 23.7 µs and the run measures at most 19.17 µs on
-       7a3b893
+     - No grant is longer than 64 words, port 0 goes first and each egress
+       port has its own request crossing. Two designs that kept the SDRAM on
+       the probe's path missed 20 µs by their own bound (per-frame urgency,
+       22.9 µs measured; cut-through with urgent grants, bound 23.7 µs). The
+       third takes the SDRAM off the path: a PDU for an idle port is sent
+       from the builder while it is written (idle-port bypass), and its bound
+       of 7.4 µs depends on no other port (specification, section Latency).
+     - ``latency_1500_unloaded``, ``latency_1500_worst``,
+       ``latency_1500_adversarial`` and ``latency_1500_restart``, in which
+       both other ports restart on idle ports inside every probe's window
+       (``rates.rst``)
+     - covered, see ``rates.rst`` for the figures
    * - R4
      - A resend kept the NR-U SN of its first transmission. The DU, which
        finds losses from SN gaps, took the frames around a resend as lost,
@@ -317,23 +319,22 @@ message.
      - covered, the run passes with no ingress drop
    * - C1
      - The TX FIFO started a frame only when all of it was in, so the whole
-       1,526-byte slot read (4.5 µs) stood on the latency path. Starting
-       earlier lets the wire overtake the SDRAM: a frame that finds its next
-       word missing would send garbage with a good FCS.
+       1,526-byte slot read (4.5 µs) stood on the latency path. The second
+       latency design started such a frame cut-through after 143 words, and
+       with three cut-through frames at once the third grant's bound was
+       0.9 µs short, so a frame could go out broken with TX_ER.
      - high
-     - A frame given with ``tx_cut`` starts once 143 words are in. Only a
-       slot read that starts on an idle port is cut-through, every grant of it
-       is urgent, and each request goes while fewer than 271 words are ahead,
-       which keeps it within the push-to-data time of ``sdram_budget.rst``.
-       A frame whose next word is missing ends with TX_ER and its remaining
-       words are dropped. A ``clk_pkt`` reset closes an open frame with an
-       abort word.
-     - the underrun assertion in ``mac_tx``, seen to fire with the start
-       threshold cut to 16 words and the request mark to 24; the PHY models
-       fail on any TX_ER frame in every case, and the rate, latency and reset
-       cases run with both
-     - covered with the other ports busy; with three cut-through frames
-       together the third grant's bound is 0.9 µs short (``sdram_budget.rst``)
+     - The idle-port bypass removes the slot read from the latency path, so
+       cut-through and the urgent grants are removed. Every frame starts only
+       when its last word is in the TX FIFO and can no longer underrun. An
+       over-subscribed SDRAM only lengthens the gaps between frames
+       (``sdram_budget.rst``, Three ports draining at once).
+     - the TX FIFO's check that no frame is read before its last word is in,
+       seen to fire with a frame counted at its first word; the underrun
+       check in ``mac_tx``; ``no_underrun_worst_mix`` and
+       ``no_underrun_read_hold``; the PHY models fail on any TX_ER frame in
+       every case
+     - covered
    * - F1
      - DU 2 and DU 3 each sent a report with a lost range in the same
        microsecond. bearer_engine picks from requests registered a cycle
@@ -366,6 +367,132 @@ message.
        latency bound.
      - ``full_rate_64``, ``two_du_rate_64``, ``host_races_line_rate``
      - covered, no report dropped in the three runs
+
+   * - V1
+     - The bypass took a port as idle when its scheduler had no dequeue open,
+       but ``eg_free`` comes once a frame is in the TX FIFO, which can then
+       still hold two frames (33 µs of wire), and an injected frame could go
+       ahead of the bypass.
+     - high
+     - Idle also needs the TX FIFO empty, the transmitter idle and no
+       injected frame waiting.
+     - ``bypass_busy_port_in_order``, the latency cases (no probe may find
+       its port busy)
+     - covered
+   * - V2, V3
+     - The bypass result passed the meta queue, so a full queue sent the
+       probe down the SDRAM path, and a queue of port-0 reads delayed its
+       header.
+     - high
+     - The result goes to egress k at the reserve's write-back. Only the run
+       history write takes a meta place, which the walker always leaves.
+     - ``bypass_two_bearers_back_to_back``, the latency cases
+     - covered
+   * - V4
+     - The reserve waited behind commits, completions, credit steps and
+       range ends that keep arriving, up to about 8 µs under bursts.
+     - high
+     - The reserve goes after abort, host and a forced report only.
+       Descriptors come at most one per 21 cycles, so it waits at most
+       0.34 µs.
+     - ``latency_1500_restart``, ``report_bursts_line_rate_64``
+     - covered
+   * - V5
+     - Later results of the port could open slot reads while the bypass PDU
+       still arrived, and their tickets could retire first.
+     - medium
+     - A bypass result holds the issue stage until its last word is in the
+       data FIFO. The egress checks in simulation that no slot read data
+       arrives during a bypass frame.
+     - ``bypass_busy_port_in_order``
+     - covered
+   * - V6
+     - New data of a DU never goes ahead of its lost ranges, but the bypass
+       checked only the bearer's own resends.
+     - medium
+     - Idle also needs scheduler k's lost-range queue empty.
+     - ``bypass_idle_port_resend``
+     - covered
+   * - V7
+     - An SDRAM abort must give a bypass result back, or the port never
+       becomes idle again.
+     - medium
+     - The egress drops the result with its ``eg_free`` and empties the
+       bypass FIFO. A reserve result not yet taken loses its bypass.
+     - ``bypass_sdram_abort_mid_cipher`` (a bypass after the abort)
+     - covered
+   * - V8
+     - A report could confirm or name as lost a bypassed COUNT before its
+       slot and ring entry were written, so the walker or a resend would read
+       unwritten data.
+     - high
+     - A report of a bearer with a sent, uncommitted PDU waits at the head of
+       its DU's queue until the commit (8.3 µs at most). A resend at or above
+       committed is refused as a second guard.
+     - Murphi pipeline model with ``FIX_REPORT_WAITS_FOR_COMMIT`` and
+       ``FIX_RESEND_COMMITTED`` off (``models.rst``),
+       ``bypass_idle_port_resend``
+     - covered
+   * - V9
+     - A forced report that cannot be taken would hold every other pick.
+     - medium
+     - Only a report that can be taken is forced. The bound names its
+       conditions (six meta places, mapper free) and leaves out an abort
+       sweep and host commands.
+     - ``report_bursts_line_rate_64``
+     - covered
+   * - V10
+     - The write-buffer bound left out the packet before, earlier write
+       requests and port 0 under other loads.
+     - medium
+     - Re-derived (specification, section Latency; ``sdram_budget.rst``,
+       Builder writes). The builder checks in simulation that the buffer
+       never fills while SDRAM is up.
+     - the check in ``pdcp_builder`` in every case
+     - covered
+   * - V11
+     - With next new above committed, "has new data" and the supervision
+       test had to be restated, and the models assumed next new <= committed.
+     - medium
+     - New data means next new below committed. A DU is busy while window
+       low is below the higher of committed and next new. Both models run
+       with the bypass.
+     - ``make model``, ``r1_no_progress_report``
+     - covered
+   * - V12 to V14
+     - The bypass work per operation, the other documents, the exclusions of
+       the requirement and a word count (368 for 365) were not stated or
+       wrong.
+     - low
+     - The reserve does the dequeue work in the same compute cycles and
+       takes one meta place. ``units.rst``, ``interface.rst`` and
+       ``sdram_budget.rst`` follow the design. The exclusions are given once
+       at the head of section Latency.
+     - reading
+     - covered
+   * - O1
+     - A command for tables 3, 4 or 6 given in the first 2,048 cycles after
+       a ``clk_pkt`` reset was taken by the host port and lost while
+       bearer_ctx cleared its contexts, and the host saw busy for 50 ms.
+     - medium
+     - bearer_ctx latches the command during the clearing and starts it
+       after.
+     - none; found by reading and confirmed with a probe case that was not
+       kept
+     - open, no case
+   * - O2
+     - A thaw in the same cycle as a supervision freeze lost the freeze.
+     - low
+     - A freeze requested in the same cycle wins over the thaw.
+     - none, found by reading
+     - open, no case
+   * - O3
+     - The event counters' pending counts held three events per 32-cycle
+       sweep, and a run of commits one operation apart lost two counts.
+     - medium
+     - Seven pending events (``units.rst``, Event counters).
+     - ``r5_window_cap_12bit``, ``full_rate_imix``, ``two_du_rate_imix``
+     - covered
 
 The first reading also recomputed these budgets and found them to hold: the
 56-cycle budget per 64-byte frame in every unit on the path, the ring sizes
