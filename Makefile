@@ -82,9 +82,10 @@ release: $(foreach s,$(SEEDS),$(BUILD)/full/seed$(s)/hirta.bit $(BUILD)/full/see
 TB_SOURCES = $(sort $(wildcard tb/sim/*.cpp tb/proto/*.cpp refmodel/*.cpp))
 TB_HEADERS = $(sort $(wildcard tb/sim/*.h tb/proto/*.h refmodel/*.h))
 TB_CELLS = $(sort $(wildcard tb/cells/*.v))
+TB_CONFIG := tb/sim/bench.vlt
 VERILATOR_FLAGS := --cc --exe --build -j 0 --timing -O2 --x-assign unique --x-initial unique \
 	--pins-inout-enables -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module hirta_top \
-	-y rtl -y rtl/cdc -y tb/cells
+	-y rtl -y rtl/cdc -y tb/cells $(TB_CONFIG)
 TB_CFLAGS := -O2 -std=c++17 -I$(CURDIR)/tb/sim -I$(CURDIR)/tb/proto -I$(CURDIR)/refmodel
 ifeq ($(TRACE),1)
 VERILATOR_FLAGS += --trace-fst
@@ -94,7 +95,7 @@ TB_BIN := $(BUILD)/tb/Vhirta_top
 
 .PHONY: tb sim smoke smoke-fast
 $(BUILD)/tb/inputs.stamp: FORCE
-	@scripts/content_stamp.sh $@ $(RTL_FILES) $(TB_CELLS) $(TB_SOURCES) $(TB_HEADERS) Makefile
+	@scripts/content_stamp.sh $@ $(RTL_FILES) $(TB_CELLS) $(TB_CONFIG) $(TB_SOURCES) $(TB_HEADERS) Makefile
 
 $(TB_BIN): $(BUILD)/tb/inputs.stamp
 	rm -rf $(BUILD)/tb/obj

@@ -160,6 +160,42 @@ Adversarial latency (``latency_1500_adversarial``)
    probes saw both other ports start a frame and some a resend, and no DU
    frame was broken.
 
+Restarts in every probe's window (``latency_1500_restart``)
+   The load of the adversarial case with mixed-size fillers throughout,
+   worth three 1,518-byte frames after each probe or more, because the next
+   probe is queued only once DU 2 and DU 3 have been quiet for 2 µs. Each
+   grant's report is put on the DU's PHY at once, DU 2's from 0.5 µs before
+   to 3 µs after the probe's last byte in 0.5 µs steps and DU 3's 0, 0.4 or
+   0.8 µs after it, for one PDU or 1,000 bytes on one or two bearers. A
+   port is idle at a grant when it is not sending and no slot read of its
+   bearers has begun whose frame has not started, as the SDRAM pins show it.
+   A restart is inside the window when its port was idle at the grant, its
+   report was in before the probe's first byte out and its first slot read
+   came after the probe's last byte in. Every sixteenth probe starts a loss
+   of two or three frames on a granted bearer, beside the 5% single losses,
+   so resends go out among the grants. ``STALL_TIMEOUT`` is 5 ms, because a
+   bearer reports only when granted and a 1 ms timer would start stall
+   resends, and so a port, between grants. The case prints minimum, mean and
+   maximum from last byte in to first byte out, by offset, grant and refresh
+   phase, and how many probes exceed the 9.7 µs bound of the specification.
+   It passes when all 600 probes come out within 20 µs with DU 1 idle,
+   every probe saw both other ports restart inside its window, 95% of the
+   grants found their port idle, N3 was on the wire 99.9% of the time, a
+   resend went out in some window, and no DU frame was broken or carried
+   TX_ER.
+
+Report bursts (``report_bursts_line_rate_64``)
+   The full-size run at 64-byte line rate over three DUs, with every bearer
+   reporting once a millisecond in bursts of 48 reports back to back per
+   DU, the three DUs in the same microsecond, one burst every 70 µs. A
+   burst is 35 µs of a port's wire and holds more reports than the 34
+   places of a DU. The testbench times every report header at bearer_ctx
+   over a 10 ms window (``testbench.rst``, rules of the harness). The case
+   passes when no header waited over 133 cycles, the bound of the
+   specification's section Report intake, each DU's valid reports equal the
+   reports it sent with none dropped at its MAC, refused or out of range,
+   and the line-rate conditions of the full-size runs hold.
+
 ``make coverage`` runs every registered case, two at a time, in a build of
 its own with ``--coverage-line`` and reports the line coverage of each file
 under ``rtl/`` in ``$(BUILD)/coverage/report.txt``. A line counts only when

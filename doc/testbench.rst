@@ -29,7 +29,14 @@ Structure
    * - ``tb/sim/sdram_model.*``
      - 4 banks of 8,192 rows of 512 words, command decoding with setup,
        hold, tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC and refresh checks, read
-       data window at the input register, DQ turnaround, access areas
+       data window at the input register, DQ turnaround, access areas, a
+       callback for every access
+   * - ``tb/sim/slot_watch.*``
+     - every slot access at the SDRAM pins, named by the bearer and COUNT
+       of the slot header in its row
+   * - ``tb/sim/bench.vlt``
+     - Verilator configuration that keeps the card signals the harness
+       forces or watches (see the rules below)
    * - ``tb/sim/mdio_phy.*``
      - one MDIO bus with its PHYs' Clause 22 management registers, frame,
        turnaround and MDC checks
@@ -198,7 +205,13 @@ FPGA, each for a stated reason.
 * While the SDRAM goes down, a frame being sent ends early with lengths that
   no longer match, and the DU discards it. In the cases that reset the
   SDRAM such frames go only to the model, padded to their stated length,
-  because they took an NR-U SN.
+  because they took an NR-U SN. Such a frame can also hold words read while
+  the controller went down, or end before its PDCP header, so the header of
+  a new PDU is written with the SN after the bearer's last new frame, since
+  new data goes out in COUNT order. The model takes the frame as counted or
+  not in counters 43 to 45, which ``interface.rst`` leaves open. Results
+  dequeued before the abort and dropped by the egress leave their NR-U SNs
+  unused, and the model allows that gap once per bearer after each abort.
 * A lost PHY receive clock stops low at a byte boundary. The rest of a
   frame in progress is thrown away, and frames sent while the clock is lost
   never reach the card, as on a link that is down. The cut frame goes to the
@@ -214,6 +227,19 @@ FPGA, each for a stated reason.
   4.25, 4.25, 3.75, 3.75 and 4.00 ns after bring-up), while
   ``SDRAM_PHASE`` reads 0. The phase cases step to absolute phases as the
   SDRAM model measures them.
+* An SDR SDRAM has no wait signal and returns every word at its CAS
+  latency, so its read data cannot be held at the pins. To hold a slot read
+  in its middle, ``Harness::hold_reads`` forces the read return of one
+  egress port inside the card: ``egress_rd_valid[k]`` and
+  ``egress_rd_ready[k]`` of ``hirta_top``, made forceable by
+  ``tb/sim/bench.vlt``, are both held low, so the words wait in the
+  controller's read buffer and none is lost or taken twice. The model
+  checks every byte of the frames behind the hold.
+* ``Harness::watch_report_headers`` reads ``rp_valid``, ``rp_ready`` and
+  ``clk_pkt`` of ``hirta_top``, which the same file keeps public, and times
+  each report header from its first cycle in the parser's register to the
+  cycle bearer_ctx takes it. A build without these signals fails the cases
+  that use them.
 * The power-on reset holds the register side for 1,024 oscillator cycles
   (41 µs) after ``reset_n`` rises, in which a read returns 0xA0. Bring-up
   polls with raw reads for up to 200 µs, then waits for SDRAM ready.
@@ -645,6 +671,98 @@ A grant of credit at a set moment needs no setting of its own: the case sets
 the bearer's desired buffer size, lets it report once with ``report_now``
 and stops its reports again.
 
+Idle-port bypass
+~~~~~~~~~~~~~~~~
+
+These cases check the idle-port bypass and the egress that starts a frame
+only when its last word is in the TX FIFO (specification, section Latency),
+the trim walk cut at committed, and the forced report pick of section
+Report intake. They are in the full set only. ``latency_1500_restart`` and
+``report_bursts_line_rate_64`` are also rate runs and are described in
+``rates.rst``.
+
+Whether a PDU went through the bypass is judged at the SDRAM pins: it did
+when no read of its slot, as ``SlotWatch`` names it, ended before its frame
+did. A PDU that had to wait for a slot read shows at least one. Frames with
+TX_ER are counted by the PHY model whatever else is wrong with them, and
+none may appear in these cases, an SDRAM abort included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Checked in addition
+   * - ``bypass_idle_port_resend``
+     - bearers 1 to 3, each alone on its DU (12- and 18-bit SN, SDAP on and
+       off), one PDU at a time of 1,456, 333 and 1 bytes; the DU loses the
+       first frame, the second shows the gap and the DU's report names it
+     - no slot read before any of the nine frames, each out within 20 µs of
+       its last byte in; the resend reads the whole PDU from its slot and
+       carries the first frame's bytes
+   * - ``bypass_two_bearers_back_to_back``
+     - nine rounds, three times: two or three N3 frames of 64 to 1,518
+       bytes back to back, each for a bearer alone on a different DU
+     - every PDU out with no slot read before its frame, within 20 µs
+   * - ``bypass_busy_port_in_order``
+     - bearer 1 holds six PDUs without credit on its idle port and gets a
+       seventh, then credit; then two PDUs of bearer 1 back to back; then
+       DU 2 sends ten 1,456-byte PDUs of bearer 2 while bearer 2, bearer 3
+       (also on DU 2) and bearer 4 (alone on DU 3) each get one
+     - nothing before the credit, the seven in COUNT order each read from
+       its slot, the first of the pair bypassed and the second read, bearer
+       3's PDU read from SDRAM, bearer 2's after its backlog, bearer 4's
+       bypassed
+   * - ``bypass_sdram_abort_mid_cipher``
+     - 27 trials: a 1,518-byte frame for an idle DU, credit for three queued
+       PDUs on each of the other two DUs 3 µs before its last byte, and
+       ``SOFT_RESET.SDRAM`` with CS_N rising 0.3 to 7.5 µs after that byte;
+       release, then a PDU for each of the six bearers
+     - at most one cut-short frame per port and trial, no TX_ER or bad FCS,
+       a probe that went out whole was bypassed, slot reads of the other
+       ports at the abort in 90% of the trials, every bearer sending after
+       each trial
+   * - ``sdram_abort_alone_traffic``
+     - N3 at line rate with frames of 64 to 1,518 bytes over six bearers,
+       reports as usual and nothing else; three SDRAM resets, each 2 µs
+       after the last byte of a 1,518-byte frame, held 20 µs
+     - STATUS and IRQ_STATUS, CNT27 up at each abort, each bearer's first
+       new COUNT after it 1 to 16 past the highest it sent before, every
+       bearer sending again, no TX_ER
+   * - ``no_underrun_worst_mix``
+     - eight bearers per DU, N3 at line rate in 1,518-byte frames, 3% single
+       losses and bursts of two to four at every DU; 8 ms without credit,
+       then 100 rounds 30 µs apart in which one bearer of each DU gets
+       credit for one PDU in the same microsecond, then 2 ms with every
+       bearer at 1 MB and its reports every 100 µs in phase
+     - no TX_ER or bad FCS; each DU's frame rate and port share per phase;
+       90% of the rounds find all three ports idle and restart all three;
+       two PDUs owed on every DU through the backlog phase; REFRESH and
+       ring accesses in both phases, run-history accesses, reports with lost
+       ranges and resends in the backlog phase; N3 at line rate
+   * - ``no_underrun_read_hold``
+     - twelve trials over the three DUs: a 1,456-byte PDU (three in a row
+       for the middle part) committed without credit, then credit; the
+       port's read return held 3 or 10 µs from the read of slot words 64,
+       192, 256 or 320 on
+     - the held frame starts after the release, every COUNT once, no
+       TX_ER or bad FCS
+   * - ``report_bursts_line_rate_64``
+     - full size at 64-byte line rate; each DU reports every bearer once a
+       millisecond, in bursts of 48 back to back, all three DUs in the same
+       microsecond every 70 µs
+     - every report header taken within 133 ``clk_pkt`` cycles, per DU
+       valid reports equal to reports sent with none dropped at the MAC,
+       refused or out of range
+   * - ``latency_1500_restart``
+     - ``latency_1500_adversarial`` with mixed fillers throughout and the
+       grants placed so that DU 2 and DU 3 restart from idle inside every
+       probe's window (``rates.rst``)
+     - 600 probes within 20 µs, every probe with both restarts inside its
+       window, 95% of the grants on an idle port
+
+The results below predate these cases.
+
 Showing that the checks fail
 ----------------------------
 
@@ -753,6 +871,20 @@ output stuck at 0). ``make planted`` catches it in ``n3_errors``, where the
 SDRAM model reports "area: write of 55 words at bank 0 row 0 column 0 is no
 access of the ring rows" next to the DU frame checks, which fail on the same
 bug. The MDIO checks fail in ``mdio_model_rejects_bad_frames``.
+
+The idle-port bypass cases were run on the RTL of 6b1862c, which has no
+bypass and still starts a frame for an idle port cut-through. There the
+bypass check failed on every PDU of ``bypass_idle_port_resend``,
+``bypass_two_bearers_back_to_back`` and on the bypassed ones of
+``bypass_busy_port_in_order`` ("its slot was read before its frame ended"),
+and ``report_bursts_line_rate_64`` found report headers waiting up to 153
+cycles. ``no_underrun_read_hold`` (hold from word 256 of a read on idle
+DU 1) and ``no_underrun_worst_mix`` (all three ports restarting together
+at the end of the rounds) stopped on the underrun assertion of
+``mac_tx.v``; in a local build with that assertion made non-fatal, the PHY
+models reported a bad FCS and a frame with TX_ER. The restart check of
+``latency_1500_restart`` failed on 6 of 600 probes while the stall timer
+could start a port between grants.
 
 The harness's own checks were seen to fail on the faults they found: the
 PHY decoder on a transmitter running from random state ("bad preamble"),
@@ -1263,3 +1395,14 @@ Limits
   another packet's data.
 * The SDRAM phase cases are in the full set only; ``host_registers``
   steps the phase once each way in the smoke set.
+* ``SlotWatch`` names a slot read by the header in the row when the read
+  ends, so a slot rewritten while it is being read would be named after
+  its new PDU. The card never reuses a slot with a read ticket out.
+* The report header wait is timed from ``rp_valid``, when the header is in
+  the parser's register, not from the report's last byte on the wire. The
+  time a report spends in the MAC's FIFO and the parser's buffer is not
+  bounded by any case.
+* ``no_underrun_read_hold`` holds the card's read return, not the SDRAM
+  (see the rules above), and starts the hold when the pins show the read
+  of the chosen part of the slot, so the words of that part are held but
+  earlier parts may already be in the encapsulator.

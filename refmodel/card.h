@@ -59,6 +59,9 @@ public:
     // ETHERNET PORTS (port 0 is N3, ports 1 to 3 the DUs, frames without FCS)
     void receive(Time t, int port, const Bytes& frame, RxStatus status = RxStatus::Good);
     void rx_clock(Time t, int port, bool alive);
+    // A frame cut short by SDRAM going down comes padded to its stated
+    // length. The card does not count it among its DL USER DATA frames
+    // (counters 43 to 45).
     Verdict check_frame(Time t, int du, const Bytes& frame, bool cut = false);
     std::optional<Bytes> next_frame(Time t, int du);
     void advance(Time t);

@@ -146,7 +146,8 @@ void Card::State::remove(Time t, int index)
 }
 
 // SDRAM down: every window and queue is emptied at once and the run
-// history in SDRAM is lost.
+// history in SDRAM is lost. Results already dequeued are dropped by the
+// egress with no frame, so their NR-U SNs may be missing from the sequence.
 void Card::State::abort(Time t)
 {
     abort_at = t;
@@ -159,6 +160,8 @@ void Card::State::abort(Time t)
         b.history.clear();
         b.history_floor = b.nru_next;
         b.record_next = true;
+        b.gap_allowed = true;
+        b.gap_after = t;
     }
 }
 
@@ -382,10 +385,13 @@ void Card::State::collect(Time t)
         while (b.policies.size() > 1 && b.policies[1].from + b.policies[1].lag <= dequeue_early)
             b.policies.pop_front();
 
+        // After an abort the card's next new is past the model's by the
+        // results the egress dropped, so the base stays open until the
+        // bearer's first frame shows where it went on.
         while (b.segments.size() > 1 && b.segments.front().closed + timing.egress + timing.command < t) {
             b.segments.pop_front();
             Segment& open = b.segments.back();
-            if (b.segments.size() == 1 && open.base_low != open.base_high) {
+            if (b.segments.size() == 1 && open.base_low != open.base_high && !b.gap_allowed) {
                 open.base_low = std::max(open.base_low, b.next_new);
                 open.base_high = open.base_low;
                 settle(b);
@@ -846,7 +852,9 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
         b.vanish_slack += vanished;
         b.record_next = true;
     }
-    if (t > b.gap_after + timing.command)
+    // A frame cut short by the abort is one sent before it, so only a whole
+    // frame shows where the NR-U SNs went on.
+    if (t > b.gap_after + timing.command && !cut)
         b.gap_allowed = false;
     if (count != b.last_sent + 1 || b.record_next) {
         b.history.push_back({b.nru_next, count});

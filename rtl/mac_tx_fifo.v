@@ -171,9 +171,18 @@ module mac_tx_fifo #(
     // belongs to the same committed frame. That gives a word every two
     // clocks, and the next word is in the read register before the
     // transmitter takes the current one.
+    // rd_more lags rd_frames by a cycle. The next frame is fetched no sooner
+    // than two cycles after the previous one began, when it has caught up.
+    reg  rd_more;
     wire rd_in_frame = rd_any && !rd_out[32];
     wire rd_begin    = !rd_in_frame;
-    wire rd_fetch    = !rd_fetched && (rd_in_frame || rd_frames != rd_committed);
+    wire rd_fetch    = !rd_fetched && (rd_in_frame || rd_more);
+
+    always @(posedge rd_clk or posedge rd_por)
+        if (rd_por)
+            rd_more <= 1'b0;
+        else
+            rd_more <= rd_frames != rd_committed && !(rd_fetch && rd_begin);
     wire rd_load     = rd_fetched && (!rd_valid || rd_ready);
 
     // A reset drops every frame committed before it ended, the one being

@@ -494,11 +494,25 @@ module report_parser #(
                           (frame_length > 12'd60 + {8'd0, tags, 2'b00}));
     wire        udp_bad = ~udp_seen | udp_fault | ((udp_checksum != 16'd0) & (udp_sum != 16'hffff));
     wire        gtp_bad = gtp_fault | ~chain_done | ~container_found;
-    wire        refuse_ip = candidate & ip_bad;
-    wire        refuse_udp = candidate & ~ip_bad & udp_bad;
-    wire        refuse_gtp = candidate & ~ip_bad & ~udp_bad & gtp_bad;
-    wire        commit = frame_end & candidate & ~ip_bad & ~udp_bad & ~gtp_bad;
-    wire        keep = addressed & ~candidate;
+
+    // The verdict is registered a cycle ahead of frame_end, which keeps the
+    // length compares and checksum tests off the buffer commit. Its inputs
+    // have settled by then, because frame_end follows the last word by four
+    // cycles.
+    reg         candidate_q, ip_bad_q, udp_bad_q, gtp_bad_q;
+
+    always @(posedge clk_pkt) begin
+        candidate_q <= candidate;
+        ip_bad_q <= ip_bad;
+        udp_bad_q <= udp_bad;
+        gtp_bad_q <= gtp_bad;
+    end
+
+    wire        refuse_ip = candidate_q & ip_bad_q;
+    wire        refuse_udp = candidate_q & ~ip_bad_q & udp_bad_q;
+    wire        refuse_gtp = candidate_q & ~ip_bad_q & ~udp_bad_q & gtp_bad_q;
+    wire        commit = frame_end & candidate_q & ~ip_bad_q & ~udp_bad_q & ~gtp_bad_q;
+    wire        keep = addressed & ~candidate_q;
 
     // REPORT BUFFER
     reg         write_side;

@@ -1,9 +1,9 @@
 # FULL-LENGTH RATE AND LATENCY RUNS (outside CI)
 RATE_CASES := line_rate_64 line_rate_128 line_rate_256 line_rate_512 line_rate_1518 \
-	one_bearer_95 latency_1500_unloaded latency_1500_worst latency_1500_adversarial \
+	one_bearer_95 latency_1500_unloaded latency_1500_worst latency_1500_adversarial latency_1500_restart \
 	full_rate_64 full_rate_128 full_rate_256 full_rate_512 full_rate_1518 full_rate_imix \
 	two_du_rate_64 two_du_rate_128 two_du_rate_256 two_du_rate_512 two_du_rate_1518 two_du_rate_imix \
-	loss_rate_64 loss_rate_1518 host_races_line_rate \
+	loss_rate_64 loss_rate_1518 host_races_line_rate report_bursts_line_rate_64 \
 	one_bearer_95_du1 one_bearer_95_du2 one_bearer_95_du3 one_bearer_95_window_cap
 RATE_JOBS ?= 2
 RATE_LOGS := $(foreach c,$(RATE_CASES),$(BUILD)/rate/$(c).log)
@@ -35,7 +35,7 @@ COV_SOURCES = $(filter-out tb/sim/main.cpp,$(TB_SOURCES)) tb/rate/coverage_main.
 COV_MIN ?= 90
 
 $(COV_DIR)/inputs.stamp: FORCE
-	@scripts/content_stamp.sh $@ $(RTL_FILES) $(TB_CELLS) $(COV_SOURCES) $(TB_HEADERS) tb/rate/rate.mk
+	@scripts/content_stamp.sh $@ $(RTL_FILES) $(TB_CELLS) $(TB_CONFIG) $(COV_SOURCES) $(TB_HEADERS) tb/rate/rate.mk
 
 $(COV_BIN): $(COV_DIR)/inputs.stamp
 	rm -rf $(COV_DIR)/obj

@@ -222,6 +222,7 @@ void TopBench::frame_out(int port, const std::vector<uint8_t>& received)
   bool cut = frame.size() >= 60 && size_t(get16(&frame[16])) + 14 > frame.size();
   if (cut && cut_frames_allowed) {
     frame.resize(size_t(get16(&frame[16])) + 14, 0);
+    fill_pdcp_header(port, frame);
     check(model.check_frame(t, port, frame, true), "DU " + std::to_string(port) + " frame cut by SDRAM down");
     return;
   }
@@ -234,6 +235,37 @@ void TopBench::frame_out(int port, const std::vector<uint8_t>& received)
   check(model.check_frame(t, port, frame), "DU " + std::to_string(port) + " frame");
   if (!dus[port]->receive(t, frame)) fail("DU " + std::to_string(port) + " rejected a frame");
   delivered(port);
+}
+
+// A frame cut by SDRAM down may hold words read while the controller went
+// down, its PDCP header among them, or end before that header. A new PDU's
+// COUNT follows the bearer's last new frame, because new data goes out in
+// COUNT order, so the header is written with it. A cut resend has no such
+// rule and keeps what it carried.
+void TopBench::fill_pdcp_header(int du, Bytes& frame) const
+{
+  if (frame.size() < 65 || (frame[56] & 1)) return;
+  uint32_t teid = get32(&frame[46]);
+  for (auto& [index, flow] : flows) {
+    if (flow.du_teid != teid || flow.du != du) continue;
+    uint32_t sn = flow.first_count;
+    auto it = history_.find(index);
+    if (it != history_.end())
+      for (auto f = it->second.rbegin(); f != it->second.rend(); ++f)
+        if (!f->retx) {
+          sn = f->pdcp_sn + 1;
+          break;
+        }
+    if (flow.sn18) {
+      frame[62] = uint8_t(0x80 | (sn >> 16 & 3));
+      frame[63] = uint8_t(sn >> 8);
+      frame[64] = uint8_t(sn);
+    } else {
+      frame[62] = uint8_t(0x80 | (sn >> 8 & 15));
+      frame[63] = uint8_t(sn);
+    }
+    return;
+  }
 }
 
 // Each delivered SDU must be one the core sent and not yet seen delivered.

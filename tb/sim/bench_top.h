@@ -178,6 +178,7 @@ class TopBench {
   void frame_out(int port, const std::vector<uint8_t>& frame);
   void frame_in(int port, uint64_t tag, uint64_t when);
   void frame_cut(int port, uint64_t tag, size_t bytes, uint64_t when);
+  void fill_pdcp_header(int du, Bytes& frame) const;
   void delivered(int du);
   void poll_errors();
   void check(const Verdict& verdict, const std::string& where);

@@ -273,14 +273,14 @@ class Traffic {
       du_wire_[f.du] += uint64_t(f.pdu_bytes + 62 + 4 + 20) * kSymbol;
       if (on_frame) on_frame(f);
     };
-    bench.harness_.sdram().on_access = [this](int row, bool write, int words) { tally_.add(row, write, words); };
+    bench.harness_.sdram().on_area_access = [this](int row, bool write, int words) { tally_.add(row, write, words); };
   }
   ~Traffic()
   {
     *alive_ = false;
     bench_.harness_.phy(0).on_sent = previous_;
     bench_.on_frame_info = nullptr;
-    bench_.harness_.sdram().on_access = nullptr;
+    bench_.harness_.sdram().on_area_access = nullptr;
   }
 
   void start()
@@ -914,6 +914,123 @@ HIRTA_CASE(one_bearer_95_du3, "one bearer alone on DU 3 at 1,518-byte frames rea
 
 HIRTA_CASE(one_bearer_95_window_cap, "one 12-bit bearer on DU 1 held at its cap of 2,048 unconfirmed PDUs reaches 95% of the port", false) {
   one_bearer(harness, result, 1, 25600 * kUs);
+}
+
+
+// REPORT BURSTS AT 64-BYTE LINE RATE
+// The full-size configuration at 64-byte line rate over three DUs. Every
+// bearer still reports once a millisecond, the specification's report rate,
+// but each DU sends its reports in bursts of 48 back to back, all three DUs
+// in the same microsecond, one burst every 70 us. A burst takes 35 us of a
+// port's wire and holds more reports than the 34 places of a DU, so none
+// is lost only while bearer_ctx takes them about as fast as they come. The
+// testbench times every report header from its first cycle in the parser's
+// register (rp_valid[k]) to the cycle bearer_ctx takes it (rp_ready[k]).
+
+namespace {
+constexpr int kBurstReports = 48;
+constexpr uint64_t kBurstPeriod = 70 * kUs;
+constexpr uint64_t kHeaderWaitLimit = 133;  // clk_pkt cycles, 19 operations of bearer_ctx
+}  // namespace
+
+HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three DUs at once, 64-byte line rate, 2,048 bearers: none dropped, each header taken within 133 cycles", false) {
+  auto wall = std::chrono::steady_clock::now();
+  TopOptions options;
+  options.report_interval_us = 1000;
+  options.stall_timeout_us = kStallTimeout;
+  TopBench bench(harness, result, options);
+  TeidPlan plan(kRegulars, 2048);
+  Layout layout;
+  add_full_flows(bench, plan, layout);
+  if (!install_full(bench, plan, "setup")) return;
+  if (!harness.watch_report_headers(false, kHeaderWaitLimit)) {
+    result.fail("this build cannot see rp_valid and rp_ready (tb/sim/bench.vlt), so the header wait is not measured");
+    return;
+  }
+
+  // BURSTS
+  std::map<int, std::vector<int>> members;
+  for (auto& [index, flow] : bench.flows) members[flow.du].push_back(index);
+  size_t next[4] = {0, 0, 0, 0};
+  uint64_t bursts = 0;
+  bool bursting = true;
+  std::function<void()> burst = [&] {
+    if (!bursting) return;
+    std::vector<int> chosen;
+    for (int du = 1; du <= 3; ++du)
+      for (int i = 0; i < kBurstReports; ++i) {
+        int bearer = members[du][next[du]++ % members[du].size()];
+        bench.stop_reports(bearer, false);
+        bench.dus[du]->report_now(bearer);
+        chosen.push_back(bearer);
+      }
+    ++bursts;
+    harness.schedule(harness.now() + 2 * kUs, [&bench, chosen] {
+      for (int bearer : chosen) bench.stop_reports(bearer, true);
+    });
+    harness.schedule(harness.now() + kBurstPeriod, burst);
+  };
+
+  std::vector<int> order;
+  for (auto& [index, flow] : bench.flows) order.push_back(index);
+  std::mt19937 random(harness.options().seed);
+  std::shuffle(order.begin(), order.end(), random);
+  size_t position = 0;
+  Traffic traffic(bench, [&] { return std::make_pair(order[position++ % order.size()], size_t(64)); });
+
+  // WARM-UP AND MEASUREMENT
+  burst();
+  traffic.start();
+  bench.run(2000 * kUs);
+  harness.watch_report_headers(true, kHeaderWaitLimit);
+  uint64_t bursts_before = bursts;
+  std::vector<Snapshot> marks{traffic.snapshot()};
+  for (int slice = 0; slice < 4; ++slice) {
+    bench.run(2500 * kUs);
+    marks.push_back(traffic.snapshot());
+  }
+  traffic.stop();
+  harness.watch_report_headers(false, kHeaderWaitLimit);
+  for (size_t i = 1; i < marks.size(); ++i) print_window("slice", marks[i - 1], marks[i], 64);
+  Figures f = print_window("window", marks.front(), marks.back(), 64);
+  double du_total = f.du_per_second[1] + f.du_per_second[2] + f.du_per_second[3];
+  printf("  bursts    %llu of %d reports per DU in the window, one every %.0f us\n",
+         (unsigned long long)(bursts - bursts_before), kBurstReports, us(kBurstPeriod));
+  for (int du = 1; du <= 3; ++du) {
+    const Harness::HeaderWaits& w = harness.header_waits(du);
+    printf("  DU %d      %llu report headers taken, mean wait %.1f cycles, longest %llu cycles (%.2f us, at %.3f us), "
+           "%llu over %llu\n",
+           du, (unsigned long long)w.taken, w.taken ? double(w.cycles) / double(w.taken) : 0.0,
+           (unsigned long long)w.longest, double(w.longest) * 0.012, us(w.longest_at), (unsigned long long)w.over,
+           (unsigned long long)kHeaderWaitLimit);
+    result.expect(w.taken > 0, "no report header of DU " + std::to_string(du) + " was timed");
+    result.expect(w.over == 0, "DU " + std::to_string(du) + ": " + std::to_string(w.over) +
+                                   " report headers waited over 133 cycles, the longest " + std::to_string(w.longest));
+  }
+  result.expect(f.n3_share > 0.999, "N3 on the wire " + std::to_string(100.0 * f.n3_share) + "% of the time");
+  result.expect(du_total > 0.99 * f.n3_per_second, "DU ports carried " + std::to_string(du_total) + " frames/s against " +
+                                                        std::to_string(f.n3_per_second) + " in");
+
+  // Every report sent must be counted valid: none dropped at a MAC, none
+  // refused, none with h out of range. The reports stop for the count, so
+  // none is in flight when the counters are read.
+  bursting = false;
+  for (auto& [index, flow] : bench.flows) bench.stop_reports(index, false);
+  bench.finish(4000 * kUs);
+  check_ingress(bench, result, traffic.queued());
+  for (auto& [index, flow] : bench.flows) bench.stop_reports(index, true);
+  bench.run(100 * kUs);
+  for (int du = 1; du <= 3; ++du) {
+    uint64_t sent = bench.dus[du]->stats().reports;
+    uint32_t valid = bench.counter(27 + du), malformed = bench.counter(30 + du), out = bench.counter(33 + du);
+    uint32_t dropped = bench.counter(kMacDropN3 + du);
+    result.expect(dropped == 0 && malformed == 0 && out == 0 && valid == sent,
+                  "DU " + std::to_string(du) + ": " + std::to_string(sent) + " reports sent, " + std::to_string(valid) +
+                      " valid, " + std::to_string(malformed) + " malformed, " + std::to_string(out) +
+                      " h out of range, " + std::to_string(dropped) + " dropped at the MAC");
+  }
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+  printf("  wall      %.0f s for %.1f ms simulated\n", seconds, us(harness.now()) / 1e3);
 }
 
 }  // namespace hirta

@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "bench_top.h"
+#include "slot_watch.h"
 
 namespace hirta {
 
@@ -408,6 +409,324 @@ void check_ingress(TopBench& bench, CaseResult& result)
   result.expect(accepted == bench.frames_in() && committed == bench.frames_in(), "not every N3 frame was committed");
 }
 
+
+// RESTARTS INSIDE EVERY PROBE
+// The load of the adversary above, with the grants placed so that DU 2 and
+// DU 3 restart from idle inside every probe's window, from its last byte in
+// to its first byte out. A grant's report goes on the DU's PHY at once
+// rather than at the next tick, so its offset from the probe is exact. The
+// SDRAM pins show where the restart ends, as the port's first read of a slot
+// of its bearers (column 4), named by the slot header. A restart counts as
+// inside the window when the port was idle at the grant, its report was in
+// before the probe's first byte out and its first slot read came after the
+// probe's last byte in.
+constexpr double kRestartOffsets[] = {-0.5, 0.0, 0.5, 1.0, 1.5, 2.0, 2.5, 3.0};  // us, DU 2's report
+constexpr double kRestartStagger[] = {0.0, 0.4, 0.8};                            // us, DU 3 after DU 2
+constexpr size_t kReportWire = 70 + 8;                                           // report and preamble, bytes
+
+// At least three 1,518-byte frames of fillers after each probe.
+constexpr size_t kRestartFillerWire = 3 * (kProbeFrame + kWireExtra);
+
+struct RestartProbe {
+  int offset_step = 0, stagger_step = 0, granted = 0;
+  bool one_pdu = false;
+  uint64_t planned_end = 0, end = 0, start = 0, latency = 0, refresh_phase = 0;
+  bool ended = false, measured = false, du1_idle = true;
+  bool idle_at_grant[4] = {true, true, true, true};
+  bool granted_any[4] = {false, false, false, false};
+  uint64_t grant_at[4] = {0, 0, 0, 0};
+  int64_t first_read_delay[4] = {-1, -1, -1, -1};  // grant to the port's next first slot read
+  bool restart_inside[4] = {false, false, false, false};
+  int resends_in_window = 0;
+};
+
+class Restarter {
+ public:
+  Restarter(TopBench& bench, SlotWatch& slots, uint64_t seed)
+      : bench_(bench), slots_(slots), random_(seed), alive_(std::make_shared<bool>(true))
+  {
+    for (int du = 2; du <= 3; ++du)
+      for (int i = 0; i < kOtherBearers; ++i) {
+        int bearer = 2 + (du - 2) * kOtherBearers + i;
+        members_[du].push_back(bearer);
+        du_of_[bearer] = du;
+      }
+
+    RgmiiPhy& n3 = bench.harness_.phy(0);
+    previous_sent_ = n3.on_sent;
+    n3.on_sent = [this](int port, uint64_t tag, uint64_t when) {
+      frame_end(when);
+      if (previous_sent_) previous_sent_(port, tag, when);
+    };
+    for (int port = 1; port <= 3; ++port)
+      bench.harness_.phy(port).on_tx_start = [this](int p, uint64_t when) {
+        start_[p] = when;
+        sending_[p] = true;
+        ++tx_starts_[p];
+      };
+    bench.on_frame_info = [this](const DuFrame& frame) { du_frame(frame); };
+    slots.keep = false;
+    slots.on_access = [this](const SlotAccess& a) { slot_access(a); };
+  }
+
+  ~Restarter()
+  {
+    *alive_ = false;
+    bench_.harness_.phy(0).on_sent = previous_sent_;
+    for (int port = 1; port <= 3; ++port) bench_.harness_.phy(port).on_tx_start = nullptr;
+    bench_.on_frame_info = nullptr;
+    slots_.on_access = nullptr;
+  }
+
+  void withhold()
+  {
+    for (int du = 2; du <= 3; ++du)
+      for (int bearer : members_[du]) {
+        bench_.dus[du]->set_desired_buffer(bearer, 0);
+        bench_.stop_reports(bearer, true);
+      }
+  }
+
+  void start(size_t probes)
+  {
+    probes_left_ = probes;
+    if (!running_) {
+      running_ = true;
+      top_up(alive_);
+    }
+  }
+  void stop() { running_ = false; }
+  bool done() const { return probes_left_ == 0 && filler_owed_ == 0; }
+
+  void release_all(uint32_t bytes)
+  {
+    for (int du = 2; du <= 3; ++du)
+      for (int bearer : members_[du]) {
+        bench_.dus[du]->set_desired_buffer(bearer, bytes);
+        bench_.stop_reports(bearer, false);
+        bench_.dus[du]->report_now(bearer);
+      }
+  }
+
+  const std::vector<RestartProbe>& probes() const { return probes_; }
+  const RefreshClock* refresh = nullptr;
+  std::vector<std::string> problems;
+  uint64_t n3_wire_ps = 0;
+  uint64_t window_start = 0, window_end = 0;
+  uint64_t resends[4] = {0, 0, 0, 0}, new_frames[4] = {0, 0, 0, 0};
+  uint64_t grants = 0, idle_grants = 0, sending_grants = 0, reading_grants = 0;
+  std::vector<std::string> busy_notes;
+
+ private:
+  struct Queued {
+    int bearer;
+    int probe;
+    size_t frame;
+  };
+
+  void top_up(const std::shared_ptr<bool>& alive)
+  {
+    if (!*alive || !running_) return;
+    while (bench_.harness_.phy(0).queued_bytes() < 2200) queue_next();
+    bench_.harness_.schedule(bench_.now() + kFeedPeriod, [this, alive] { top_up(alive); });
+  }
+
+  void queue_frame(int bearer, size_t frame, int probe)
+  {
+    queue_.push_back({bearer, probe, frame});
+    bench_.send(bearer, bench_.core.sdu_for_frame(frame));
+  }
+
+  // A probe is queued only while DU 2 and DU 3 have been quiet for 2 us, so
+  // that its grants find both ports idle. Until then fillers keep N3 busy.
+  bool quiet(int du) const { return idle(du) && bench_.now() > last_end_[du] + 2 * kUs; }
+
+  void queue_next()
+  {
+    if (filler_owed_ > 0 || probes_left_ == 0 || !quiet(2) || !quiet(3)) {
+      size_t frame = kMixedSizes[std::uniform_int_distribution<size_t>(0, std::size(kMixedSizes) - 1)(random_)];
+      int du = 2 + int(filler_count_ % 2);
+      int bearer = members_[du][(filler_count_ / 2) % kOtherBearers];
+      ++filler_count_;
+      queue_frame(bearer, frame, -1);
+      filler_owed_ -= std::min<int64_t>(filler_owed_, int64_t(frame + kWireExtra));
+      return;
+    }
+
+    // PROBE AND ITS GRANTS
+    uint64_t now = bench_.now();
+    uint64_t end = now + uint64_t(bench_.harness_.phy(0).queued_bytes() + 8 + kProbeFrame) * kSymbol;
+    int index = int(probes_.size());
+    RestartProbe p;
+    p.planned_end = end;
+    p.offset_step = index % int(std::size(kRestartOffsets));
+    p.stagger_step = (index / int(std::size(kRestartOffsets))) % int(std::size(kRestartStagger));
+    p.granted = 1 + (index / 24) % 2;
+    p.one_pdu = index % 2 == 0;
+    probes_.push_back(p);
+    queue_frame(1, kProbeFrame, index);
+    --probes_left_;
+    filler_owed_ = int64_t(kRestartFillerWire);
+
+    for (int du = 2; du <= 3; ++du) {
+      double offset = kRestartOffsets[p.offset_step] + (du == 3 ? kRestartStagger[p.stagger_step] : 0.0);
+      int64_t at = int64_t(end) + int64_t(offset * double(kUs));
+      uint64_t when = uint64_t(std::max<int64_t>(at, int64_t(now)));
+      std::shared_ptr<bool> alive = alive_;
+      bench_.harness_.schedule(when, [this, alive, du, index] {
+        if (*alive) grant(du, index);
+      });
+    }
+  }
+
+  // No slot read of the port has begun whose frame has not started, and the
+  // port is not sending.
+  bool idle(int du) const { return !sending_[du] && first_reads_[du] <= tx_starts_[du]; }
+
+  void grant(int du, int index)
+  {
+    RestartProbe& p = probes_[size_t(index)];
+    uint64_t now = bench_.now();
+    p.grant_at[du] = now;
+    p.idle_at_grant[du] = idle(du);
+    ++grants;
+    idle_grants += p.idle_at_grant[du];
+    sending_grants += sending_[du];
+    reading_grants += first_reads_[du] > tx_starts_[du];
+    if (!p.idle_at_grant[du] && busy_notes.size() < 8) {
+      char text[160];
+      snprintf(text, sizeof text, "probe %d DU %d: %s at the grant, %.2f us after its last frame ended", index, du,
+               sending_[du] ? "sending" : "a slot read ahead of its frame", us(now - last_end_[du]));
+      busy_notes.push_back(text);
+    }
+    std::vector<int> chosen;
+    for (int tried = 0; tried < kOtherBearers && int(chosen.size()) < p.granted; ++tried) {
+      int bearer = members_[du][next_grant_[du]++ % kOtherBearers];
+      if (owed_[bearer] > 0) chosen.push_back(bearer);
+    }
+    if (int(chosen.size()) < p.granted)
+      problems.push_back("probe " + std::to_string(index) + ": DU " + std::to_string(du) + " had " +
+                         std::to_string(chosen.size()) + " bearers with PDUs waiting, " + std::to_string(p.granted) +
+                         " to grant");
+    proto::Du& peer = *bench_.dus[du];
+    uint32_t bytes = p.one_pdu ? 1 : 1000;
+    for (int bearer : chosen) {
+      peer.set_desired_buffer(bearer, bytes + unconfirmed_bytes(bearer));
+      peer.stop_reports(bearer, false);
+      peer.report_now(bearer);
+    }
+    for (const Bytes& report : peer.reports(Time(now))) bench_.send_du_frame(du, report);
+    for (int bearer : chosen) peer.stop_reports(bearer, true);
+    p.granted_any[du] = !chosen.empty();
+    awaiting_[du] = index;
+
+    // a burst of two or three losses on one granted bearer, every 16th probe
+    if (index % 16 == 5 && !chosen.empty()) peer.lose_frames(chosen.front(), 2 + (index / 16) % 2);
+  }
+
+  uint32_t unconfirmed_bytes(int bearer) const
+  {
+    std::set<uint32_t> delivered = bench_.delivered_counts(bearer);
+    uint32_t total = 0;
+    for (const DuFrame& f : bench_.history(bearer))
+      if (!f.retx && !delivered.count(f.pdcp_sn)) total += uint32_t(f.pdu_bytes);
+    return total;
+  }
+
+  void slot_access(const SlotAccess& a)
+  {
+    if (a.write || a.column != 4) return;
+    auto it = du_of_.find(a.bearer);
+    if (it == du_of_.end()) return;
+    int du = it->second;
+    ++first_reads_[du];
+    if (awaiting_[du] >= 0) {
+      RestartProbe& p = probes_[size_t(awaiting_[du])];
+      p.first_read_delay[du] = int64_t(a.time) - int64_t(p.grant_at[du]);
+      awaiting_[du] = -1;
+    }
+  }
+
+  void frame_end(uint64_t when)
+  {
+    if (queue_.empty()) return;
+    Queued q = queue_.front();
+    queue_.pop_front();
+    ++owed_[q.bearer];
+    if (when > window_start && window_start && !window_end) n3_wire_ps += uint64_t(q.frame + kWireExtra) * kSymbol;
+    if (q.probe < 0) return;
+    RestartProbe& p = probes_[size_t(q.probe)];
+    p.end = when;
+    p.ended = true;
+    p.du1_idle = !sending_[1] && size_t(q.probe) == next_probe_;
+    p.refresh_phase = refresh ? when - refresh->last() : 0;
+    open_.push_back(q.probe);
+  }
+
+  void du_frame(const DuFrame& f)
+  {
+    sending_[f.du] = false;
+    last_end_[f.du] = bench_.now();
+    if (f.du != 1) {
+      if (f.retx) {
+        ++resends[f.du];
+        for (int index : open_) ++probes_[size_t(index)].resends_in_window;
+      } else {
+        ++new_frames[f.du];
+        --owed_[f.bearer];
+      }
+      return;
+    }
+    if (f.retx) return;
+    if (f.bearer != 1) {
+      problems.push_back("DU 1 frame of bearer " + std::to_string(f.bearer));
+      return;
+    }
+    size_t index = next_probe_ + ((f.pdcp_sn - next_probe_) & 0xFFF);
+    if (index >= probes_.size() || !probes_[index].ended || start_[1] < probes_[index].end) {
+      problems.push_back("DU 1 frame with PDCP SN " + std::to_string(f.pdcp_sn) + " matches no probe");
+      return;
+    }
+    --owed_[1];
+    next_probe_ = index + 1;
+    RestartProbe& p = probes_[index];
+    p.start = start_[1];
+    p.latency = p.start - p.end;
+    p.measured = true;
+    for (int du = 2; du <= 3; ++du) {
+      uint64_t report_in = p.grant_at[du] + kReportWire * kSymbol;
+      int64_t read = int64_t(p.grant_at[du]) + p.first_read_delay[du];
+      p.restart_inside[du] = p.granted_any[du] && p.idle_at_grant[du] && p.first_read_delay[du] >= 0 &&
+                             report_in < p.start && read > int64_t(p.end);
+    }
+    open_.erase(std::remove(open_.begin(), open_.end(), int(index)), open_.end());
+  }
+
+  TopBench& bench_;
+  SlotWatch& slots_;
+  std::mt19937 random_;
+  std::shared_ptr<bool> alive_;
+  RgmiiPhy::SentHandler previous_sent_;
+  std::map<int, std::vector<int>> members_;
+  std::map<int, int> du_of_;
+  std::map<int, int64_t> owed_;
+  std::deque<Queued> queue_;
+  std::vector<RestartProbe> probes_;
+  std::vector<int> open_;
+  uint64_t first_reads_[4] = {0, 0, 0, 0};
+  int awaiting_[4] = {-1, -1, -1, -1};
+  size_t next_probe_ = 0;
+  size_t probes_left_ = 0;
+  int64_t filler_owed_ = 0;
+  uint64_t filler_count_ = 0;
+  bool running_ = false;
+  int next_grant_[4] = {0, 0, 0, 0};
+  uint64_t start_[4] = {0, 0, 0, 0};
+  bool sending_[4] = {false, false, false, false};
+  uint64_t tx_starts_[4] = {0, 0, 0, 0};
+  uint64_t last_end_[4] = {0, 0, 0, 0};
+};
+
 }  // namespace
 
 // LATENCY UNDER ADVERSARIAL LOAD
@@ -562,6 +881,163 @@ HIRTA_CASE(latency_1500_adversarial,
            "stall resends %u, MAC drops %u\n",
            du, bench.counter(27 + du), bench.counter(30 + du), bench.counter(33 + du), bench.counter(36 + du),
            bench.counter(39 + du), bench.counter(48 + du), bench.counter(kMacDropN3 + du));
+  printf("  simulated %.1f us from the hold\n", us(harness.now() - begin));
+}
+
+
+// LATENCY WITH BOTH OTHER PORTS RESTARTING IN EVERY PROBE'S WINDOW
+
+HIRTA_CASE(latency_1500_restart,
+           "1,500-byte packets to an idle DU while DU 2 and DU 3 restart from idle inside every probe's window, "
+           "N3 at line rate with mixed sizes, resends queued",
+           false) {
+  // A bearer of DU 2 or DU 3 reports only when granted, a few hundred us
+  // apart, so a 1 ms stall timer would start resends between the grants.
+  TopOptions options;
+  options.desired_buffer = 64 * 1024;
+  options.stall_timeout_us = 5000;
+  options.timing.egress = 300 * kUs;
+  TopBench bench(harness, result, options);
+
+  proto::Flow probe;
+  probe.bearer = 1;
+  probe.du = 1;
+  probe.session = 1;
+  probe.log2_ring = 11;
+  bench.add_flow(probe);
+  for (int du = 2; du <= 3; ++du)
+    for (int i = 0; i < kOtherBearers; ++i) {
+      proto::Flow flow;
+      flow.bearer = 2 + (du - 2) * kOtherBearers + i;
+      flow.du = du;
+      flow.session = flow.bearer;
+      flow.sn18 = i % 3 == 2;
+      flow.log2_ring = 10;
+      flow.key_index = uint16_t(flow.bearer);
+      bench.add_flow(flow);
+    }
+  if (!bench.configure()) return;
+
+  for (int port = 1; port <= 3; ++port) harness.phy(port).set_tolerant(false);
+  bench.dus[2]->set_loss_rate(0.05, harness.options().seed * 7 + 2);
+  bench.dus[3]->set_loss_rate(0.05, harness.options().seed * 7 + 3);
+
+  RefreshClock refresh(harness);
+  SlotWatch slots(harness);
+  Restarter restarter(bench, slots, harness.options().seed);
+  restarter.refresh = &refresh;
+  restarter.withhold();
+
+  // HOLD, THEN PROBES
+  const size_t count = 600;
+  uint64_t begin = harness.now();
+  uint64_t refreshes_before = harness.sdram().refreshes;
+  restarter.start(0);
+  bench.run(8000 * kUs);
+  restarter.window_start = harness.now();
+  restarter.start(count);
+  bench.run_until([&] { return restarter.done(); }, 60000 * kUs, "probes");
+  bench.run(40 * kUs);
+  restarter.window_end = harness.now();
+  restarter.stop();
+  uint64_t window = restarter.window_end - restarter.window_start;
+  uint64_t refreshes = harness.sdram().refreshes - refreshes_before;
+  restarter.release_all(1024 * 1024);
+  bench.finish(30000 * kUs);
+
+  // FIGURES
+  const std::vector<RestartProbe>& probes = restarter.probes();
+  for (const std::string& note : restarter.busy_notes) printf("  busy      %s\n", note.c_str());
+  Stats all, one_pdu, more, resend_window;
+  std::map<int, Stats> by_offset, by_stagger, by_refresh;
+  Stats delay[4], read_after[4];
+  double period = refresh.mean_period();
+  size_t measured = 0, not_idle = 0, over = 0, over_bound = 0, missed[4] = {0, 0, 0, 0};
+  for (const RestartProbe& p : probes) {
+    if (!p.ended) continue;
+    not_idle += !p.du1_idle;
+    if (!p.measured) continue;
+    ++measured;
+    all.add(p.latency);
+    (p.one_pdu ? one_pdu : more).add(p.latency);
+    by_offset[p.offset_step].add(p.latency);
+    by_stagger[p.stagger_step].add(p.latency);
+    int bin = period > 0 ? std::min(7, int(8.0 * double(p.refresh_phase) / period)) : 0;
+    by_refresh[bin].add(p.latency);
+    if (p.resends_in_window > 0) resend_window.add(p.latency);
+    for (int du = 2; du <= 3; ++du) {
+      missed[du] += !p.restart_inside[du];
+      if (p.first_read_delay[du] >= 0) {
+        delay[du].add(uint64_t(p.first_read_delay[du]));
+        int64_t after = int64_t(p.grant_at[du]) + p.first_read_delay[du] - int64_t(p.end);
+        if (after >= 0) read_after[du].add(uint64_t(after));
+      }
+    }
+    over += p.latency > kLatencyLimit;
+    over_bound += p.latency > 9700000;
+  }
+
+  double seconds = double(window) * 1e-12;
+  printf("  window    %.1f-%.1f us, N3 on the wire %.2f%% of the time, %llu REFRESH (mean period %.3f us)\n",
+         us(restarter.window_start), us(restarter.window_end), 100.0 * double(restarter.n3_wire_ps) / double(window),
+         (unsigned long long)refreshes, period / 1e6);
+  printf("  DU 2      %.1f k new frames/s, %llu resends;  DU 3  %.1f k new frames/s, %llu resends;  %llu grants, %llu "
+         "found their port idle, %llu sending, %llu with a slot read ahead of its frame\n",
+         double(restarter.new_frames[2]) / seconds / 1e3, (unsigned long long)restarter.resends[2],
+         double(restarter.new_frames[3]) / seconds / 1e3, (unsigned long long)restarter.resends[3],
+         (unsigned long long)restarter.grants, (unsigned long long)restarter.idle_grants,
+         (unsigned long long)restarter.sending_grants, (unsigned long long)restarter.reading_grants);
+  printf("  DU losses %llu on DU 2, %llu on DU 3; broken DU frames %llu, %llu, %llu; frames with TX_ER %llu, %llu, %llu\n",
+         (unsigned long long)bench.dus[2]->stats().dropped, (unsigned long long)bench.dus[3]->stats().dropped,
+         (unsigned long long)harness.phy(1).bad_frames, (unsigned long long)harness.phy(2).bad_frames,
+         (unsigned long long)harness.phy(3).bad_frames, (unsigned long long)harness.phy(1).error_frames,
+         (unsigned long long)harness.phy(2).error_frames, (unsigned long long)harness.phy(3).error_frames);
+  all.print("all probes");
+  one_pdu.print("grants of one PDU");
+  more.print("grants of 1,000 bytes");
+  resend_window.print("a resend went out meanwhile");
+  for (auto& [step, stats] : by_offset) {
+    char label[64];
+    snprintf(label, sizeof label, "DU 2 report at %+.1f us", kRestartOffsets[step]);
+    stats.print(label);
+  }
+  for (auto& [step, stats] : by_stagger) {
+    char label[64];
+    snprintf(label, sizeof label, "DU 3 report %.1f us after DU 2", kRestartStagger[step]);
+    stats.print(label);
+  }
+  for (auto& [bin, stats] : by_refresh) {
+    char label[64];
+    snprintf(label, sizeof label, "REFRESH %.2f-%.2f us before", period * bin / 8e6, period * (bin + 1) / 8e6);
+    stats.print(label);
+  }
+  delay[2].print("DU 2 report to its first slot read");
+  delay[3].print("DU 3 report to its first slot read");
+  read_after[2].print("DU 2 first slot read after last in");
+  read_after[3].print("DU 3 first slot read after last in");
+  printf("  probes    %zu sent, %zu measured, %zu found DU 1 not idle, %zu over 20 us, %zu over the 9.7 us bound; "
+         "without a restart in the window: DU 2 %zu, DU 3 %zu\n",
+         probes.size(), measured, not_idle, over, over_bound, missed[2], missed[3]);
+
+  // CHECKS
+  for (size_t i = 0; i < restarter.problems.size() && i < 10; ++i) result.fail(restarter.problems[i]);
+  result.expect(measured == probes.size() && measured >= 500,
+                std::to_string(measured) + " of " + std::to_string(probes.size()) + " probes measured");
+  result.expect(not_idle == 0, std::to_string(not_idle) + " probes found DU 1 not idle");
+  if (over) {
+    char text[96];
+    snprintf(text, sizeof text, "%zu probes over 20 us, the longest %.2f us", over, us(all.high));
+    result.fail(text);
+  }
+  result.expect(missed[2] == 0 && missed[3] == 0, "probes without a restart inside their window: DU 2 " +
+                                                      std::to_string(missed[2]) + ", DU 3 " + std::to_string(missed[3]));
+  result.expect(restarter.idle_grants * 20 >= restarter.grants * 19, "fewer than 95% of the grants found their port idle");
+  result.expect(double(restarter.n3_wire_ps) >= 0.999 * double(window), "N3 fell below line rate");
+  result.expect(resend_window.count > 0, "no probe saw a resend on DU 2 or DU 3");
+  for (int port = 1; port <= 3; ++port)
+    result.expect(harness.phy(port).bad_frames == 0 && harness.phy(port).error_frames == 0,
+                  "broken frames or TX_ER on DU " + std::to_string(port));
+  check_ingress(bench, result);
   printf("  simulated %.1f us from the hold\n", us(harness.now() - begin));
 }
 

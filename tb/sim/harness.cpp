@@ -4,6 +4,7 @@
 #include <limits>
 
 #include "Vhirta_top.h"
+#include "Vhirta_top___024root.h"
 #include "verilated.h"
 #ifdef HIRTA_TRACE
 #include "verilated_fst_c.h"
@@ -14,6 +15,29 @@ namespace hirta {
 namespace {
 constexpr uint64_t kOscillatorHalf = 20000;  // 25 MHz
 constexpr int kReadRetries = 20;
+
+// INTERNAL SIGNALS
+// Each template compiles only when the model holds the signals it names;
+// otherwise the catch-all answers that they are missing.
+template <class Root>
+auto force_reads(Root* root, unsigned mask) -> decltype(root->hirta_top__DOT__egress_rd_valid__VforceEn, bool()) {
+  root->hirta_top__DOT__egress_rd_valid__VforceVal = 0;
+  root->hirta_top__DOT__egress_rd_ready__VforceVal = 0;
+  root->hirta_top__DOT__egress_rd_valid__VforceEn = static_cast<uint8_t>(mask);
+  root->hirta_top__DOT__egress_rd_ready__VforceEn = static_cast<uint8_t>(mask);
+  return true;
+}
+bool force_reads(...) { return false; }
+
+template <class Root>
+auto header_signals(Root* root, uint8_t& clk, uint8_t& valid, uint8_t& ready)
+    -> decltype(root->hirta_top__DOT__clk_pkt, root->hirta_top__DOT__rp_valid, root->hirta_top__DOT__rp_ready, bool()) {
+  clk = root->hirta_top__DOT__clk_pkt;
+  valid = root->hirta_top__DOT__rp_valid;
+  ready = root->hirta_top__DOT__rp_ready;
+  return true;
+}
+bool header_signals(...) { return false; }
 }  // namespace
 
 Harness::Harness(const HarnessOptions& options) : options_(options) {
@@ -104,6 +128,59 @@ void Harness::after_eval() {
   last_sdram_clk_ = top_->sdram_clk;
   sdram_->on_outputs_changed(now_);
   for (auto& bus : mdio_) bus->on_change(now_);
+  if (watch_headers_) sample_headers();
+}
+
+// The values kept from the evaluation before a clk_pkt edge are the ones
+// that edge registered.
+void Harness::sample_headers() {
+  uint8_t clk = 0, valid = 0, ready = 0;
+  header_signals(top_->rootp, clk, valid, ready);
+  if (clk && !last_clk_pkt_) {
+    for (int du = 1; du <= 3; ++du) {
+      bool v = last_valid_ >> (du - 1) & 1;
+      bool r = last_ready_ >> (du - 1) & 1;
+      if (!v) continue;
+      ++waiting_[du];
+      if (!r) continue;
+      HeaderWaits& w = header_waits_[du];
+      ++w.taken;
+      w.cycles += waiting_[du];
+      if (waiting_[du] > w.longest) {
+        w.longest = waiting_[du];
+        w.longest_at = now_;
+      }
+      w.over += waiting_[du] > header_limit_;
+      waiting_[du] = 0;
+    }
+  }
+  last_clk_pkt_ = clk;
+  last_valid_ = valid;
+  last_ready_ = ready;
+}
+
+bool Harness::watch_report_headers(bool on, uint64_t limit_cycles) {
+  uint8_t clk = 0, valid = 0, ready = 0;
+  if (!header_signals(top_->rootp, clk, valid, ready)) return false;
+  if (on && !watch_headers_) {
+    last_clk_pkt_ = clk;
+    last_valid_ = valid;
+    last_ready_ = ready;
+    for (int du = 0; du < 4; ++du) {
+      waiting_[du] = 0;
+      header_waits_[du] = HeaderWaits();
+    }
+  }
+  watch_headers_ = on;
+  header_limit_ = limit_cycles;
+  return true;
+}
+
+bool Harness::hold_reads(int du, bool hold) {
+  unsigned held = hold ? held_reads_ | 1u << du : held_reads_ & ~(1u << du);
+  if (!force_reads(top_->rootp, held >> 1)) return false;
+  held_reads_ = held;
+  return true;
 }
 
 void Harness::run_for(uint64_t ps) {

@@ -52,9 +52,26 @@ class Harness {
   std::vector<std::string> faults() const;
   void fault(const std::string& text) { faults_.push_back(text); }
 
+  // CARD INTERNALS
+  // A few cases hold or watch signals inside the card that tb/sim/bench.vlt
+  // keeps in the model. Each call returns false when the build lacks them.
+  bool hold_reads(int du, bool hold);  // stops egress k's SDRAM read return, data kept
+  bool reads_held(int du) const { return (held_reads_ >> du & 1) != 0; }
+
+  // Report headers waiting for bearer_ctx (rp_valid[k] high, rp_ready[k]
+  // low), counted in clk_pkt cycles up to and including the one that takes
+  // them. Turning the watch on clears the figures, turning it off keeps them.
+  struct HeaderWaits {
+    uint64_t taken = 0, cycles = 0, longest = 0, over = 0;
+    uint64_t longest_at = 0;
+  };
+  bool watch_report_headers(bool on, uint64_t limit_cycles);
+  const HeaderWaits& header_waits(int du) const { return header_waits_[du]; }
+
  private:
   void step();
   void after_eval();
+  void sample_headers();
 
   HarnessOptions options_;
   std::unique_ptr<VerilatedContext> context_;
@@ -70,6 +87,13 @@ class Harness {
   uint8_t last_sdram_clk_ = 0;
   uint8_t oscillator_ = 0;
   std::vector<std::string> faults_;
+
+  unsigned held_reads_ = 0;
+  bool watch_headers_ = false;
+  uint64_t header_limit_ = 0;
+  uint8_t last_clk_pkt_ = 0, last_valid_ = 0, last_ready_ = 0;
+  uint64_t waiting_[4] = {0, 0, 0, 0};
+  HeaderWaits header_waits_[4];
 };
 
 }  // namespace hirta

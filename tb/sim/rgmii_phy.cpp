@@ -212,6 +212,7 @@ void RgmiiPhy::bad_frame(const char* text) {
 
 void RgmiiPhy::end_of_frame() {
   in_frame_ = false;
+  if (receive_error_) ++error_frames;
   char text[160];
   size_t start = 0;
   while (start < received_.size() && received_[start] == 0x55) ++start;

@@ -65,6 +65,7 @@ class RgmiiPhy {
   CutHandler on_cut;
   std::vector<std::string> faults;
   uint64_t bad_frames = 0;
+  uint64_t error_frames = 0;  // frames with TX_ER on any byte, whatever else is wrong with them
   uint64_t frames_sent = 0;
   uint64_t frames_received = 0;
   uint64_t frames_cut = 0;

@@ -82,6 +82,7 @@ void SdramModel::close_bank(int bank, int64_t cycle) {
 
 void SdramModel::pin_edge(uint64_t edge_time) {
   if (!armed_) return;
+  edge_time_ = edge_time;
   ++cycle_;
   ++cycles;
   for (int bank = 0; bank < 4; ++bank)
@@ -332,7 +333,7 @@ void SdramModel::area(int bank, const Access& access) {
   int start = access.start, words = access.words, end = access.start + access.words;
   bool allowed;
   const char* where;
-  if (on_access) on_access(access.row, access.write, words);
+  if (on_area_access) on_area_access(access.row, access.write, words);
   if (access.row < kHistoryRow) {
     // ring entry write (2 words), ring or trim read (1 to 8 entries of one group of 8)
     where = "ring rows";
@@ -349,8 +350,10 @@ void SdramModel::area(int bank, const Access& access) {
     // with the 4-word header and at least one PDU word; slot reads from word 4
     where = "slot rows";
     ++slot_accesses;
+    ++(access.write ? slot_writes : slot_reads);
     allowed = words <= 64 && (access.write ? start % 64 == 0 && (start > 0 || words >= 5) : start % 64 == 4);
   }
+  if (on_access) on_access({edge_time_, bank, access.row, start, words, access.write});
   if (allowed) return;
   char text[160];
   snprintf(text, sizeof text, "area: %s of %d words at bank %d row %d column %d is no access of the %s",

@@ -47,6 +47,13 @@ struct SdramTiming {
   uint64_t refresh_gap_limit = 9 * 7812500ull;  // eight postponed refreshes
 };
 
+// One access as the pins show it: an ACTIVE and its columns up to auto precharge.
+struct SdramAccess {
+  uint64_t time;  // clock edge of the last column
+  int bank, row, start, words;
+  bool write;
+};
+
 // 64 MB SDR SDRAM: 4 banks, 8,192 rows, 512 columns of 32 bits, with timing checks.
 class SdramModel {
  public:
@@ -76,7 +83,9 @@ class SdramModel {
   // Area check: every access against the SDRAM layout of the units note.
   uint64_t area_violations = 0;
   uint64_t ring_accesses = 0, history_accesses = 0, slot_accesses = 0;
-  std::function<void(int row, bool write, int words)> on_access;  // every access the area check judges
+  std::function<void(int row, bool write, int words)> on_area_access;  // every access the area check judges
+  uint64_t slot_reads = 0, slot_writes = 0;
+  std::function<void(const SdramAccess&)> on_access;
 
  private:
   struct Outputs {
@@ -147,6 +156,7 @@ class SdramModel {
   int64_t last_activate_ = -1000, last_refresh_ = -1000, last_mode_ = -1000;
   uint64_t last_refresh_time_ = 0;
   uint64_t lookahead_ = 0, launch_ = 0;
+  uint64_t edge_time_ = 0;
   int cas_latency_ = 3, burst_length_ = 1;
   bool mode_set_ = false;
   int precharge_all_count_ = 0, init_refreshes_ = 0;
