@@ -207,7 +207,7 @@ Each DU has its own path of three stages: the MAC's receive FIFO (31
 frames), the two halves of the report parser's buffer and the parser's
 header register. A DU can therefore hold 34 reports, and the MAC drops a
 report only when all of them are taken. The parser walks a report without
-lost ranges in about 17 cycles and frees its half as soon as the header is in
+lost ranges in about 18 cycles and frees its half as soon as the header is in
 the register, so it walks the next report while the header waits for
 bearer_ctx. Its own time then stays below the spacing of the reports in every
 row of the table, and a DU's reports leave at the rate bearer_ctx takes them.

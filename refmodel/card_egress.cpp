@@ -702,12 +702,15 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
 
     auto fail = [&](const std::string& why) { return Verdict{false, "DU " + std::to_string(du) + ": " + why}; };
     if (frame.size() < kDuHeaderBytes + 2)
-        return fail(text("frame of %lld bytes", (long long)frame.size()));
+        return cut ? Verdict{} : fail(text("frame of %lld bytes", (long long)frame.size()));
     if (d.tx_held && t > d.tx_reset_at + timing.command)
         return fail("frame while its transmitter is held in reset");
 
     uint32_t teid = get32(&frame[46]);
     int index = find_bearer(du, teid, t);
+    // A frame cut inside its header carries the MAC's padding for a TEID.
+    if (index < 0 && cut)
+        return {};
     if (index < 0)
         return fail(text("TEID 0x%08llx names no bearer of this DU", teid));
     Bearer& b = bearers[index];
@@ -852,9 +855,10 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
         b.vanish_slack += vanished;
         b.record_next = true;
     }
-    // A frame cut short by the abort is one sent before it, so only a whole
-    // frame shows where the NR-U SNs went on.
-    if (t > b.gap_after + timing.command && !cut)
+    // Whole frames dequeued before the abort can still leave from the TX
+    // FIFO, and a frame cut short by the abort is one of them, so the gap
+    // stays allowed until a whole frame shows it or the egress time is over.
+    if ((vanished || t > b.gap_after + timing.egress + timing.command) && !cut)
         b.gap_allowed = false;
     if (count != b.last_sent + 1 || b.record_next) {
         b.history.push_back({b.nru_next, count});

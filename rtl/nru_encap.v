@@ -162,23 +162,27 @@ module nru_encap #(
     // accepted before the controller went down still return their words,
     // which are thrown away until none is left open.
     reg  [7:0]  dropped;
+    reg         down;               // sdram_down, registered here because it comes from across the die
     reg  [6:0]  read_meta [0:15];   // last request of its slot, ticket
     reg  [4:0]  meta_put;
     reg  [4:0]  meta_take;
     reg         dropping;
 
-    wire        abort = sdram_down || dropping;
+    wire        abort = down || dropping;
+
+    always @(posedge clk_pkt)
+        down <= !rst_pkt && sdram_down;
 
     always @(posedge clk_pkt) begin
         if (rst_pkt) begin
             dropped <= 8'd0;
             dropping <= 1'b0;
         end else begin
-            if (sdram_down)
+            if (down)
                 dropped <= 8'hff;
             else if (eg_valid && eg_ready)
                 dropped[put[2:0]] <= 1'b0;
-            if (sdram_down)
+            if (down)
                 dropping <= 1'b1;
             else if (meta_put == meta_take)
                 dropping <= 1'b0;

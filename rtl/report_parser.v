@@ -460,9 +460,10 @@ module report_parser #(
 
             PH_TAIL: phase <= PH_DRAIN;
 
-            // the checksums settle in the four cycles after the last word
+            // the checksums settle in the four cycles after the last word,
+            // and the verdict is registered in the fifth
             PH_DRAIN: begin
-                wait_count <= 2'd2;
+                wait_count <= 2'd3;
                 if (a_valid && a_last)
                     phase <= PH_WAIT;
             end
@@ -497,8 +498,8 @@ module report_parser #(
 
     // The verdict is registered a cycle ahead of frame_end, which keeps the
     // length compares and checksum tests off the buffer commit. Its inputs
-    // have settled by then, because frame_end follows the last word by four
-    // cycles.
+    // have settled by then, because the wait before frame_end is one cycle
+    // longer than the checksums need.
     reg         candidate_q, ip_bad_q, udp_bad_q, gtp_bad_q;
 
     always @(posedge clk_pkt) begin

@@ -219,9 +219,11 @@ void TopBench::frame_out(int port, const std::vector<uint8_t>& received)
   if (frame.size() > 60 && planted("flip_nru_sn")) frame[59] ^= 0x01;
 
   Time t = Time(harness_.now());
-  bool cut = frame.size() >= 60 && size_t(get16(&frame[16])) + 14 > frame.size();
+  // A frame cut before its IPv4 length went out carries the MAC's padding there.
+  size_t ip_length = frame.size() >= 60 ? size_t(get16(&frame[16])) : 0;
+  bool cut = frame.size() >= 60 && (ip_length == 0 || ip_length + 14 > frame.size());
   if (cut && cut_frames_allowed) {
-    frame.resize(size_t(get16(&frame[16])) + 14, 0);
+    if (ip_length != 0) frame.resize(ip_length + 14, 0);
     fill_pdcp_header(port, frame);
     check(model.check_frame(t, port, frame, true), "DU " + std::to_string(port) + " frame cut by SDRAM down");
     return;
