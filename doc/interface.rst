@@ -1138,8 +1138,7 @@ Idle-port bypass
 ~~~~~~~~~~~~~~~~
 
 These rows follow the idle-port bypass of the specification (sections
-Latency and Retransmit window). No case of the testbench drives the bypass
-yet.
+Latency and Retransmit window).
 
 .. list-table::
    :header-rows: 1
@@ -1153,50 +1152,54 @@ yet.
      - If the dequeue is open first, port k is not idle and the PDU takes the
        SDRAM path. If the reserve comes first, scheduler k counts the bypass
        as an open dequeue (``bp_take[k]``) and its next result follows the
-       bypass frame in the egress. Port k has at most one bypass frame at a
+       bypass frame in the egress, with no slot read until the bypass
+       frame's last word is in. Port k has at most one bypass frame at a
        time.
      - Engine operations, the bypass ends the idle state
-     - None yet
+     - ``bypass_busy_port_in_order``, ``bypass_two_bearers_back_to_back``
    * - A bypass reserve and a dequeue of the same bearer
      - A bypass needs next new equal to next to assign and no resend of the
        bearer queued or being mapped, so nothing of the bearer waits. The
        reserve moves next new past its COUNT, so no later dequeue sends that
        COUNT as new data.
      - Engine operations
-     - None yet
+     - ``bypass_busy_port_in_order``
    * - A bypass reserve and a report of the same bearer
      - A report before the reserve sets the credit the reserve checks. A
-       report after it may confirm the bypassed COUNT before its commit. The
-       trim walker never walks past committed, so the walk is cut there and
-       the timer scan finishes it after the commit.
-     - Walk cut at committed
-     - None yet
-   * - A lost range or stall resend of a bypassed COUNT before its commit
-     - Refused like a COUNT outside the window (``eg_ok`` = 0, no frame). An
-       RLC AM bearer gets the PDU back through the stall time-out.
+       report after it waits at the head of its DU's queue until the
+       bypassed PDU is committed, so it never confirms or names a COUNT
+       whose slot is not written.
+     - Report put back while next new is above committed
+     - ``bypass_idle_port_resend``, Murphi pipeline model
+   * - A stall resend of a bypassed COUNT before its commit
+     - Refused like a COUNT outside the window (``eg_ok`` = 0, no frame). The
+       stall time-out starts when the PDU goes out and is far longer than a
+       commit, so this is a guard only.
      - Resends of a COUNT at or above committed are refused.
-     - None yet
+     - Murphi pipeline model (``FIX_RESEND_COMMITTED``); no case
    * - A freeze and a bypass
      - A bypass is decided only while the DU is not frozen. One decided
        before the freeze goes out, like a dequeue made before it.
      - The reserve reads the frozen flag in its operation.
-     - None yet
+     - None. A freeze inside the seven cycles of a reserve is not driven.
    * - A flush or remove and a bypassed PDU
      - The flush waits for the PDU's commit as for any reserve before it,
-       walks up to committed, and the slot returns to the free map only once
-       the egress has retired the bypass frame's ticket.
+       and the slot returns to the free map only once the egress has retired
+       the bypass frame's ticket.
      - Flush phases, read tickets
-     - None yet
+     - None. ``freeze_flush_thaw_line_rate`` flushes under traffic but not at
+       the moment of a bypass.
    * - SDRAM down and a bypass frame
      - The builder pushes no bypass word for a packet marked to fail and
        stops a packet's words once ``sd_down`` rises. The egress empties its
        bypass FIFO while it drops results, so a frame under way ends short
-       and the DU discards it.
+       and the DU discards it. A frame cut before its IPv4 length went out
+       is a 60-byte frame with padding for the rest.
      - Abort of the builder and the egress
-     - None yet
+     - ``bypass_sdram_abort_mid_cipher``, ``sdram_abort_alone_traffic``
    * - ``INJECT_CMD`` and a bypass frame for the same port
-     - An injected frame is not a dequeue, so it does not stop a bypass. The
-       bypass frame waits for an injected frame that has started, and the
-       latency target does not cover that wait (specification, Inject path).
+     - A waiting injected frame ends the port's idle state, so no bypass is
+       decided while one waits. An injected frame offered after the bypass
+       header waits for the bypass frame to end.
      - ``tx_merge`` changes owner only between frames.
-     - None yet
+     - None

@@ -668,6 +668,15 @@ std::set<uint32_t> TopBench::delivered_counts(int bearer) const
   return it == delivered_counts_.end() ? std::set<uint32_t>{} : it->second;
 }
 
+uint32_t TopBench::unconfirmed_bytes(int bearer)
+{
+  std::set<uint32_t> delivered = delivered_counts(bearer);
+  uint32_t total = 0;
+  for (const DuFrame& f : history(bearer))
+    if (!f.retx && !delivered.count(f.pdcp_sn)) total += uint32_t(f.pdu_bytes);
+  return total;
+}
+
 Bytes TopBench::build_report(int du, const ReportSpec& s) const
 {
   Bytes content;

@@ -142,6 +142,7 @@ class TopBench {
   uint64_t new_frames_of(int bearer) const { return frames_of(bearer) - resends_of(bearer); }
   const std::vector<DuFrame>& history(int bearer) { return history_[bearer]; }
   std::set<uint32_t> delivered_counts(int bearer) const;
+  uint32_t unconfirmed_bytes(int bearer);  // PDU bytes of the new frames the DU has not delivered
   uint64_t frames_out(int du) const { return frames_out_[du]; }
   uint64_t frames_in() const { return frames_in_; }
   uint64_t frames_cut(int port) const { return frames_cut_[port]; }

@@ -4,7 +4,6 @@
 #include <functional>
 #include <map>
 #include <memory>
-#include <set>
 #include <string>
 #include <vector>
 
@@ -125,6 +124,12 @@ class Trace {
     return size_t(std::count_if(frames_.begin(), frames_.end(),
                                 [&](const Seen& s) { return s.bearer == bearer && s.end > since; }));
   }
+  bool every_bearer_since(uint64_t since) const
+  {
+    for (auto& [index, flow] : bench_.flows)
+      if (!frames_of(index, since)) return false;
+    return true;
+  }
 
   std::function<void(int port, uint64_t when)> on_start;
   std::function<void(const Seen&)> on_frame;
@@ -184,6 +189,60 @@ void grant(TopBench& bench, int bearer, uint32_t bytes)
   proto::Du& du = *bench.dus[bench.flows.at(bearer).du];
   du.set_desired_buffer(bearer, bytes);
   du.report_now(bearer);
+}
+
+bool configure_flows(TopBench& bench, std::initializer_list<proto::Flow> flows)
+{
+  for (const proto::Flow& flow : flows) bench.add_flow(flow);
+  return bench.configure();
+}
+
+// SDRAM ABORT
+// The SDRAM controller is reset and the host writes SOFT_RESET bit 8, timed
+// so that the write ends at `edge`. The value returned is set to the time
+// the write ended once it has.
+std::shared_ptr<uint64_t> abort_sdram(TopBench& bench, uint64_t edge)
+{
+  Harness& harness = bench.harness_;
+  auto written = std::make_shared<uint64_t>(0);
+  harness.schedule(edge - kWriteEnd, [&harness, &bench, written] {
+    harness.sdram().controller_reset();
+    harness.qspi().write(kSoftReset, {1u << 8}, [&harness, &bench, written] {
+      *written = harness.now();
+      bench.model.write(Time(*written), kSoftReset, 1u << 8);
+    });
+  });
+  return written;
+}
+
+bool release_sdram(TopBench& bench)
+{
+  bench.write(kSoftReset, 0);
+  proto::Host h;
+  h.wait_sdram_ready();
+  return bench.host(h);
+}
+
+// After 20 us IRQ_STATUS must show SDRAM down. The bit is cleared and every
+// bearer restarts at the DU side.
+void clear_sdram_down(TopBench& bench, CaseResult& result)
+{
+  bench.run(20 * kUs);
+  result.expect(bench.read(kIrqStatus) & (1u << 3), "IRQ_STATUS.SDRAM down not set");
+  bench.write(kIrqStatus, 1u << 3);
+  bench.cut_frames_allowed = false;
+  for (auto& [index, f] : bench.flows) bench.restart_bearer(index);
+}
+
+void check_ports(Harness& harness, CaseResult& result, bool print = true)
+{
+  for (int port = 1; port <= 3; ++port) {
+    if (print)
+      printf("  DU %d      frames with TX_ER %llu, broken %llu\n", port, (unsigned long long)harness.phy(port).error_frames,
+             (unsigned long long)harness.phy(port).bad_frames);
+    result.expect(harness.phy(port).error_frames == 0 && harness.phy(port).bad_frames == 0,
+                  "DU " + std::to_string(port) + " sent a frame with TX_ER or a bad FCS");
+  }
 }
 
 // Last byte in to first byte out, with the count over the bypass bound.
@@ -249,10 +308,9 @@ HIRTA_CASE(bypass_idle_port_resend, "PDUs to idle ports go out without a slot re
   TopOptions options;
   options.report_interval_us = 100;
   TopBench bench(harness, result, options);
-  bench.add_flow(TopBench::flow(1, 1, 1));
-  bench.add_flow(TopBench::flow(2, 2, 2, true, true, false));
-  bench.add_flow(TopBench::flow(3, 3, 3, true, false, false));
-  if (!bench.configure()) return;
+  if (!configure_flows(bench, {TopBench::flow(1, 1, 1), TopBench::flow(2, 2, 2, true, true, false),
+                               TopBench::flow(3, 3, 3, true, false, false)}))
+    return;
   SlotWatch slots(harness);
   Trace trace(bench);
   bench.run(50 * kUs);
@@ -303,10 +361,9 @@ HIRTA_CASE(bypass_idle_port_resend, "PDUs to idle ports go out without a slot re
 // through the bypass, the second while the first may still be ciphered.
 HIRTA_CASE(bypass_two_bearers_back_to_back, "back-to-back PDUs of two or three bearers to idle ports all go out through the bypass", false) {
   TopBench bench(harness, result);
-  bench.add_flow(TopBench::flow(1, 1, 1));
-  bench.add_flow(TopBench::flow(2, 2, 2, true, true));
-  bench.add_flow(TopBench::flow(3, 3, 3, false, false, false));
-  if (!bench.configure()) return;
+  if (!configure_flows(bench, {TopBench::flow(1, 1, 1), TopBench::flow(2, 2, 2, true, true),
+                               TopBench::flow(3, 3, 3, false, false, false)}))
+    return;
   SlotWatch slots(harness);
   Trace trace(bench);
   bench.run(50 * kUs);
@@ -353,11 +410,9 @@ HIRTA_CASE(bypass_busy_port_in_order, "PDUs for a busy port or a bearer with PDU
   TopOptions options;
   options.report_interval_us = 100;
   TopBench bench(harness, result, options);
-  bench.add_flow(TopBench::flow(1, 1, 1));
-  bench.add_flow(TopBench::flow(2, 2, 2));
-  bench.add_flow(TopBench::flow(3, 2, 3, true, true));
-  bench.add_flow(TopBench::flow(4, 3, 4));
-  if (!bench.configure()) return;
+  if (!configure_flows(bench, {TopBench::flow(1, 1, 1), TopBench::flow(2, 2, 2), TopBench::flow(3, 2, 3, true, true),
+                               TopBench::flow(4, 3, 4)}))
+    return;
   SlotWatch slots(harness);
   Trace trace(bench);
   bench.run(50 * kUs);
@@ -489,15 +544,7 @@ HIRTA_CASE(bypass_sdram_abort_mid_cipher, "SDRAM abort while a bypassed PDU is c
     harness.schedule(end - 8 * kUs, [&bench, others] {
       for (int bearer : others) grant(bench, bearer, 1024 * 1024);
     });
-    auto written = std::make_shared<uint64_t>(0);
-    uint64_t start = end + uint64_t(offset * double(kUs)) - kWriteEnd;
-    harness.schedule(start, [&harness, &bench, written] {
-      harness.sdram().controller_reset();
-      harness.qspi().write(kSoftReset, {1u << 8}, [&harness, &bench, written] {
-        *written = harness.now();
-        bench.model.write(Time(*written), kSoftReset, 1u << 8);
-      });
-    });
+    std::shared_ptr<uint64_t> written = abort_sdram(bench, end + uint64_t(offset * double(kUs)));
     if (!bench.run_until([&] { return *written != 0; }, 200 * kUs, "SDRAM reset write")) return;
     bool busy = false;
     for (const SlotAccess& a : slots.log())
@@ -506,15 +553,8 @@ HIRTA_CASE(bypass_sdram_abort_mid_cipher, "SDRAM abort while a bypassed PDU is c
     for (int bearer : others) grant(bench, bearer, 0);
     bench.run(20 * kUs);
     result.expect(bench.read(kStatus) & (1u << 6), "STATUS does not show SDRAM down");
-    bench.write(kSoftReset, 0);
-    proto::Host h;
-    h.wait_sdram_ready();
-    if (!bench.host(h)) return;
-    bench.run(20 * kUs);
-    result.expect(bench.read(kIrqStatus) & (1u << 3), "IRQ_STATUS.SDRAM down not set");
-    bench.write(kIrqStatus, 1u << 3);
-    bench.cut_frames_allowed = false;
-    for (auto& [index, f] : bench.flows) bench.restart_bearer(index);
+    if (!release_sdram(bench)) return;
+    clear_sdram_down(bench, result);
 
     // WHAT THE PORTS SENT
     int cut[4] = {0, 0, 0, 0};
@@ -545,11 +585,8 @@ HIRTA_CASE(bypass_sdram_abort_mid_cipher, "SDRAM abort while a bypassed PDU is c
     bench.run(10 * kUs);
     uint64_t ready = bench.now();
     for (auto& [index, f] : bench.flows) trace.send(index, 200 + size_t(index) * 50);
-    if (!bench.run_until([&] {
-          for (auto& [index, f] : bench.flows)
-            if (!trace.frames_of(index, ready)) return false;
-          return true;
-        }, 300 * kUs, "every bearer after trial " + std::to_string(trial)))
+    if (!bench.run_until([&] { return trace.every_bearer_since(ready); }, 300 * kUs,
+                         "every bearer after trial " + std::to_string(trial)))
       return;
     for (int bearer = 4; bearer <= 6; ++bearer) grant(bench, bearer, 0);
     bench.run(30 * kUs);
@@ -561,12 +598,7 @@ HIRTA_CASE(bypass_sdram_abort_mid_cipher, "SDRAM abort while a bypassed PDU is c
   printf("  others    %d of %zu trials with the other ports reading slots at the abort, %d cut-short frames there; commits discarded %u\n",
          busy_elsewhere, 3 * std::size(offsets), cut_elsewhere, discarded_now - discarded);
   result.expect(busy_elsewhere * 10 >= int(3 * std::size(offsets)) * 9, "the other ports were not reading slots at the abort");
-  for (int port = 1; port <= 3; ++port) {
-    printf("  DU %d      frames with TX_ER %llu, broken %llu\n", port, (unsigned long long)harness.phy(port).error_frames,
-           (unsigned long long)harness.phy(port).bad_frames);
-    result.expect(harness.phy(port).error_frames == 0 && harness.phy(port).bad_frames == 0,
-                  "DU " + std::to_string(port) + " sent a frame with TX_ER or a bad FCS");
-  }
+  check_ports(harness, result);
   bench.finish();
 }
 
@@ -580,13 +612,10 @@ HIRTA_CASE(bypass_sdram_abort_mid_cipher, "SDRAM abort while a bypassed PDU is c
 // must send again.
 HIRTA_CASE(sdram_abort_alone_traffic, "SDRAM abort alone in line-rate traffic: failed commits counted, no stuck bearer, COUNTs go on from next new, traffic resumes", false) {
   TopBench bench(harness, result);
-  bench.add_flow(TopBench::flow(1, 1, 1));
-  bench.add_flow(TopBench::flow(2, 1, 2, true, true));
-  bench.add_flow(TopBench::flow(3, 2, 3, false, false, false));
-  bench.add_flow(TopBench::flow(4, 2, 4, true, true, false));
-  bench.add_flow(TopBench::flow(5, 3, 5));
-  bench.add_flow(TopBench::flow(6, 3, 6, false, true));
-  if (!bench.configure()) return;
+  if (!configure_flows(bench, {TopBench::flow(1, 1, 1), TopBench::flow(2, 1, 2, true, true),
+                               TopBench::flow(3, 2, 3, false, false, false), TopBench::flow(4, 2, 4, true, true, false),
+                               TopBench::flow(5, 3, 5), TopBench::flow(6, 3, 6, false, true)}))
+    return;
   Trace trace(bench);
 
   // A 64-byte frame's SDU is too short to carry its tag, and around an
@@ -618,23 +647,13 @@ HIRTA_CASE(sdram_abort_alone_traffic, "SDRAM abort alone in line-rate traffic: f
     // a 1,518-byte frame, and the reset 2 us after its last byte
     uint64_t end = trace.planned_end(1518);
     trace.send(1 + abort, kFullSdu, true);
-    auto written = std::make_shared<uint64_t>(0);
-    harness.schedule(end + 2 * kUs - kWriteEnd, [&harness, &bench, written] {
-      harness.sdram().controller_reset();
-      harness.qspi().write(kSoftReset, {1u << 8}, [&harness, &bench, written] {
-        *written = harness.now();
-        bench.model.write(Time(*written), kSoftReset, 1u << 8);
-      });
-    });
+    std::shared_ptr<uint64_t> written = abort_sdram(bench, end + 2 * kUs);
     bench.cut_frames_allowed = true;
     if (!bench.run_until([&] { return *written != 0; }, 200 * kUs, "SDRAM reset write")) return;
     bench.run(2 * kUs);
     result.expect(bench.read(kStatus) & (1u << 6), "STATUS does not show SDRAM down");
     bench.run(20 * kUs);
-    bench.write(kSoftReset, 0);
-    proto::Host h;
-    h.wait_sdram_ready();
-    if (!bench.host(h)) return;
+    if (!release_sdram(bench)) return;
     uint64_t ready = bench.now();
 
     // highest COUNT each bearer put on the wire up to now
@@ -643,21 +662,14 @@ HIRTA_CASE(sdram_abort_alone_traffic, "SDRAM abort alone in line-rate traffic: f
     for (const Seen& s : trace.frames())
       if (s.bearer > 0) highest[s.bearer] = std::max<int64_t>(highest[s.bearer], s.count);
 
-    bench.run(20 * kUs);
-    result.expect(bench.read(kIrqStatus) & (1u << 3), "IRQ_STATUS.SDRAM down not set");
-    bench.write(kIrqStatus, 1u << 3);
-    bench.cut_frames_allowed = false;
-    for (auto& [index, f] : bench.flows) bench.restart_bearer(index);
+    clear_sdram_down(bench, result);
     optional = false;
     uint32_t discarded_now = bench.counter(kDiscarded);
     result.expect(discarded_now > discarded, "abort " + std::to_string(abort) + ": no commit counted as discarded");
 
     // every bearer sends again, from next new
-    bench.run_until([&] {
-      for (auto& [index, f] : bench.flows)
-        if (!trace.frames_of(index, ready)) return false;
-      return true;
-    }, 400 * kUs, "every bearer sending after abort " + std::to_string(abort));
+    bench.run_until([&] { return trace.every_bearer_since(ready); }, 400 * kUs,
+                    "every bearer sending after abort " + std::to_string(abort));
     printf("  abort %d   reset at %.3f us, SDRAM ready %.1f us later, %u commits discarded; first COUNT after, less the "
            "highest before:",
            abort, us(*written), us(ready - *written), discarded_now - discarded);
@@ -684,9 +696,7 @@ HIRTA_CASE(sdram_abort_alone_traffic, "SDRAM abort alone in line-rate traffic: f
   }
   feeding = false;
   result.expect(stuck == 0, std::to_string(stuck) + " bearers sent nothing after an abort");
-  for (int port = 1; port <= 3; ++port)
-    result.expect(harness.phy(port).error_frames == 0 && harness.phy(port).bad_frames == 0,
-                  "DU " + std::to_string(port) + " sent a frame with TX_ER or a bad FCS");
+  check_ports(harness, result, false);
   bench.finish(3000 * kUs);
 }
 
@@ -818,13 +828,6 @@ HIRTA_CASE(no_underrun_worst_mix, "three DU ports restarting together, then back
   // timer, plus one byte, which lets exactly one new PDU go.
   for (auto& [du, list] : members)
     for (int bearer : list) bench.stop_reports(bearer, true);
-  auto unconfirmed = [&](int bearer) {
-    std::set<uint32_t> delivered = bench.delivered_counts(bearer);
-    uint32_t total = 0;
-    for (const DuFrame& f : bench.history(bearer))
-      if (!f.retx && !delivered.count(f.pdcp_sn)) total += uint32_t(f.pdu_bytes);
-    return total;
-  };
   Mark restart_start = mark();
   int grants = 0, idle_grants = 0, started_after = 0;
   size_t next_member = 0;
@@ -844,7 +847,7 @@ HIRTA_CASE(no_underrun_worst_mix, "three DU ports restarting together, then back
       idle &= !sending[du] && bench.now() - started[du] > 2 * kUs;
       before[du] = out_new[du] + resent[du];
       int bearer = members[du][next_member % per_du];
-      bench.dus[du]->set_desired_buffer(bearer, unconfirmed(bearer) + 1);
+      bench.dus[du]->set_desired_buffer(bearer, bench.unconfirmed_bytes(bearer) + 1);
       bench.stop_reports(bearer, false);
       bench.dus[du]->report_now(bearer);
     }
@@ -905,11 +908,8 @@ HIRTA_CASE(no_underrun_worst_mix, "three DU ports restarting together, then back
   }
 
   feeding = false;
+  check_ports(harness, result);
   for (int du = 1; du <= 3; ++du) {
-    printf("  DU %d      frames with TX_ER %llu, broken %llu\n", du, (unsigned long long)harness.phy(du).error_frames,
-           (unsigned long long)harness.phy(du).bad_frames);
-    result.expect(harness.phy(du).error_frames == 0 && harness.phy(du).bad_frames == 0,
-                  "DU " + std::to_string(du) + " sent a frame with TX_ER or a bad FCS");
     bench.dus[du]->set_loss_rate(0, 0);
     bench.dus[du]->set_burst_loss(0, 2, 0);
   }
@@ -931,10 +931,9 @@ HIRTA_CASE(no_underrun_read_hold, "a slot read held for 3 or 10 us in mid read o
   TopOptions options;
   options.report_interval_us = 100;
   TopBench bench(harness, result, options);
-  bench.add_flow(TopBench::flow(1, 1, 1));
-  bench.add_flow(TopBench::flow(2, 2, 2, true, true, false));
-  bench.add_flow(TopBench::flow(3, 3, 3, false, false, true));
-  if (!bench.configure()) return;
+  if (!configure_flows(bench, {TopBench::flow(1, 1, 1), TopBench::flow(2, 2, 2, true, true, false),
+                               TopBench::flow(3, 3, 3, false, false, true)}))
+    return;
   if (!harness.hold_reads(1, false)) {
     result.fail("this build cannot hold the egress read return (tb/sim/bench.vlt)");
     return;
@@ -1005,12 +1004,7 @@ HIRTA_CASE(no_underrun_read_hold, "a slot read held for 3 or 10 us in mid read o
     bench.run(20 * kUs);
   }
   printf("  longest   %.2f us from a hold to its frame's start\n", us(longest_wait));
-  for (int port = 1; port <= 3; ++port) {
-    printf("  DU %d      frames with TX_ER %llu, broken %llu\n", port, (unsigned long long)harness.phy(port).error_frames,
-           (unsigned long long)harness.phy(port).bad_frames);
-    result.expect(harness.phy(port).error_frames == 0 && harness.phy(port).bad_frames == 0,
-                  "DU " + std::to_string(port) + " sent a frame with TX_ER or a bad FCS");
-  }
+  check_ports(harness, result);
   bench.finish();
 }
 

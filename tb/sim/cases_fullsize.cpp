@@ -211,6 +211,38 @@ bool install_full(TopBench& bench, const TeidPlan& plan, const char* label)
   return true;
 }
 
+// FULL-SIZE BENCH
+// Reports once a millisecond, the stall timer above and the bearers of the
+// layout, put on the card by install(). Wall time counts from construction.
+TopOptions full_options()
+{
+  TopOptions options;
+  options.report_interval_us = 1000;
+  options.stall_timeout_us = kStallTimeout;
+  return options;
+}
+
+void print_wall(std::chrono::steady_clock::time_point started, const Harness& harness)
+{
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+  printf("  wall      %.0f s for %.1f ms simulated\n", seconds, us(harness.now()) / 1e3);
+}
+
+struct FullBench {
+  FullBench(Harness& harness, CaseResult& result, const Layout& layout = {})
+      : bench(harness, result, options), plan(kRegulars, 2048)
+  {
+    add_full_flows(bench, plan, layout);
+  }
+
+  bool install() { return install_full(bench, plan, "setup"); }
+
+  std::chrono::steady_clock::time_point started = std::chrono::steady_clock::now();
+  TopOptions options = full_options();
+  TopBench bench;
+  TeidPlan plan;
+};
+
 // SDRAM CAPACITY
 // Every access is charged as the SDRAM budget charges it: its words, at least
 // three, and two clocks, with four more for a write as if it followed a read.
@@ -343,6 +375,28 @@ class Traffic {
   uint64_t du_frames_[4] = {0, 0, 0, 0}, du_resends_[4] = {0, 0, 0, 0}, du_wire_[4] = {0, 0, 0, 0};
   AccessTally tally_;
 };
+
+// Every bearer once, shuffled with the case's generator.
+std::vector<int> shuffled_bearers(const TopBench& bench, std::mt19937& random)
+{
+  std::vector<int> order;
+  for (auto& [index, flow] : bench.flows) order.push_back(index);
+  std::shuffle(order.begin(), order.end(), random);
+  return order;
+}
+
+// A snapshot at the start of the window and at the end of each slice. The
+// feed stops at the end of the window.
+std::vector<Snapshot> measure(TopBench& bench, Traffic& traffic, uint64_t window, int slices)
+{
+  std::vector<Snapshot> marks{traffic.snapshot()};
+  for (int slice = 0; slice < slices; ++slice) {
+    bench.run(window / uint64_t(slices));
+    marks.push_back(traffic.snapshot());
+  }
+  traffic.stop();
+  return marks;
+}
 
 // SDRAM budget per N3 packet and per second, from the access and bit budget
 // of the SDRAM budget document. The mixed load has no line of its own.
@@ -503,6 +557,16 @@ void start_reports(TopBench& bench, const TopOptions& options)
   }
 }
 
+// N3 at line rate, and the DU ports carry what came in.
+void check_line_rate(CaseResult& result, const Figures& f)
+{
+  double du_total = 0;
+  for (int du = 1; du <= 3; ++du) du_total += f.du_per_second[du];
+  result.expect(f.n3_share > 0.999, "N3 on the wire " + std::to_string(100.0 * f.n3_share) + "% of the time");
+  result.expect(du_total > 0.99 * f.n3_per_second, "DU ports carried " + std::to_string(du_total) + " frames/s against " +
+                                                        std::to_string(f.n3_per_second) + " in");
+}
+
 // LINE RATE AT FULL SIZE
 struct FullRun {
   size_t frame = 64;
@@ -527,29 +591,22 @@ void check_capacity(CaseResult& result, const Figures& f, const std::string& whe
 
 void full_rate(Harness& harness, CaseResult& result, const FullRun& run)
 {
-  auto wall = std::chrono::steady_clock::now();
-  TopOptions options;
-  options.report_interval_us = 1000;
-  options.stall_timeout_us = kStallTimeout;
-  TopBench bench(harness, result, options);
-  TeidPlan plan(kRegulars, 2048);
   Layout layout;
   layout.dus = run.dus;
   layout.all_am = run.loss > 0 || run.burst > 0;
-  add_full_flows(bench, plan, layout);
-  if (!install_full(bench, plan, "setup")) return;
+  FullBench full(harness, result, layout);
+  if (!full.install()) return;
+  TopBench& bench = full.bench;
   for (int du = 1; du <= 3; ++du) {
     if (run.loss > 0) bench.dus[du]->set_loss_rate(run.loss, harness.options().seed * 31 + uint64_t(du));
     if (run.burst > 0) bench.dus[du]->set_burst_loss(run.burst, 6, harness.options().seed * 37 + uint64_t(du));
   }
 
-  uint64_t interval = uint64_t(options.report_interval_us) * kUs;
-  start_reports(bench, options);
+  uint64_t interval = uint64_t(full.options.report_interval_us) * kUs;
+  start_reports(bench, full.options);
 
-  std::vector<int> order;
-  for (auto& [index, flow] : bench.flows) order.push_back(index);
   std::mt19937 random(harness.options().seed);
-  std::shuffle(order.begin(), order.end(), random);
+  std::vector<int> order = shuffled_bearers(bench, random);
   size_t position = 0;
   Traffic traffic(bench, [&] { return std::make_pair(order[position++ % order.size()], draw_frame(run.frame, random)); });
 
@@ -558,12 +615,7 @@ void full_rate(Harness& harness, CaseResult& result, const FullRun& run)
   // so every frame checked also checks that lost ranges went first.
   traffic.start();
   bench.run(interval + 1000 * kUs);
-  std::vector<Snapshot> marks{traffic.snapshot()};
-  for (int slice = 0; slice < run.slices; ++slice) {
-    bench.run(run.measure / uint64_t(run.slices));
-    marks.push_back(traffic.snapshot());
-  }
-  traffic.stop();
+  std::vector<Snapshot> marks = measure(bench, traffic, run.measure, run.slices);
   for (size_t i = 1; i < marks.size(); ++i) {
     Figures slice = print_window("slice", marks[i - 1], marks[i], run.frame);
     if (run.check_sdram) check_capacity(result, slice, "slice " + std::to_string(i));
@@ -571,11 +623,7 @@ void full_rate(Harness& harness, CaseResult& result, const FullRun& run)
   Figures f = print_window("window", marks.front(), marks.back(), run.frame);
   if (run.check_sdram) check_capacity(result, f, "window");
 
-  double du_total = 0;
-  for (int du = 1; du <= 3; ++du) du_total += f.du_per_second[du];
-  result.expect(f.n3_share > 0.999, "N3 on the wire " + std::to_string(100.0 * f.n3_share) + "% of the time");
-  result.expect(du_total > 0.99 * f.n3_per_second, "DU ports carried " + std::to_string(du_total) + " frames/s against " +
-                                                        std::to_string(f.n3_per_second) + " in");
+  check_line_rate(result, f);
   if (run.dus == 2) result.expect(f.du_per_second[3] == 0, "DU 3 sent frames with no bearer");
   uint64_t resends = 0;
   for (int du = 1; du <= 3; ++du) resends += marks.back().du_resends[du] - marks.front().du_resends[du];
@@ -600,8 +648,7 @@ void full_rate(Harness& harness, CaseResult& result, const FullRun& run)
   }
   bench.finish(8000 * kUs);
   check_ingress(bench, result, traffic.queued());
-  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
-  printf("  wall      %.0f s for %.1f ms simulated\n", seconds, us(harness.now()) / 1e3);
+  print_wall(full.started, harness);
 }
 
 }  // namespace
@@ -738,18 +785,14 @@ void write_key(TopBench& bench, int index, const AesKey& key)
 }  // namespace
 
 HIRTA_CASE(host_races_line_rate, "cuckoo inserts with 32 displacements, deletes and UE key writes racing lookups at 64-byte line rate, 2,048 bearers", false) {
-  auto wall = std::chrono::steady_clock::now();
-  TopOptions options;
-  options.report_interval_us = 1000;
-  options.stall_timeout_us = kStallTimeout;
-  TopBench bench(harness, result, options);
-  TeidPlan plan(kRegulars, 2048);
   Layout layout;
   layout.planned_log2_ring = 10;
-  add_full_flows(bench, plan, layout);
-  if (!install_full(bench, plan, "setup")) return;
+  FullBench full(harness, result, layout);
+  if (!full.install()) return;
+  TopBench& bench = full.bench;
+  TeidPlan& plan = full.plan;
 
-  start_reports(bench, options);
+  start_reports(bench, full.options);
 
   std::vector<int> order, special;
   for (auto& [index, flow] : bench.flows) (index >= kRegulars ? special : order).push_back(index);
@@ -834,8 +877,7 @@ HIRTA_CASE(host_races_line_rate, "cuckoo inserts with 32 displacements, deletes 
   lookup(bench, plan.e, 1, 0, "lookup e");
   bench.finish(4000 * kUs);
   check_ingress(bench, result, traffic.queued());
-  double wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
-  printf("  wall      %.0f s for %.1f ms simulated\n", wall_seconds, us(harness.now()) / 1e3);
+  print_wall(full.started, harness);
 }
 
 // ONE BEARER AT 95% OF EACH PORT
@@ -877,12 +919,7 @@ void one_bearer(Harness& harness, CaseResult& result, int du, Time lag)
   };
   traffic.start();
   bench.run((lag ? lag + 2000 * kUs : 0) + 400 * kUs);
-  std::vector<Snapshot> marks{traffic.snapshot()};
-  for (int slice = 0; slice < 4; ++slice) {
-    bench.run(5000 * kUs);
-    marks.push_back(traffic.snapshot());
-  }
-  traffic.stop();
+  std::vector<Snapshot> marks = measure(bench, traffic, 20000 * kUs, 4);
   for (size_t i = 1; i < marks.size(); ++i) print_window("slice", marks[i - 1], marks[i], 1518);
   Figures f = print_window("window", marks.front(), marks.back(), 1518);
   printf("  DU %d wire share %.2f%% (frame, FCS, preamble and gap over elapsed time)\n", du, 100.0 * f.du_share[du]);
@@ -894,8 +931,7 @@ void one_bearer(Harness& harness, CaseResult& result, int du, Time lag)
   }
   bench.finish(lag ? lag + 4000 * kUs : 2000 * kUs);
   check_ingress(bench, result, traffic.queued());
-  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
-  printf("  wall      %.0f s for %.1f ms simulated\n", seconds, us(harness.now()) / 1e3);
+  print_wall(wall, harness);
 }
 
 }  // namespace
@@ -934,15 +970,9 @@ constexpr uint64_t kHeaderWaitLimit = 133;  // clk_pkt cycles, 19 operations of 
 }  // namespace
 
 HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three DUs at once, 64-byte line rate, 2,048 bearers: none dropped, each header taken within 133 cycles", false) {
-  auto wall = std::chrono::steady_clock::now();
-  TopOptions options;
-  options.report_interval_us = 1000;
-  options.stall_timeout_us = kStallTimeout;
-  TopBench bench(harness, result, options);
-  TeidPlan plan(kRegulars, 2048);
-  Layout layout;
-  add_full_flows(bench, plan, layout);
-  if (!install_full(bench, plan, "setup")) return;
+  FullBench full(harness, result);
+  if (!full.install()) return;
+  TopBench& bench = full.bench;
   if (!harness.watch_report_headers(false, kHeaderWaitLimit)) {
     result.fail("this build cannot see rp_valid and rp_ready (tb/sim/bench.vlt), so the header wait is not measured");
     return;
@@ -971,10 +1001,8 @@ HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three D
     harness.schedule(harness.now() + kBurstPeriod, burst);
   };
 
-  std::vector<int> order;
-  for (auto& [index, flow] : bench.flows) order.push_back(index);
   std::mt19937 random(harness.options().seed);
-  std::shuffle(order.begin(), order.end(), random);
+  std::vector<int> order = shuffled_bearers(bench, random);
   size_t position = 0;
   Traffic traffic(bench, [&] { return std::make_pair(order[position++ % order.size()], size_t(64)); });
 
@@ -984,16 +1012,10 @@ HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three D
   bench.run(2000 * kUs);
   harness.watch_report_headers(true, kHeaderWaitLimit);
   uint64_t bursts_before = bursts;
-  std::vector<Snapshot> marks{traffic.snapshot()};
-  for (int slice = 0; slice < 4; ++slice) {
-    bench.run(2500 * kUs);
-    marks.push_back(traffic.snapshot());
-  }
-  traffic.stop();
+  std::vector<Snapshot> marks = measure(bench, traffic, 10000 * kUs, 4);
   harness.watch_report_headers(false, kHeaderWaitLimit);
   for (size_t i = 1; i < marks.size(); ++i) print_window("slice", marks[i - 1], marks[i], 64);
   Figures f = print_window("window", marks.front(), marks.back(), 64);
-  double du_total = f.du_per_second[1] + f.du_per_second[2] + f.du_per_second[3];
   printf("  bursts    %llu of %d reports per DU in the window, one every %.0f us\n",
          (unsigned long long)(bursts - bursts_before), kBurstReports, us(kBurstPeriod));
   for (int du = 1; du <= 3; ++du) {
@@ -1007,9 +1029,7 @@ HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three D
     result.expect(w.over == 0, "DU " + std::to_string(du) + ": " + std::to_string(w.over) +
                                    " report headers waited over 133 cycles, the longest " + std::to_string(w.longest));
   }
-  result.expect(f.n3_share > 0.999, "N3 on the wire " + std::to_string(100.0 * f.n3_share) + "% of the time");
-  result.expect(du_total > 0.99 * f.n3_per_second, "DU ports carried " + std::to_string(du_total) + " frames/s against " +
-                                                        std::to_string(f.n3_per_second) + " in");
+  check_line_rate(result, f);
 
   // Every report sent must be counted valid: none dropped at a MAC, none
   // refused, none with h out of range. The reports stop for the count, so
@@ -1029,8 +1049,7 @@ HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three D
                       " valid, " + std::to_string(malformed) + " malformed, " + std::to_string(out) +
                       " h out of range, " + std::to_string(dropped) + " dropped at the MAC");
   }
-  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
-  printf("  wall      %.0f s for %.1f ms simulated\n", seconds, us(harness.now()) / 1e3);
+  print_wall(full.started, harness);
 }
 
 }  // namespace hirta

@@ -8,7 +8,6 @@
 #include <map>
 #include <memory>
 #include <random>
-#include <set>
 #include <string>
 #include <vector>
 
@@ -77,23 +76,22 @@ class RefreshClock {
 
 enum class Phase { Hold, Mixed, Full };
 
-struct Probe {
-  Phase phase = Phase::Full;
+struct ProbeTimes {
   int offset_step = 0;        // grant offset index
   int stagger_step = 0;       // DU 3 grant after DU 2's
   int granted = 0;            // bearers granted on each DU
+  uint64_t planned_end = 0;   // from the N3 queue when the probe was queued
+  uint64_t end = 0, start = 0, latency = 0, refresh_phase = 0;
+  bool ended = false, measured = false, du1_idle = true;
+  int resends_in_window = 0;
+};
+
+struct Probe : ProbeTimes {
+  Phase phase = Phase::Full;
   int64_t grant_offset[4] = {0, 0, 0, 0};  // grant time less the probe's end, ps
   uint64_t backlog_at_grant[4] = {0, 0, 0, 0};
-  uint64_t end = 0;
-  uint64_t planned_end = 0;   // from the N3 queue when the probe was queued
-  bool ended = false;
-  bool du1_idle = true;
   bool sending_at_end[4] = {false, false, false, false};
-  uint64_t refresh_phase = 0;
-  uint64_t latency = 0;
-  bool measured = false;
   int starts_in_window[4] = {0, 0, 0, 0};
-  int resends_in_window = 0;
 };
 
 struct Stats {
@@ -118,18 +116,72 @@ struct Stats {
   }
 };
 
-// ADVERSARIAL RUN
-// Every probe is followed by filler frames for DU 2 and DU 3 worth three
-// 1,518-byte frames on the wire, so probes are about 49 us apart and DU 1 is
-// idle when each arrives. After a hold that backs DU 2 and DU 3 up in SDRAM,
-// their bearers report only when granted: around each probe one to three
-// bearers of each DU get credit for one PDU (1,518-byte phase) or about
-// 1,000 bytes (mixed phase) beyond what they have sent and not had
-// delivered. Their ports are idle before the grant, so their first slot
-// reads meet the probe's write and slot read.
-class Adversary {
+template <class... Values>
+std::string label(const char* format, Values... values)
+{
+  char text[64];
+  snprintf(text, sizeof text, format, values...);
+  return text;
+}
+
+// LATENCY FIGURES
+// The groups that both cases print and check, from every measured probe.
+struct ProbeFigures {
+  explicit ProbeFigures(double refresh_period) : period(refresh_period) {}
+
+  // False for a probe that did not end or was not measured.
+  bool add(const ProbeTimes& p)
+  {
+    if (!p.ended) return false;
+    not_idle += !p.du1_idle;
+    if (!p.measured) return false;
+    ++measured;
+    all.add(p.latency);
+    by_offset[p.offset_step].add(p.latency);
+    by_stagger[p.stagger_step].add(p.latency);
+    int bin = period > 0 ? std::min(7, int(8.0 * double(p.refresh_phase) / period)) : 0;
+    by_refresh[bin].add(p.latency);
+    if (p.resends_in_window > 0) resend_window.add(p.latency);
+    over += p.latency > kLatencyLimit;
+    return true;
+  }
+
+  void print_refresh() const
+  {
+    for (auto& [bin, stats] : by_refresh)
+      stats.print(label("REFRESH %.2f-%.2f us before", period * bin / 8e6, period * (bin + 1) / 8e6));
+  }
+
+  void check(CaseResult& result, size_t probes, const std::vector<std::string>& problems) const
+  {
+    for (size_t i = 0; i < problems.size() && i < 10; ++i) result.fail(problems[i]);
+    result.expect(measured == probes && measured >= 500,
+                  std::to_string(measured) + " of " + std::to_string(probes) + " probes measured");
+    result.expect(not_idle == 0, std::to_string(not_idle) + " probes found DU 1 not idle");
+    if (over) {
+      char text[96];
+      snprintf(text, sizeof text, "%zu probes over 20 us, the longest %.2f us", over, us(all.high));
+      result.fail(text);
+    }
+  }
+
+  double period;
+  size_t measured = 0, not_idle = 0, over = 0;
+  Stats all, resend_window;
+  std::map<int, Stats> by_offset, by_stagger, by_refresh;
+};
+
+// PROBE LOAD
+// Probes for bearer 1 on DU 1 go out on N3 between fillers for the 16
+// bearers of DU 2 and DU 3, which report only when granted. Each probe is
+// followed by fillers worth three 1,518-byte frames on the wire. The PHYs
+// give each probe's last byte in and first byte out, and each DU frame
+// settles what its bearer owes. What is granted around a probe, and when,
+// is left to the load built on this.
+template <class P>
+class ProbeLoad {
  public:
-  Adversary(TopBench& bench, uint64_t seed) : bench_(bench), random_(seed), alive_(std::make_shared<bool>(true))
+  ProbeLoad(TopBench& bench, uint64_t seed) : bench_(bench), random_(seed), alive_(std::make_shared<bool>(true))
   {
     for (int du = 2; du <= 3; ++du)
       for (int i = 0; i < kOtherBearers; ++i) members_[du].push_back(2 + (du - 2) * kOtherBearers + i);
@@ -145,12 +197,12 @@ class Adversary {
         start_[p] = when;
         sending_[p] = true;
         ++starts_[p];
-        if (p == 1) std::copy(std::begin(starts_), std::end(starts_), std::begin(starts_at_du1_start_));
+        frame_start(p);
       };
     bench.on_frame_info = [this](const DuFrame& frame) { du_frame(frame); };
   }
 
-  ~Adversary()
+  virtual ~ProbeLoad()
   {
     *alive_ = false;
     bench_.harness_.phy(0).on_sent = previous_sent_;
@@ -168,17 +220,16 @@ class Adversary {
       }
   }
 
-  void start(Phase phase, size_t probes)
+  void start(size_t probes)
   {
-    phase_ = phase;
     probes_left_ = probes;
     if (!running_) {
       running_ = true;
-      top_up(alive_);
+      top_up();
     }
   }
   void stop() { running_ = false; }
-  bool done() const { return phase_ != Phase::Hold && probes_left_ == 0 && filler_owed_ == 0; }
+  bool done() const { return probes_left_ == 0 && filler_owed_ == 0; }
 
   // Every bearer of DU 2 and DU 3 reports on its own again with a large grant.
   void release_all(uint32_t bytes)
@@ -191,14 +242,120 @@ class Adversary {
       }
   }
 
-  const std::vector<Probe>& probes() const { return probes_; }
+  // HOLD AND WINDOW
+  // Fillers alone for the hold, after which the window opens. It closes
+  // 40 us after the last probe's fillers, and DU 2 and DU 3 are released.
+  void hold(uint64_t ps)
+  {
+    begin = bench_.now();
+    refreshes_before_ = bench_.harness_.sdram().refreshes;
+    start(0);
+    bench_.run(ps);
+    window_start = bench_.now();
+  }
+
+  void close_window()
+  {
+    bench_.run(40 * kUs);
+    window_end = bench_.now();
+    stop();
+    refreshes = bench_.harness_.sdram().refreshes - refreshes_before_;
+    release_all(1024 * 1024);
+  }
+
+  uint64_t window() const { return window_end - window_start; }
+
+  void print_window(double refresh_period) const
+  {
+    printf("  window    %.1f-%.1f us, N3 on the wire %.2f%% of the time, %llu REFRESH (mean period %.3f us)\n",
+           us(window_start), us(window_end), 100.0 * double(n3_wire_ps) / double(window()),
+           (unsigned long long)refreshes, refresh_period / 1e6);
+  }
+
+  const std::vector<P>& probes() const { return probes_; }
   const RefreshClock* refresh = nullptr;
   std::vector<std::string> problems;
+  uint64_t begin = 0;        // start of the hold
+  uint64_t refreshes = 0;    // from the start of the hold to the end of the window
   uint64_t n3_wire_ps = 0;   // wire time of the N3 frames ended inside the window
   uint64_t window_start = 0, window_end = 0;
   uint64_t resends[4] = {0, 0, 0, 0};
   uint64_t new_frames[4] = {0, 0, 0, 0};
   uint64_t grants = 0;
+
+ protected:
+  virtual void queue_next() = 0;
+  virtual void frame_start(int) {}
+  virtual void probe_in(P&, size_t) {}
+  virtual void probe_out(P&, size_t) {}
+
+  // The action runs at `when` unless the load is gone by then.
+  void schedule(uint64_t when, std::function<void()> action)
+  {
+    std::shared_ptr<bool> alive = alive_;
+    bench_.harness_.schedule(when, [alive, action] {
+      if (*alive) action();
+    });
+  }
+
+  size_t mixed_size()
+  {
+    return kMixedSizes[std::uniform_int_distribution<size_t>(0, std::size(kMixedSizes) - 1)(random_)];
+  }
+
+  // DU 2 and DU 3 in turn, and their bearers in turn.
+  void queue_filler(size_t frame)
+  {
+    int du = 2 + int(filler_count_ % 2);
+    int bearer = members_[du][(filler_count_ / 2) % kOtherBearers];
+    ++filler_count_;
+    queue_frame(bearer, frame, -1);
+    filler_owed_ -= std::min<int64_t>(filler_owed_, int64_t(frame + kWireExtra));
+  }
+
+  // Last byte in of a probe queued now.
+  uint64_t probe_end() const
+  {
+    return bench_.now() + uint64_t(bench_.harness_.phy(0).queued_bytes() + 8 + kProbeFrame) * kSymbol;
+  }
+
+  void queue_probe(const P& p)
+  {
+    int index = int(probes_.size());
+    probes_.push_back(p);
+    queue_frame(1, kProbeFrame, index);
+    --probes_left_;
+    filler_owed_ = int64_t(kFillerWire);
+  }
+
+  // The next bearers of the DU in turn that have PDUs waiting.
+  std::vector<int> choose(int du, int index, int count)
+  {
+    std::vector<int> chosen;
+    for (int tried = 0; tried < kOtherBearers && int(chosen.size()) < count; ++tried) {
+      int bearer = members_[du][next_grant_[du]++ % kOtherBearers];
+      if (owed_[bearer] > 0) chosen.push_back(bearer);
+    }
+    if (int(chosen.size()) < count)
+      problems.push_back("probe " + std::to_string(index) + ": DU " + std::to_string(du) + " had " +
+                         std::to_string(chosen.size()) + " bearers with PDUs waiting, " + std::to_string(count) +
+                         " to grant");
+    return chosen;
+  }
+
+  TopBench& bench_;
+  std::mt19937 random_;
+  std::map<int, std::vector<int>> members_;
+  std::map<int, int64_t> owed_;          // N3 frames fully in less new DU frames out
+  std::vector<P> probes_;
+  size_t next_probe_ = 0;
+  size_t probes_left_ = 0;
+  int64_t filler_owed_ = 0;
+  int next_grant_[4] = {0, 0, 0, 0};
+  uint64_t start_[4] = {0, 0, 0, 0};
+  bool sending_[4] = {false, false, false, false};
+  uint64_t starts_[4] = {0, 0, 0, 0};
+  uint64_t last_end_[4] = {0, 0, 0, 0};
 
  private:
   struct Queued {
@@ -207,118 +364,17 @@ class Adversary {
     size_t frame;
   };
 
-  void top_up(const std::shared_ptr<bool>& alive)
+  void top_up()
   {
-    if (!*alive || !running_) return;
-    RgmiiPhy& n3 = bench_.harness_.phy(0);
-    while (n3.queued_bytes() < 2200) queue_next();
-    bench_.harness_.schedule(bench_.now() + kFeedPeriod, [this, alive] { top_up(alive); });
-  }
-
-  size_t filler_size()
-  {
-    if (phase_ == Phase::Full) return kProbeFrame;
-    return kMixedSizes[std::uniform_int_distribution<size_t>(0, std::size(kMixedSizes) - 1)(random_)];
+    if (!running_) return;
+    while (bench_.harness_.phy(0).queued_bytes() < 2200) queue_next();
+    schedule(bench_.now() + kFeedPeriod, [this] { top_up(); });
   }
 
   void queue_frame(int bearer, size_t frame, int probe)
   {
     queue_.push_back({bearer, probe, frame});
     bench_.send(bearer, bench_.core.sdu_for_frame(frame));
-  }
-
-  void queue_next()
-  {
-    if (filler_owed_ > 0 || phase_ == Phase::Hold || probes_left_ == 0) {
-      size_t frame = filler_size();
-      int du = 2 + int(filler_count_ % 2);
-      int bearer = members_[du][(filler_count_ / 2) % kOtherBearers];
-      ++filler_count_;
-      queue_frame(bearer, frame, -1);
-      filler_owed_ -= std::min<int64_t>(filler_owed_, int64_t(frame + kWireExtra));
-      return;
-    }
-
-    // PROBE
-    uint64_t now = bench_.now();
-    size_t queued = bench_.harness_.phy(0).queued_bytes();
-    uint64_t end = now + uint64_t(queued + 8 + kProbeFrame) * kSymbol;
-    int index = int(probes_.size());
-    Probe p;
-    p.planned_end = end;
-    p.phase = phase_;
-    p.offset_step = index % 12;
-    p.stagger_step = (index / 12) % 3;
-    p.granted = 1 + (index / 36) % 3;
-    probes_.push_back(p);
-    queue_frame(1, kProbeFrame, index);
-    --probes_left_;
-    filler_owed_ = int64_t(kFillerWire);
-
-    int64_t offset = (-12 + 2 * int64_t(p.offset_step)) * int64_t(kUs);
-    int64_t stagger = int64_t(p.stagger_step) * int64_t(kUs) * 3 / 2;
-    uint32_t bytes = phase_ == Phase::Mixed ? 1000 : 1;
-    for (int du = 2; du <= 3; ++du) {
-      int64_t at = int64_t(end) + offset + (du == 3 ? stagger : 0);
-      uint64_t when = std::max<int64_t>(at, int64_t(now));
-      std::shared_ptr<bool> alive = alive_;
-      bench_.harness_.schedule(when, [this, alive, du, index, bytes, end] {
-        if (*alive) grant(du, index, bytes, end);
-      });
-    }
-  }
-
-  // Grants to the next bearers in turn that have PDUs waiting. Each reports
-  // at the next tick and is stopped again after it.
-  void grant(int du, int index, uint32_t bytes, uint64_t end)
-  {
-    Probe& p = probes_[size_t(index)];
-    uint64_t now = bench_.now();
-    p.grant_offset[du] = int64_t(now) - int64_t(end);
-    p.backlog_at_grant[du] = backlog(du);
-    std::vector<int> chosen;
-    for (int tried = 0; tried < kOtherBearers && int(chosen.size()) < p.granted; ++tried) {
-      int bearer = members_[du][next_grant_[du]++ % kOtherBearers];
-      if (owed_[bearer] > 0) chosen.push_back(bearer);
-    }
-    if (int(chosen.size()) < p.granted)
-      problems.push_back("probe " + std::to_string(index) + ": DU " + std::to_string(du) + " had " +
-                         std::to_string(chosen.size()) + " bearers with PDUs waiting, " + std::to_string(p.granted) +
-                         " to grant");
-    proto::Du& peer = *bench_.dus[du];
-    for (int bearer : chosen) {
-      peer.set_desired_buffer(bearer, bytes + unconfirmed_bytes(bearer));
-      bench_.stop_reports(bearer, false);
-      peer.report_now(bearer);
-      ++grants;
-    }
-    std::shared_ptr<bool> alive = alive_;
-    bench_.harness_.schedule(now + 3 * kUs / 2, [this, alive, du, chosen] {
-      if (!*alive) return;
-      for (int bearer : chosen) bench_.stop_reports(bearer, true);
-    });
-
-    // a burst of two to four losses on one granted bearer, every 16th probe
-    if (index % 16 == 5 && !chosen.empty()) peer.lose_frames(chosen.front(), 2 + (index / 16) % 3);
-  }
-
-  // PDU bytes of new frames the DU has not delivered. A grant covers them,
-  // so that a lost last frame is found from the next one rather than by a
-  // stall resend.
-  uint32_t unconfirmed_bytes(int bearer) const
-  {
-    std::set<uint32_t> delivered = bench_.delivered_counts(bearer);
-    uint32_t total = 0;
-    for (const DuFrame& f : bench_.history(bearer))
-      if (!f.retx && !delivered.count(f.pdcp_sn)) total += uint32_t(f.pdu_bytes);
-    return total;
-  }
-
-  uint64_t backlog(int du) const
-  {
-    uint64_t total = 0;
-    for (int bearer : members_.at(du)) total += std::max<int64_t>(owed_.count(bearer) ? owed_.at(bearer) : 0, 0);
-    return total;
   }
 
   void frame_end(uint64_t when)
@@ -330,19 +386,19 @@ class Adversary {
     if (when > window_start && window_start && !window_end) n3_wire_ps += uint64_t(q.frame + kWireExtra) * kSymbol;
     if (q.probe < 0) return;
 
-    Probe& p = probes_[size_t(q.probe)];
+    P& p = probes_[size_t(q.probe)];
     p.end = when;
     p.ended = true;
     p.du1_idle = !sending_[1] && size_t(q.probe) == next_probe_;
-    for (int du = 2; du <= 3; ++du) p.sending_at_end[du] = sending_[du];
     p.refresh_phase = refresh ? when - refresh->last() : 0;
     open_.push_back(q.probe);
-    for (int du = 2; du <= 3; ++du) starts_at_end_[size_t(q.probe)][du] = starts_[du];
+    probe_in(p, size_t(q.probe));
   }
 
   void du_frame(const DuFrame& f)
   {
     sending_[f.du] = false;
+    last_end_[f.du] = bench_.now();
     if (f.du != 1) {
       if (f.retx) {
         ++resends[f.du];
@@ -365,33 +421,126 @@ class Adversary {
     }
     --owed_[1];
     next_probe_ = index + 1;
-    Probe& p = probes_[index];
-    p.latency = start_[1] - p.end;
+    P& p = probes_[index];
+    p.start = start_[1];
+    p.latency = p.start - p.end;
     p.measured = true;
-    for (int du = 2; du <= 3; ++du) p.starts_in_window[du] = int(starts_at_du1_start_[du] - starts_at_end_[index][du]);
+    probe_out(p, index);
     open_.erase(std::remove(open_.begin(), open_.end(), int(index)), open_.end());
   }
 
-  TopBench& bench_;
-  std::mt19937 random_;
   std::shared_ptr<bool> alive_;
   RgmiiPhy::SentHandler previous_sent_;
-  std::map<int, std::vector<int>> members_;
-  std::map<int, int64_t> owed_;          // N3 frames fully in less new DU frames out
   std::deque<Queued> queue_;
-  std::vector<Probe> probes_;
-  std::map<size_t, std::array<uint64_t, 4>> starts_at_end_;
   std::vector<int> open_;                // probes in, not yet out
-  size_t next_probe_ = 0;
-  Phase phase_ = Phase::Hold;
-  size_t probes_left_ = 0;
-  int64_t filler_owed_ = 0;
   uint64_t filler_count_ = 0;
+  uint64_t refreshes_before_ = 0;
   bool running_ = false;
-  int next_grant_[4] = {0, 0, 0, 0};
-  uint64_t start_[4] = {0, 0, 0, 0};
-  bool sending_[4] = {false, false, false, false};
-  uint64_t starts_[4] = {0, 0, 0, 0};
+};
+
+// ADVERSARIAL RUN
+// Every probe is followed by filler frames for DU 2 and DU 3 worth three
+// 1,518-byte frames on the wire, so probes are about 49 us apart and DU 1 is
+// idle when each arrives. After a hold that backs DU 2 and DU 3 up in SDRAM,
+// their bearers report only when granted: around each probe one to three
+// bearers of each DU get credit for one PDU (1,518-byte phase) or about
+// 1,000 bytes (mixed phase) beyond what they have sent and not had
+// delivered. Their ports are idle before the grant, so their first slot
+// reads meet the probe's write and slot read.
+class Adversary : public ProbeLoad<Probe> {
+ public:
+  Adversary(TopBench& bench, uint64_t seed) : ProbeLoad(bench, seed) {}
+
+  void start(Phase phase, size_t probes)
+  {
+    phase_ = phase;
+    ProbeLoad::start(probes);
+  }
+  bool done() const { return phase_ != Phase::Hold && ProbeLoad::done(); }
+
+ private:
+  void queue_next() override
+  {
+    if (filler_owed_ > 0 || phase_ == Phase::Hold || probes_left_ == 0) {
+      queue_filler(phase_ == Phase::Full ? kProbeFrame : mixed_size());
+      return;
+    }
+
+    // PROBE
+    uint64_t now = bench_.now();
+    uint64_t end = probe_end();
+    int index = int(probes_.size());
+    Probe p;
+    p.planned_end = end;
+    p.phase = phase_;
+    p.offset_step = index % 12;
+    p.stagger_step = (index / 12) % 3;
+    p.granted = 1 + (index / 36) % 3;
+    queue_probe(p);
+
+    int64_t offset = (-12 + 2 * int64_t(p.offset_step)) * int64_t(kUs);
+    int64_t stagger = int64_t(p.stagger_step) * int64_t(kUs) * 3 / 2;
+    uint32_t bytes = phase_ == Phase::Mixed ? 1000 : 1;
+    for (int du = 2; du <= 3; ++du) {
+      int64_t at = int64_t(end) + offset + (du == 3 ? stagger : 0);
+      uint64_t when = std::max<int64_t>(at, int64_t(now));
+      schedule(when, [this, du, index, bytes, end] { grant(du, index, bytes, end); });
+    }
+  }
+
+  // Grants to the next bearers in turn that have PDUs waiting, on top of the
+  // bytes of their frames not yet delivered, so that a lost last frame is
+  // found from the next one rather than by a stall resend. Each reports at
+  // the next tick and is stopped again after it.
+  void grant(int du, int index, uint32_t bytes, uint64_t end)
+  {
+    Probe& p = probes_[size_t(index)];
+    uint64_t now = bench_.now();
+    p.grant_offset[du] = int64_t(now) - int64_t(end);
+    p.backlog_at_grant[du] = backlog(du);
+    std::vector<int> chosen = choose(du, index, p.granted);
+    proto::Du& peer = *bench_.dus[du];
+    for (int bearer : chosen) {
+      peer.set_desired_buffer(bearer, bytes + bench_.unconfirmed_bytes(bearer));
+      bench_.stop_reports(bearer, false);
+      peer.report_now(bearer);
+      ++grants;
+    }
+    schedule(now + 3 * kUs / 2, [this, chosen] {
+      for (int bearer : chosen) bench_.stop_reports(bearer, true);
+    });
+
+    // a burst of two to four losses on one granted bearer, every 16th probe
+    if (index % 16 == 5 && !chosen.empty()) peer.lose_frames(chosen.front(), 2 + (index / 16) % 3);
+  }
+
+  uint64_t backlog(int du) const
+  {
+    uint64_t total = 0;
+    for (int bearer : members_.at(du)) total += std::max<int64_t>(owed_.count(bearer) ? owed_.at(bearer) : 0, 0);
+    return total;
+  }
+
+  void frame_start(int port) override
+  {
+    if (port == 1) std::copy(std::begin(starts_), std::end(starts_), std::begin(starts_at_du1_start_));
+  }
+
+  void probe_in(Probe& p, size_t index) override
+  {
+    for (int du = 2; du <= 3; ++du) {
+      p.sending_at_end[du] = sending_[du];
+      starts_at_end_[index][du] = starts_[du];
+    }
+  }
+
+  void probe_out(Probe& p, size_t index) override
+  {
+    for (int du = 2; du <= 3; ++du) p.starts_in_window[du] = int(starts_at_du1_start_[du] - starts_at_end_[index][du]);
+  }
+
+  Phase phase_ = Phase::Hold;
+  std::map<size_t, std::array<uint64_t, 4>> starts_at_end_;
   uint64_t starts_at_du1_start_[4] = {0, 0, 0, 0};
 };
 
@@ -424,138 +573,45 @@ constexpr double kRestartOffsets[] = {-0.5, 0.0, 0.5, 1.0, 1.5, 2.0, 2.5, 3.0}; 
 constexpr double kRestartStagger[] = {0.0, 0.4, 0.8};                            // us, DU 3 after DU 2
 constexpr size_t kReportWire = 70 + 8;                                           // report and preamble, bytes
 
-// At least three 1,518-byte frames of fillers after each probe.
-constexpr size_t kRestartFillerWire = 3 * (kProbeFrame + kWireExtra);
-
-struct RestartProbe {
-  int offset_step = 0, stagger_step = 0, granted = 0;
+struct RestartProbe : ProbeTimes {
   bool one_pdu = false;
-  uint64_t planned_end = 0, end = 0, start = 0, latency = 0, refresh_phase = 0;
-  bool ended = false, measured = false, du1_idle = true;
   bool idle_at_grant[4] = {true, true, true, true};
   bool granted_any[4] = {false, false, false, false};
   uint64_t grant_at[4] = {0, 0, 0, 0};
   int64_t first_read_delay[4] = {-1, -1, -1, -1};  // grant to the port's next first slot read
   bool restart_inside[4] = {false, false, false, false};
-  int resends_in_window = 0;
 };
 
-class Restarter {
+class Restarter : public ProbeLoad<RestartProbe> {
  public:
-  Restarter(TopBench& bench, SlotWatch& slots, uint64_t seed)
-      : bench_(bench), slots_(slots), random_(seed), alive_(std::make_shared<bool>(true))
+  Restarter(TopBench& bench, SlotWatch& slots, uint64_t seed) : ProbeLoad(bench, seed), slots_(slots)
   {
-    for (int du = 2; du <= 3; ++du)
-      for (int i = 0; i < kOtherBearers; ++i) {
-        int bearer = 2 + (du - 2) * kOtherBearers + i;
-        members_[du].push_back(bearer);
-        du_of_[bearer] = du;
-      }
-
-    RgmiiPhy& n3 = bench.harness_.phy(0);
-    previous_sent_ = n3.on_sent;
-    n3.on_sent = [this](int port, uint64_t tag, uint64_t when) {
-      frame_end(when);
-      if (previous_sent_) previous_sent_(port, tag, when);
-    };
-    for (int port = 1; port <= 3; ++port)
-      bench.harness_.phy(port).on_tx_start = [this](int p, uint64_t when) {
-        start_[p] = when;
-        sending_[p] = true;
-        ++tx_starts_[p];
-      };
-    bench.on_frame_info = [this](const DuFrame& frame) { du_frame(frame); };
+    for (auto& [du, list] : members_)
+      for (int bearer : list) du_of_[bearer] = du;
     slots.keep = false;
     slots.on_access = [this](const SlotAccess& a) { slot_access(a); };
   }
 
-  ~Restarter()
-  {
-    *alive_ = false;
-    bench_.harness_.phy(0).on_sent = previous_sent_;
-    for (int port = 1; port <= 3; ++port) bench_.harness_.phy(port).on_tx_start = nullptr;
-    bench_.on_frame_info = nullptr;
-    slots_.on_access = nullptr;
-  }
+  ~Restarter() override { slots_.on_access = nullptr; }
 
-  void withhold()
-  {
-    for (int du = 2; du <= 3; ++du)
-      for (int bearer : members_[du]) {
-        bench_.dus[du]->set_desired_buffer(bearer, 0);
-        bench_.stop_reports(bearer, true);
-      }
-  }
-
-  void start(size_t probes)
-  {
-    probes_left_ = probes;
-    if (!running_) {
-      running_ = true;
-      top_up(alive_);
-    }
-  }
-  void stop() { running_ = false; }
-  bool done() const { return probes_left_ == 0 && filler_owed_ == 0; }
-
-  void release_all(uint32_t bytes)
-  {
-    for (int du = 2; du <= 3; ++du)
-      for (int bearer : members_[du]) {
-        bench_.dus[du]->set_desired_buffer(bearer, bytes);
-        bench_.stop_reports(bearer, false);
-        bench_.dus[du]->report_now(bearer);
-      }
-  }
-
-  const std::vector<RestartProbe>& probes() const { return probes_; }
-  const RefreshClock* refresh = nullptr;
-  std::vector<std::string> problems;
-  uint64_t n3_wire_ps = 0;
-  uint64_t window_start = 0, window_end = 0;
-  uint64_t resends[4] = {0, 0, 0, 0}, new_frames[4] = {0, 0, 0, 0};
-  uint64_t grants = 0, idle_grants = 0, sending_grants = 0, reading_grants = 0;
+  uint64_t idle_grants = 0, sending_grants = 0, reading_grants = 0;
   std::vector<std::string> busy_notes;
 
  private:
-  struct Queued {
-    int bearer;
-    int probe;
-    size_t frame;
-  };
-
-  void top_up(const std::shared_ptr<bool>& alive)
-  {
-    if (!*alive || !running_) return;
-    while (bench_.harness_.phy(0).queued_bytes() < 2200) queue_next();
-    bench_.harness_.schedule(bench_.now() + kFeedPeriod, [this, alive] { top_up(alive); });
-  }
-
-  void queue_frame(int bearer, size_t frame, int probe)
-  {
-    queue_.push_back({bearer, probe, frame});
-    bench_.send(bearer, bench_.core.sdu_for_frame(frame));
-  }
-
   // A probe is queued only while DU 2 and DU 3 have been quiet for 2 us, so
   // that its grants find both ports idle. Until then fillers keep N3 busy.
   bool quiet(int du) const { return idle(du) && bench_.now() > last_end_[du] + 2 * kUs; }
 
-  void queue_next()
+  void queue_next() override
   {
     if (filler_owed_ > 0 || probes_left_ == 0 || !quiet(2) || !quiet(3)) {
-      size_t frame = kMixedSizes[std::uniform_int_distribution<size_t>(0, std::size(kMixedSizes) - 1)(random_)];
-      int du = 2 + int(filler_count_ % 2);
-      int bearer = members_[du][(filler_count_ / 2) % kOtherBearers];
-      ++filler_count_;
-      queue_frame(bearer, frame, -1);
-      filler_owed_ -= std::min<int64_t>(filler_owed_, int64_t(frame + kWireExtra));
+      queue_filler(mixed_size());
       return;
     }
 
     // PROBE AND ITS GRANTS
     uint64_t now = bench_.now();
-    uint64_t end = now + uint64_t(bench_.harness_.phy(0).queued_bytes() + 8 + kProbeFrame) * kSymbol;
+    uint64_t end = probe_end();
     int index = int(probes_.size());
     RestartProbe p;
     p.planned_end = end;
@@ -563,25 +619,19 @@ class Restarter {
     p.stagger_step = (index / int(std::size(kRestartOffsets))) % int(std::size(kRestartStagger));
     p.granted = 1 + (index / 24) % 2;
     p.one_pdu = index % 2 == 0;
-    probes_.push_back(p);
-    queue_frame(1, kProbeFrame, index);
-    --probes_left_;
-    filler_owed_ = int64_t(kRestartFillerWire);
+    queue_probe(p);
 
     for (int du = 2; du <= 3; ++du) {
       double offset = kRestartOffsets[p.offset_step] + (du == 3 ? kRestartStagger[p.stagger_step] : 0.0);
       int64_t at = int64_t(end) + int64_t(offset * double(kUs));
       uint64_t when = uint64_t(std::max<int64_t>(at, int64_t(now)));
-      std::shared_ptr<bool> alive = alive_;
-      bench_.harness_.schedule(when, [this, alive, du, index] {
-        if (*alive) grant(du, index);
-      });
+      schedule(when, [this, du, index] { grant(du, index); });
     }
   }
 
   // No slot read of the port has begun whose frame has not started, and the
   // port is not sending.
-  bool idle(int du) const { return !sending_[du] && first_reads_[du] <= tx_starts_[du]; }
+  bool idle(int du) const { return !sending_[du] && first_reads_[du] <= starts_[du]; }
 
   void grant(int du, int index)
   {
@@ -592,26 +642,18 @@ class Restarter {
     ++grants;
     idle_grants += p.idle_at_grant[du];
     sending_grants += sending_[du];
-    reading_grants += first_reads_[du] > tx_starts_[du];
+    reading_grants += first_reads_[du] > starts_[du];
     if (!p.idle_at_grant[du] && busy_notes.size() < 8) {
       char text[160];
       snprintf(text, sizeof text, "probe %d DU %d: %s at the grant, %.2f us after its last frame ended", index, du,
                sending_[du] ? "sending" : "a slot read ahead of its frame", us(now - last_end_[du]));
       busy_notes.push_back(text);
     }
-    std::vector<int> chosen;
-    for (int tried = 0; tried < kOtherBearers && int(chosen.size()) < p.granted; ++tried) {
-      int bearer = members_[du][next_grant_[du]++ % kOtherBearers];
-      if (owed_[bearer] > 0) chosen.push_back(bearer);
-    }
-    if (int(chosen.size()) < p.granted)
-      problems.push_back("probe " + std::to_string(index) + ": DU " + std::to_string(du) + " had " +
-                         std::to_string(chosen.size()) + " bearers with PDUs waiting, " + std::to_string(p.granted) +
-                         " to grant");
+    std::vector<int> chosen = choose(du, index, p.granted);
     proto::Du& peer = *bench_.dus[du];
     uint32_t bytes = p.one_pdu ? 1 : 1000;
     for (int bearer : chosen) {
-      peer.set_desired_buffer(bearer, bytes + unconfirmed_bytes(bearer));
+      peer.set_desired_buffer(bearer, bytes + bench_.unconfirmed_bytes(bearer));
       peer.stop_reports(bearer, false);
       peer.report_now(bearer);
     }
@@ -622,15 +664,6 @@ class Restarter {
 
     // a burst of two or three losses on one granted bearer, every 16th probe
     if (index % 16 == 5 && !chosen.empty()) peer.lose_frames(chosen.front(), 2 + (index / 16) % 2);
-  }
-
-  uint32_t unconfirmed_bytes(int bearer) const
-  {
-    std::set<uint32_t> delivered = bench_.delivered_counts(bearer);
-    uint32_t total = 0;
-    for (const DuFrame& f : bench_.history(bearer))
-      if (!f.retx && !delivered.count(f.pdcp_sn)) total += uint32_t(f.pdu_bytes);
-    return total;
   }
 
   void slot_access(const SlotAccess& a)
@@ -647,99 +680,35 @@ class Restarter {
     }
   }
 
-  void frame_end(uint64_t when)
+  void probe_out(RestartProbe& p, size_t) override
   {
-    if (queue_.empty()) return;
-    Queued q = queue_.front();
-    queue_.pop_front();
-    ++owed_[q.bearer];
-    if (when > window_start && window_start && !window_end) n3_wire_ps += uint64_t(q.frame + kWireExtra) * kSymbol;
-    if (q.probe < 0) return;
-    RestartProbe& p = probes_[size_t(q.probe)];
-    p.end = when;
-    p.ended = true;
-    p.du1_idle = !sending_[1] && size_t(q.probe) == next_probe_;
-    p.refresh_phase = refresh ? when - refresh->last() : 0;
-    open_.push_back(q.probe);
-  }
-
-  void du_frame(const DuFrame& f)
-  {
-    sending_[f.du] = false;
-    last_end_[f.du] = bench_.now();
-    if (f.du != 1) {
-      if (f.retx) {
-        ++resends[f.du];
-        for (int index : open_) ++probes_[size_t(index)].resends_in_window;
-      } else {
-        ++new_frames[f.du];
-        --owed_[f.bearer];
-      }
-      return;
-    }
-    if (f.retx) return;
-    if (f.bearer != 1) {
-      problems.push_back("DU 1 frame of bearer " + std::to_string(f.bearer));
-      return;
-    }
-    size_t index = next_probe_ + ((f.pdcp_sn - next_probe_) & 0xFFF);
-    if (index >= probes_.size() || !probes_[index].ended || start_[1] < probes_[index].end) {
-      problems.push_back("DU 1 frame with PDCP SN " + std::to_string(f.pdcp_sn) + " matches no probe");
-      return;
-    }
-    --owed_[1];
-    next_probe_ = index + 1;
-    RestartProbe& p = probes_[index];
-    p.start = start_[1];
-    p.latency = p.start - p.end;
-    p.measured = true;
     for (int du = 2; du <= 3; ++du) {
       uint64_t report_in = p.grant_at[du] + kReportWire * kSymbol;
       int64_t read = int64_t(p.grant_at[du]) + p.first_read_delay[du];
       p.restart_inside[du] = p.granted_any[du] && p.idle_at_grant[du] && p.first_read_delay[du] >= 0 &&
                              report_in < p.start && read > int64_t(p.end);
     }
-    open_.erase(std::remove(open_.begin(), open_.end(), int(index)), open_.end());
   }
 
-  TopBench& bench_;
   SlotWatch& slots_;
-  std::mt19937 random_;
-  std::shared_ptr<bool> alive_;
-  RgmiiPhy::SentHandler previous_sent_;
-  std::map<int, std::vector<int>> members_;
   std::map<int, int> du_of_;
-  std::map<int, int64_t> owed_;
-  std::deque<Queued> queue_;
-  std::vector<RestartProbe> probes_;
-  std::vector<int> open_;
   uint64_t first_reads_[4] = {0, 0, 0, 0};
   int awaiting_[4] = {-1, -1, -1, -1};
-  size_t next_probe_ = 0;
-  size_t probes_left_ = 0;
-  int64_t filler_owed_ = 0;
-  uint64_t filler_count_ = 0;
-  bool running_ = false;
-  int next_grant_[4] = {0, 0, 0, 0};
-  uint64_t start_[4] = {0, 0, 0, 0};
-  bool sending_[4] = {false, false, false, false};
-  uint64_t tx_starts_[4] = {0, 0, 0, 0};
-  uint64_t last_end_[4] = {0, 0, 0, 0};
 };
 
-}  // namespace
-
-// LATENCY UNDER ADVERSARIAL LOAD
-
-HIRTA_CASE(latency_1500_adversarial,
-           "1,500-byte packets to an idle DU while the other two DUs, backlogged and losing frames, get credit back "
-           "around each probe, N3 at line rate with 1,518-byte and mixed frames",
-           false) {
+// SETUP OF BOTH LOADS
+// Bearer 1 alone on DU 1 takes the probes. DU 2 and DU 3 have eight bearers
+// each and lose 5% of their frames.
+TopOptions probe_options()
+{
   TopOptions options;
   options.desired_buffer = 64 * 1024;
   options.timing.egress = 300 * kUs;
-  TopBench bench(harness, result, options);
+  return options;
+}
 
+bool configure_probe_load(TopBench& bench)
+{
   proto::Flow probe;
   probe.bearer = 1;
   probe.du = 1;
@@ -757,11 +726,25 @@ HIRTA_CASE(latency_1500_adversarial,
       flow.key_index = uint16_t(flow.bearer);
       bench.add_flow(flow);
     }
-  if (!bench.configure()) return;
+  if (!bench.configure()) return false;
 
+  Harness& harness = bench.harness_;
   for (int port = 1; port <= 3; ++port) harness.phy(port).set_tolerant(false);
   bench.dus[2]->set_loss_rate(0.05, harness.options().seed * 7 + 2);
   bench.dus[3]->set_loss_rate(0.05, harness.options().seed * 7 + 3);
+  return true;
+}
+
+}  // namespace
+
+// LATENCY UNDER ADVERSARIAL LOAD
+
+HIRTA_CASE(latency_1500_adversarial,
+           "1,500-byte packets to an idle DU while the other two DUs, backlogged and losing frames, get credit back "
+           "around each probe, N3 at line rate with 1,518-byte and mixed frames",
+           false) {
+  TopBench bench(harness, result, probe_options());
+  if (!configure_probe_load(bench)) return;
 
   RefreshClock refresh(harness);
   Adversary adversary(bench, harness.options().seed);
@@ -770,50 +753,28 @@ HIRTA_CASE(latency_1500_adversarial,
 
   // HOLD, THEN PROBES
   const size_t per_phase = 300;
-  uint64_t begin = harness.now();
-  uint64_t refreshes_before = harness.sdram().refreshes;
-  adversary.start(Phase::Hold, 0);
-  bench.run(8000 * kUs);
-  adversary.window_start = harness.now();
+  adversary.hold(8000 * kUs);
   adversary.start(Phase::Mixed, per_phase);
   bench.run_until([&] { return adversary.done(); }, 30000 * kUs, "mixed phase");
   adversary.start(Phase::Full, per_phase);
   bench.run_until([&] { return adversary.done(); }, 30000 * kUs, "1,518-byte phase");
-  bench.run(40 * kUs);
-  adversary.window_end = harness.now();
-  adversary.stop();
-  uint64_t window = adversary.window_end - adversary.window_start;
-  uint64_t refreshes = harness.sdram().refreshes - refreshes_before;
-  adversary.release_all(1024 * 1024);
+  adversary.close_window();
   bench.finish(10000 * kUs);
 
   // FIGURES
   const std::vector<Probe>& probes = adversary.probes();
-  Stats all, mixed, full, busy_both, resend_window;
-  std::map<int, Stats> by_offset, by_stagger, by_granted, by_refresh;
-  double period = refresh.mean_period();
-  size_t measured = 0, not_idle = 0, over = 0;
+  ProbeFigures figures(refresh.mean_period());
+  Stats mixed, full, busy_both;
+  std::map<int, Stats> by_granted;
   for (const Probe& p : probes) {
-    if (!p.ended) continue;
-    not_idle += !p.du1_idle;
-    if (!p.measured) continue;
-    ++measured;
-    all.add(p.latency);
+    if (!figures.add(p)) continue;
     (p.phase == Phase::Mixed ? mixed : full).add(p.latency);
-    by_offset[p.offset_step].add(p.latency);
-    by_stagger[p.stagger_step].add(p.latency);
     by_granted[p.granted].add(p.latency);
-    int bin = period > 0 ? std::min(7, int(8.0 * double(p.refresh_phase) / period)) : 0;
-    by_refresh[bin].add(p.latency);
     if (p.starts_in_window[2] > 0 && p.starts_in_window[3] > 0) busy_both.add(p.latency);
-    if (p.resends_in_window > 0) resend_window.add(p.latency);
-    over += p.latency > kLatencyLimit;
   }
 
-  double seconds = double(window) * 1e-12;
-  printf("  window    %.1f-%.1f us, N3 on the wire %.2f%% of the time, %llu REFRESH (mean period %.3f us)\n",
-         us(adversary.window_start), us(adversary.window_end), 100.0 * double(adversary.n3_wire_ps) / double(window),
-         (unsigned long long)refreshes, period / 1e6);
+  double seconds = double(adversary.window()) * 1e-12;
+  adversary.print_window(figures.period);
   printf("  DU 2      %.1f k new frames/s, %llu resends;  DU 3  %.1f k new frames/s, %llu resends;  %llu grants\n",
          double(adversary.new_frames[2]) / seconds / 1e3, (unsigned long long)adversary.resends[2],
          double(adversary.new_frames[3]) / seconds / 1e3, (unsigned long long)adversary.resends[3],
@@ -822,27 +783,15 @@ HIRTA_CASE(latency_1500_adversarial,
          (unsigned long long)bench.dus[2]->stats().dropped, (unsigned long long)bench.dus[3]->stats().dropped,
          (unsigned long long)harness.phy(1).bad_frames, (unsigned long long)harness.phy(2).bad_frames,
          (unsigned long long)harness.phy(3).bad_frames);
-  all.print("all probes");
+  figures.all.print("all probes");
   mixed.print("mixed-size phase");
   full.print("1,518-byte phase");
   busy_both.print("DU 2 and 3 both started a frame");
-  resend_window.print("a resend went out meanwhile");
-  for (auto& [step, stats] : by_offset) {
-    char label[64];
-    snprintf(label, sizeof label, "DU 2 grant at %+d us", -12 + 2 * step);
-    stats.print(label);
-  }
-  for (auto& [step, stats] : by_stagger) {
-    char label[64];
-    snprintf(label, sizeof label, "DU 3 grant %.1f us after DU 2", 1.5 * step);
-    stats.print(label);
-  }
+  figures.resend_window.print("a resend went out meanwhile");
+  for (auto& [step, stats] : figures.by_offset) stats.print(label("DU 2 grant at %+d us", -12 + 2 * step));
+  for (auto& [step, stats] : figures.by_stagger) stats.print(label("DU 3 grant %.1f us after DU 2", 1.5 * step));
   for (auto& [count, stats] : by_granted) stats.print(std::to_string(count) + " bearers granted per DU");
-  for (auto& [bin, stats] : by_refresh) {
-    char label[64];
-    snprintf(label, sizeof label, "REFRESH %.2f-%.2f us before", period * bin / 8e6, period * (bin + 1) / 8e6);
-    stats.print(label);
-  }
+  figures.print_refresh();
   uint64_t low = ~0ull, high = 0;
   for (const Probe& p : probes)
     for (int du = 2; du <= 3; ++du) {
@@ -855,24 +804,17 @@ HIRTA_CASE(latency_1500_adversarial,
   printf("  backlog   %llu to %llu PDUs owed on DU 2 or DU 3 at a grant; grants timed from a last byte at most %.0f ns "
          "from the real one\n",
          (unsigned long long)low, (unsigned long long)high, double(miss) / 1000.0);
-  printf("  probes    %zu sent, %zu measured, %zu found DU 1 not idle, %zu over 20 us\n", probes.size(), measured,
-         not_idle, over);
+  printf("  probes    %zu sent, %zu measured, %zu found DU 1 not idle, %zu over 20 us\n", probes.size(),
+         figures.measured, figures.not_idle, figures.over);
 
   // CHECKS
-  for (size_t i = 0; i < adversary.problems.size() && i < 10; ++i) result.fail(adversary.problems[i]);
-  result.expect(measured == probes.size() && measured >= 500,
-                std::to_string(measured) + " of " + std::to_string(probes.size()) + " probes measured");
-  result.expect(not_idle == 0, std::to_string(not_idle) + " probes found DU 1 not idle");
-  if (over) {
-    char text[96];
-    snprintf(text, sizeof text, "%zu probes over 20 us, the longest %.2f us", over, us(all.high));
-    result.fail(text);
-  }
-  result.expect(double(adversary.n3_wire_ps) >= 0.999 * double(window), "N3 fell below line rate");
+  figures.check(result, probes.size(), adversary.problems);
+  result.expect(double(adversary.n3_wire_ps) >= 0.999 * double(adversary.window()), "N3 fell below line rate");
   for (int bin = 0; bin < 8; ++bin)
-    result.expect(by_refresh[bin].count * 32 >= measured, "too few probes in REFRESH phase bin " + std::to_string(bin));
+    result.expect(figures.by_refresh[bin].count * 32 >= figures.measured,
+                  "too few probes in REFRESH phase bin " + std::to_string(bin));
   result.expect(busy_both.count > 0, "no probe saw both other DUs start a frame");
-  result.expect(resend_window.count > 0, "no probe saw a resend on DU 2 or DU 3");
+  result.expect(figures.resend_window.count > 0, "no probe saw a resend on DU 2 or DU 3");
   for (int port = 1; port <= 3; ++port)
     result.expect(harness.phy(port).bad_frames == 0, "broken frames on DU " + std::to_string(port));
   check_ingress(bench, result);
@@ -881,7 +823,7 @@ HIRTA_CASE(latency_1500_adversarial,
            "stall resends %u, MAC drops %u\n",
            du, bench.counter(27 + du), bench.counter(30 + du), bench.counter(33 + du), bench.counter(36 + du),
            bench.counter(39 + du), bench.counter(48 + du), bench.counter(kMacDropN3 + du));
-  printf("  simulated %.1f us from the hold\n", us(harness.now() - begin));
+  printf("  simulated %.1f us from the hold\n", us(harness.now() - adversary.begin));
 }
 
 
@@ -893,34 +835,10 @@ HIRTA_CASE(latency_1500_restart,
            false) {
   // A bearer of DU 2 or DU 3 reports only when granted, a few hundred us
   // apart, so a 1 ms stall timer would start resends between the grants.
-  TopOptions options;
-  options.desired_buffer = 64 * 1024;
+  TopOptions options = probe_options();
   options.stall_timeout_us = 5000;
-  options.timing.egress = 300 * kUs;
   TopBench bench(harness, result, options);
-
-  proto::Flow probe;
-  probe.bearer = 1;
-  probe.du = 1;
-  probe.session = 1;
-  probe.log2_ring = 11;
-  bench.add_flow(probe);
-  for (int du = 2; du <= 3; ++du)
-    for (int i = 0; i < kOtherBearers; ++i) {
-      proto::Flow flow;
-      flow.bearer = 2 + (du - 2) * kOtherBearers + i;
-      flow.du = du;
-      flow.session = flow.bearer;
-      flow.sn18 = i % 3 == 2;
-      flow.log2_ring = 10;
-      flow.key_index = uint16_t(flow.bearer);
-      bench.add_flow(flow);
-    }
-  if (!bench.configure()) return;
-
-  for (int port = 1; port <= 3; ++port) harness.phy(port).set_tolerant(false);
-  bench.dus[2]->set_loss_rate(0.05, harness.options().seed * 7 + 2);
-  bench.dus[3]->set_loss_rate(0.05, harness.options().seed * 7 + 3);
+  if (!configure_probe_load(bench)) return;
 
   RefreshClock refresh(harness);
   SlotWatch slots(harness);
@@ -930,41 +848,22 @@ HIRTA_CASE(latency_1500_restart,
 
   // HOLD, THEN PROBES
   const size_t count = 600;
-  uint64_t begin = harness.now();
-  uint64_t refreshes_before = harness.sdram().refreshes;
-  restarter.start(0);
-  bench.run(8000 * kUs);
-  restarter.window_start = harness.now();
+  restarter.hold(8000 * kUs);
   restarter.start(count);
   bench.run_until([&] { return restarter.done(); }, 60000 * kUs, "probes");
-  bench.run(40 * kUs);
-  restarter.window_end = harness.now();
-  restarter.stop();
-  uint64_t window = restarter.window_end - restarter.window_start;
-  uint64_t refreshes = harness.sdram().refreshes - refreshes_before;
-  restarter.release_all(1024 * 1024);
+  restarter.close_window();
   bench.finish(30000 * kUs);
 
   // FIGURES
   const std::vector<RestartProbe>& probes = restarter.probes();
   for (const std::string& note : restarter.busy_notes) printf("  busy      %s\n", note.c_str());
-  Stats all, one_pdu, more, resend_window;
-  std::map<int, Stats> by_offset, by_stagger, by_refresh;
+  ProbeFigures figures(refresh.mean_period());
+  Stats one_pdu, more;
   Stats delay[4], read_after[4];
-  double period = refresh.mean_period();
-  size_t measured = 0, not_idle = 0, over = 0, over_bound = 0, missed[4] = {0, 0, 0, 0};
+  size_t over_bound = 0, missed[4] = {0, 0, 0, 0};
   for (const RestartProbe& p : probes) {
-    if (!p.ended) continue;
-    not_idle += !p.du1_idle;
-    if (!p.measured) continue;
-    ++measured;
-    all.add(p.latency);
+    if (!figures.add(p)) continue;
     (p.one_pdu ? one_pdu : more).add(p.latency);
-    by_offset[p.offset_step].add(p.latency);
-    by_stagger[p.stagger_step].add(p.latency);
-    int bin = period > 0 ? std::min(7, int(8.0 * double(p.refresh_phase) / period)) : 0;
-    by_refresh[bin].add(p.latency);
-    if (p.resends_in_window > 0) resend_window.add(p.latency);
     for (int du = 2; du <= 3; ++du) {
       missed[du] += !p.restart_inside[du];
       if (p.first_read_delay[du] >= 0) {
@@ -973,14 +872,11 @@ HIRTA_CASE(latency_1500_restart,
         if (after >= 0) read_after[du].add(uint64_t(after));
       }
     }
-    over += p.latency > kLatencyLimit;
     over_bound += p.latency > 9700000;
   }
 
-  double seconds = double(window) * 1e-12;
-  printf("  window    %.1f-%.1f us, N3 on the wire %.2f%% of the time, %llu REFRESH (mean period %.3f us)\n",
-         us(restarter.window_start), us(restarter.window_end), 100.0 * double(restarter.n3_wire_ps) / double(window),
-         (unsigned long long)refreshes, period / 1e6);
+  double seconds = double(restarter.window()) * 1e-12;
+  restarter.print_window(figures.period);
   printf("  DU 2      %.1f k new frames/s, %llu resends;  DU 3  %.1f k new frames/s, %llu resends;  %llu grants, %llu "
          "found their port idle, %llu sending, %llu with a slot read ahead of its frame\n",
          double(restarter.new_frames[2]) / seconds / 1e3, (unsigned long long)restarter.resends[2],
@@ -992,53 +888,34 @@ HIRTA_CASE(latency_1500_restart,
          (unsigned long long)harness.phy(1).bad_frames, (unsigned long long)harness.phy(2).bad_frames,
          (unsigned long long)harness.phy(3).bad_frames, (unsigned long long)harness.phy(1).error_frames,
          (unsigned long long)harness.phy(2).error_frames, (unsigned long long)harness.phy(3).error_frames);
-  all.print("all probes");
+  figures.all.print("all probes");
   one_pdu.print("grants of one PDU");
   more.print("grants of 1,000 bytes");
-  resend_window.print("a resend went out meanwhile");
-  for (auto& [step, stats] : by_offset) {
-    char label[64];
-    snprintf(label, sizeof label, "DU 2 report at %+.1f us", kRestartOffsets[step]);
-    stats.print(label);
-  }
-  for (auto& [step, stats] : by_stagger) {
-    char label[64];
-    snprintf(label, sizeof label, "DU 3 report %.1f us after DU 2", kRestartStagger[step]);
-    stats.print(label);
-  }
-  for (auto& [bin, stats] : by_refresh) {
-    char label[64];
-    snprintf(label, sizeof label, "REFRESH %.2f-%.2f us before", period * bin / 8e6, period * (bin + 1) / 8e6);
-    stats.print(label);
-  }
+  figures.resend_window.print("a resend went out meanwhile");
+  for (auto& [step, stats] : figures.by_offset) stats.print(label("DU 2 report at %+.1f us", kRestartOffsets[step]));
+  for (auto& [step, stats] : figures.by_stagger)
+    stats.print(label("DU 3 report %.1f us after DU 2", kRestartStagger[step]));
+  figures.print_refresh();
   delay[2].print("DU 2 report to its first slot read");
   delay[3].print("DU 3 report to its first slot read");
   read_after[2].print("DU 2 first slot read after last in");
   read_after[3].print("DU 3 first slot read after last in");
   printf("  probes    %zu sent, %zu measured, %zu found DU 1 not idle, %zu over 20 us, %zu over the 9.7 us bound; "
          "without a restart in the window: DU 2 %zu, DU 3 %zu\n",
-         probes.size(), measured, not_idle, over, over_bound, missed[2], missed[3]);
+         probes.size(), figures.measured, figures.not_idle, figures.over, over_bound, missed[2], missed[3]);
 
   // CHECKS
-  for (size_t i = 0; i < restarter.problems.size() && i < 10; ++i) result.fail(restarter.problems[i]);
-  result.expect(measured == probes.size() && measured >= 500,
-                std::to_string(measured) + " of " + std::to_string(probes.size()) + " probes measured");
-  result.expect(not_idle == 0, std::to_string(not_idle) + " probes found DU 1 not idle");
-  if (over) {
-    char text[96];
-    snprintf(text, sizeof text, "%zu probes over 20 us, the longest %.2f us", over, us(all.high));
-    result.fail(text);
-  }
+  figures.check(result, probes.size(), restarter.problems);
   result.expect(missed[2] == 0 && missed[3] == 0, "probes without a restart inside their window: DU 2 " +
                                                       std::to_string(missed[2]) + ", DU 3 " + std::to_string(missed[3]));
   result.expect(restarter.idle_grants * 20 >= restarter.grants * 19, "fewer than 95% of the grants found their port idle");
-  result.expect(double(restarter.n3_wire_ps) >= 0.999 * double(window), "N3 fell below line rate");
-  result.expect(resend_window.count > 0, "no probe saw a resend on DU 2 or DU 3");
+  result.expect(double(restarter.n3_wire_ps) >= 0.999 * double(restarter.window()), "N3 fell below line rate");
+  result.expect(figures.resend_window.count > 0, "no probe saw a resend on DU 2 or DU 3");
   for (int port = 1; port <= 3; ++port)
     result.expect(harness.phy(port).bad_frames == 0 && harness.phy(port).error_frames == 0,
                   "broken frames or TX_ER on DU " + std::to_string(port));
   check_ingress(bench, result);
-  printf("  simulated %.1f us from the hold\n", us(harness.now() - begin));
+  printf("  simulated %.1f us from the hold\n", us(harness.now() - restarter.begin));
 }
 
 }  // namespace hirta
