@@ -31,6 +31,16 @@ ifeq ($(ALLOW_FAIL),1)
 PNR_FLAGS += --timing-allow-fail
 endif
 
+# REGIONS=1 adds the placement regions and keeps its runs apart
+REGION_FILE := constraints/regions.py
+ifeq ($(REGIONS),1)
+PNR_DIR := $(BUILD)/full-regions
+PNR_FLAGS += --pre-place $(REGION_FILE)
+REGION_STAMP := $(PNR_DIR)/regions.stamp
+else
+PNR_DIR := $(BUILD)/full
+endif
+
 .PHONY: FORCE full release
 .SECONDARY:
 FORCE:
@@ -41,42 +51,54 @@ $(BUILD)/full/rtl.stamp: FORCE
 $(BUILD)/full/lpf.stamp: FORCE
 	@scripts/content_stamp.sh $@ $(LPF)
 
+$(BUILD)/full-regions/regions.stamp: FORCE
+	@scripts/content_stamp.sh $@ $(REGION_FILE)
+
 $(BUILD)/full/hirta.json: $(BUILD)/full/rtl.stamp
 	cd $(@D) && ROOT=$(CURDIR) yosys -q -l synth.log -c $(CURDIR)/scripts/synth_full.tcl
 
-$(BUILD)/full/seed%/route.json: $(BUILD)/full/hirta.json $(BUILD)/full/lpf.stamp
+$(PNR_DIR)/seed%/route.json: $(BUILD)/full/hirta.json $(BUILD)/full/lpf.stamp $(REGION_STAMP)
 	mkdir -p $(@D)
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --lpf $(LPF) --json $< \
 		--write $@ --textcfg $(@D)/hirta.config --report $(@D)/report.json \
 		-l $(@D)/pnr.log > /dev/null 2>&1 || { tail -20 $(@D)/pnr.log; exit 1; }
 
-$(BUILD)/full/seed%/hirta.bit: $(BUILD)/full/seed%/route.json
+$(PNR_DIR)/seed%/hirta.bit: $(PNR_DIR)/seed%/route.json
 	ecppack --compress $(@D)/hirta.config $@
 
-$(BUILD)/full/seed%/crossings.md: $(BUILD)/full/seed%/route.json scripts/check_crossings.py
+$(PNR_DIR)/seed%/crossings.md: $(PNR_DIR)/seed%/route.json scripts/check_crossings.py
 	python3 scripts/check_crossings.py $(@D)/report.json $(@D)/pnr.log --out $@
 
-$(BUILD)/full/seed%/hold.md: $(BUILD)/full/seed%/route.json scripts/check_hold.py
+$(PNR_DIR)/seed%/hold.md: $(PNR_DIR)/seed%/route.json scripts/check_hold.py
 	python3 scripts/check_hold.py $(@D)/report.json --out $@
 
-$(BUILD)/full/seed%/placement.png: $(BUILD)/full/seed%/route.json scripts/placement_png.py
+$(PNR_DIR)/seed%/placement.png: $(PNR_DIR)/seed%/route.json scripts/placement_png.py
 	python3 scripts/placement_png.py $< $@ > $(@D)/placement.txt
 
 # I/O registers that the interface budgets place in the I/O cells, from the RTL
 $(BUILD)/full/io_registers.json: $(BUILD)/full/rtl.stamp scripts/io_registers.tcl
 	cd $(@D) && ROOT=$(CURDIR) yosys -q -l io_registers.log -c $(CURDIR)/scripts/io_registers.tcl
 
-$(BUILD)/full/seed%/io_cells.md: $(BUILD)/full/seed%/route.json $(BUILD)/full/io_registers.json scripts/check_io_cells.py
+$(PNR_DIR)/seed%/io_cells.md: $(PNR_DIR)/seed%/route.json $(BUILD)/full/io_registers.json scripts/check_io_cells.py
 	python3 scripts/check_io_cells.py $(BUILD)/full/io_registers.json $< --out $@
 
 .PHONY: io-cells
-io-cells: $(BUILD)/full/seed$(SEED)/io_cells.md
+io-cells: $(PNR_DIR)/seed$(SEED)/io_cells.md
 
-full: $(BUILD)/full/seed$(SEED)/hirta.bit $(BUILD)/full/seed$(SEED)/crossings.md $(BUILD)/full/seed$(SEED)/hold.md \
-	$(BUILD)/full/seed$(SEED)/io_cells.md $(BUILD)/full/seed$(SEED)/placement.png
+$(PNR_DIR)/seed%/floorplan.md: $(PNR_DIR)/seed%/route.json scripts/unit_placement.py scripts/worst_paths.py
+	python3 scripts/unit_placement.py $< --lpf $(LPF) --title "Units, seed $*" --out $(@D)/units.md > /dev/null
+	python3 scripts/worst_paths.py $(@D) --out $(@D)/paths.md > /dev/null
+	cat $(@D)/units.md $(@D)/paths.md > $@
 
-release: $(foreach s,$(SEEDS),$(BUILD)/full/seed$(s)/hirta.bit $(BUILD)/full/seed$(s)/crossings.md \
-	$(BUILD)/full/seed$(s)/hold.md $(BUILD)/full/seed$(s)/io_cells.md)
+full: $(PNR_DIR)/seed$(SEED)/hirta.bit $(PNR_DIR)/seed$(SEED)/crossings.md $(PNR_DIR)/seed$(SEED)/hold.md \
+	$(PNR_DIR)/seed$(SEED)/io_cells.md $(PNR_DIR)/seed$(SEED)/placement.png $(PNR_DIR)/seed$(SEED)/floorplan.md
+
+release: $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/hirta.bit $(PNR_DIR)/seed$(s)/crossings.md \
+	$(PNR_DIR)/seed$(s)/hold.md $(PNR_DIR)/seed$(s)/io_cells.md $(PNR_DIR)/seed$(s)/floorplan.md)
+
+# Floorplan tables of each seed in SEEDS
+.PHONY: floorplan
+floorplan: $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/floorplan.md)
 
 # TOP-LEVEL TESTBENCH
 TB_SOURCES = $(sort $(wildcard tb/sim/*.cpp tb/proto/*.cpp refmodel/*.cpp))

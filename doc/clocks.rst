@@ -456,4 +456,5 @@ Floorplan
 We use no region constraints. The LPF fixes the I/O, the oscillator's pin
 fixes which PLL is used, and nextpnr places everything else. The placement
 picture of the full run, coloured by top-level unit, is in the full run's
-record in ``runs/``.
+record in ``runs/``. Where each unit and block RAM lands, the worst paths of
+each seed and the region trials are in ``floorplan.rst``.

@@ -18,6 +18,7 @@ works through a QSPI register port.
 | `doc/models.rst` | the Murphi models of the window protocol and the bearer_ctx pipeline |
 | `doc/design_review.rst` | the review table: each fault found, its fix and the test or run that covers it |
 | `doc/pins.rst`, `doc/clocks.rst` | pin and bank plan, clock and reset plan, crossings, floorplan note |
+| `doc/floorplan.rst` | where each unit and block RAM is placed, the worst paths of each seed, region constraints |
 | `doc/sdram_budget.rst`, `doc/qspi_budget.rst` | SDRAM access and I/O timing budget, QSPI read timing budget |
 | `doc/io_budget.rst` | RGMII, MDIO and reference clock timing budget, and the check that the interface registers sit in their I/O cells |
 | `doc/testbench.rst`, `doc/rates.rst`, `doc/netlist_checks.rst` | the top-level testbench and its cases, the rate and latency runs, the netlist and four-state runs |
@@ -45,7 +46,8 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full SEED=n` | synthesis, placement and routing of the whole card on seed n, bitstream, crossing bounds, hold check, I/O cell check, placement picture (in `build/full/seedn/`) |
+| `make full SEED=n` | synthesis, placement and routing of the whole card on seed n, bitstream, crossing bounds, hold check, I/O cell check, placement picture, unit placement and worst paths (in `build/full/seedn/`) |
+| `make full SEED=n REGIONS=1` | the same with the placement regions of `constraints/regions.py` (in `build/full-regions/seedn/`) |
 | `make release` | `make full` on the committed seed 1 and on seeds 2, 3 and 4, without any allow-fail option |
 | `make io-cells SEED=n` | the I/O cell check alone: every SDRAM, RGMII and QSPI register that the budgets place in an I/O cell is packed there in the routed image of seed n, with no fabric between pad and register (`io_budget.rst`) |
 | `make ooc UNIT=m FREQ=f` | one unit placed alone with `--out-of-context` |
@@ -73,6 +75,7 @@ documents only, and no file under `rtl/` or `constraints/`.
 | Hold on every clock, every crossing bounded | met on all four seeds (least hold slack 0.227 ns, worst crossing 3.91 ns of 6.40 ns, 18 clock pairs) | run 08, 73957bf |
 | Bitstream packs with ecppack | yes, all four seeds | run 08, 73957bf |
 | Every SDRAM, RGMII and QSPI interface register in its I/O cell, no fabric between pad and register | met on all four seeds (169 registers on 105 pads) | `io_budget.rst`, run 08 images, 73957bf |
+| Floorplan: units against their banks, EBR sites of bearer_ctx and the session table, worst paths | written; no region constraints, because boxes for DU 1 cost `clk_125` 7% to 22% on seeds 1 and 4 and either left `clk_pkt` where it was or missed `clk_125` (`floorplan.rst`) | run 08, 73957bf; run 10, 6b1862c |
 | Each unit a third faster than its clock alone | met by every unit but `mac` (`clk_125` 159.6 MHz against 167 on seed 1); `sdram_ctrl` 180.6 MHz on `clk_125` | run 09, 421314c |
 | Top-level smoke set, 44 cases | 44 passed | 7a3b893 |
 | Every case of the testbench, 101 cases | 101 passed, seed 1 (`testbench.rst`, Results) | coverage run, 7a3b893 |
