@@ -751,9 +751,10 @@ none may appear in these cases, an SDRAM abort included.
      - full size at 64-byte line rate; each DU reports every bearer once a
        millisecond, in bursts of 48 back to back, all three DUs in the same
        microsecond every 70 µs
-     - every report header taken within 133 ``clk_pkt`` cycles, per DU
-       valid reports equal to reports sent with none dropped at the MAC,
-       refused or out of range
+     - every report header taken within 825 ``clk_pkt`` cycles (133 for the
+       pick and 692 for a bypassed PDU's commit, which the pins cannot tell
+       apart) with the count over 133 printed, per DU valid reports equal to
+       reports sent with none dropped at the MAC, refused or out of range
    * - ``latency_1500_restart``
      - ``latency_1500_adversarial`` with mixed fillers throughout and the
        grants placed so that DU 2 and DU 3 restart from idle inside every

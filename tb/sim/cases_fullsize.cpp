@@ -967,9 +967,13 @@ namespace {
 constexpr int kBurstReports = 48;
 constexpr uint64_t kBurstPeriod = 70 * kUs;
 constexpr uint64_t kHeaderWaitLimit = 133;  // clk_pkt cycles, 19 operations of bearer_ctx
+// A report whose bearer has a PDU sent at its reserve waits for its commit
+// as well, at most 8.3 us (specification, section Latency), and the pins
+// cannot tell those reports from the others.
+constexpr uint64_t kHeldWaitLimit = kHeaderWaitLimit + 692;
 }  // namespace
 
-HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three DUs at once, 64-byte line rate, 2,048 bearers: none dropped, each header taken within 133 cycles", false) {
+HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three DUs at once, 64-byte line rate, 2,048 bearers: none dropped, each header taken within 133 cycles, or 825 behind a bypassed commit", false) {
   FullBench full(harness, result);
   if (!full.install()) return;
   TopBench& bench = full.bench;
@@ -1026,8 +1030,9 @@ HIRTA_CASE(report_bursts_line_rate_64, "reports in bursts of 48 from all three D
            (unsigned long long)w.longest, double(w.longest) * 0.012, us(w.longest_at), (unsigned long long)w.over,
            (unsigned long long)kHeaderWaitLimit);
     result.expect(w.taken > 0, "no report header of DU " + std::to_string(du) + " was timed");
-    result.expect(w.over == 0, "DU " + std::to_string(du) + ": " + std::to_string(w.over) +
-                                   " report headers waited over 133 cycles, the longest " + std::to_string(w.longest));
+    result.expect(w.longest <= kHeldWaitLimit, "DU " + std::to_string(du) + ": a report header waited " +
+                                                   std::to_string(w.longest) + " cycles, over " +
+                                                   std::to_string(kHeldWaitLimit));
   }
   check_line_rate(result, f);
 
