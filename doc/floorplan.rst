@@ -4,10 +4,10 @@ Floorplan
 The card is placed by nextpnr's static placer without region constraints. The
 LPF fixes the 120 I/O on their balls (``pins.rst``), the oscillator's ball
 selects the upper-left PLL, and the placer puts every other cell. The figures
-below come from the release run, run 08 (73957bf, seeds 1 to 4). Run 10
-placed seeds 1 and 4 again on 6b1862c, whose RTL and constraints are those of
-73957bf, and got the same bitstreams, so run 08's placement is also the
-placement of the current tree.
+below come from the release run of the final RTL, run 12 (7129082, seeds 1
+to 4), placed and routed from a clean clone. The image has 41,016 logic
+cells, 25,627 flip-flops and 154 of 208 EBRs, and it met every clock and hold
+on all four seeds.
 
 Positions are nextpnr tile coordinates. x runs from 0 (left I/O) to 126
 (right I/O) and y from 0 (top I/O, the SDRAM banks) to 95 (bank 8 at the
@@ -67,7 +67,7 @@ table gives seed 1, the committed seed. The 80% box holds the middle 80% of
 the unit's cells in x and in y, and the distance is from the unit's centroid
 to the centroid of its own pins, in tiles (x plus y).
 
-.. list-table:: Units on seed 1, run 08
+.. list-table:: Units on seed 1, run 12
    :header-rows: 1
 
    * - Unit
@@ -77,95 +77,97 @@ to the centroid of its own pins, in tiles (x plus y).
      - Own pins (bank)
      - Distance
    * - ``bearers`` (bearer_ctx)
-     - 14,936
-     - 65, 53
-     - 25-88 / 29-72
+     - 15,724
+     - 69, 39
+     - 49-95 / 20-60
      -
      -
    * - ``du_port[1]``
-     - 6,743
-     - 63, 49
-     - 30-94 / 24-86
+     - 6,685
+     - 57, 60
+     - 34-79 / 24-84
      - PHY 1 (6)
-     - 65
+     - 66
    * - ``du_port[2]``
-     - 5,973
-     - 92, 46
-     - 78-102 / 16-89
+     - 6,044
+     - 90, 56
+     - 59-108 / 28-88
      - PHY 2 (2)
-     - 40
+     - 52
    * - ``du_port[3]``
-     - 6,006
-     - 94, 49
-     - 76-109 / 21-81
+     - 6,096
+     - 87, 61
+     - 72-101 / 31-88
      - PHY 3 (3)
-     - 34
+     - 49
    * - ``builder``
-     - 5,910
-     - 34, 60
-     - 18-52 / 19-79
+     - 5,455
+     - 39, 19
+     - 24-53 / 11-26
      -
      -
-   * - ``memory`` (sdram_ctrl)
-     - 4,821
-     - 61, 13
-     - 45-74 / 3-23
-     - SDRAM (0, 1)
-     - 20
    * - ``host``
-     - 4,649
-     - 48, 59
-     - 30-71 / 37-83
+     - 4,989
+     - 45, 63
+     - 30-59 / 43-77
      - QSPI, ``irq_n`` (8)
-     - 76
+     - 69
+   * - ``memory`` (sdram_ctrl)
+     - 4,909
+     - 79, 11
+     - 63-95 / 3-23
+     - SDRAM (0, 1)
+     - 21
    * - ``sessions``
-     - 3,726
-     - 49, 78
-     - 37-58 / 66-87
+     - 3,761
+     - 23, 60
+     - 13-39 / 44-72
      -
      -
    * - ``mac0``
-     - 2,004
-     - 16, 38
-     - 4-28 / 18-53
+     - 1,797
+     - 11, 42
+     - 4-17 / 31-50
      - PHY 0 (7)
-     - 18
+     - 12
    * - ``mac1``
-     - 1,878
-     - 20, 33
-     - 7-35 / 15-45
+     - 1,844
+     - 17, 45
+     - 5-26 / 33-52
      - PHY 1 (6)
-     - 38
+     - 23
    * - ``mac2``
-     - 1,956
-     - 101, 24
-     - 88-114 / 13-33
+     - 1,819
+     - 113, 45
+     - 104-122 / 38-50
      - PHY 2 (2)
-     - 40
+     - 18
    * - ``mac3``
-     - 1,953
-     - 106, 33
-     - 84-122 / 14-48
+     - 1,823
+     - 109, 59
+     - 104-118 / 42-71
      - PHY 3 (3)
-     - 38
+     - 25
    * - ``parser``
-     - 1,649
-     - 22, 55
-     - 13-32 / 49-61
+     - 1,610
+     - 25, 36
+     - 18-30 / 27-44
      - PHY 0 (7)
-     - 37
+     - 29
    * - ``punts``
-     - 1,251
-     - 35, 43
-     - 23-44 / 39-47
+     - 1,255
+     - 37, 60
+     - 28-44 / 51-67
      -
      -
 
-The picture is the same on every seed. Over seeds 1 to 4 the centroid of
-each unit above moves by 14 tiles at most (the builder, in x), and the
-instances inside the units keep their places too:
+Over seeds 1 to 4 the centroid of every unit above except the builder moves
+by 22 tiles at most (MAC 3, in y). The builder's keystream, 3,778 of its
+cells, sits at the top beside the rest of the builder on seed 1 and near the
+bottom (y 69 to 80) on seeds 2 to 4, and its 17 S-box ROMs go with it. The
+instances that matter for the worst paths keep their places:
 
-.. list-table:: Instances of bearer_ctx and the DU ports, seeds 1 to 4 of run 08
+.. list-table:: Instances, seeds 1 to 4 of run 12
    :header-rows: 1
 
    * - Instance
@@ -173,58 +175,79 @@ instances inside the units keep their places too:
      - Centroid y
      - 80% box x, seed 1 / seed 4
    * - ``bearers.engine``
-     - 64-66
-     - 60-61
-     - 39-86 / 53-78
+     - 58-64
+     - 42-48
+     - 46-79 / 43-80
    * - ``bearers.mapper`` (report intake)
-     - 85-89
-     - 60-62
-     - 76-96 / 78-96
+     - 70-77
+     - 53-63
+     - 64-84 / 67-86
    * - ``bearers.meta``
-     - 67-70
-     - 33-36
-     - 63-77 / 59-77
+     - 73-79
+     - 27-30
+     - 68-88 / 65-81
+   * - ``sessions.result_queue``
+     - 49-54
+     - 34-50
+     - 39-55 / 43-52
+   * - ``builder.buffer`` (write buffer)
+     - 34-56
+     - 20-25
+     - 24-51 / 53-58
+   * - ``builder.keystream``
+     - 34-51
+     - 21-80
+     - 23-45 / 41-60
    * - ``du_port[1].reports``
-     - 48-57
-     - 40-41
-     - 25-92 / 21-98
+     - 53-72
+     - 44-71
+     - 31-78 / 25-94
    * - ``du_port[1].encap``
-     - 39-47
-     - 25-28
-     - 32-57 / 32-47
+     - 42-51
+     - 25-31
+     - 34-69 / 30-54
    * - ``du_port[1].choose``
-     - 83-88
-     - 79-84
-     - 80-98 / 73-93
+     - 68-84
+     - 78-81
+     - 58-82 / 67-91
    * - ``du_port[2].reports``
-     - 92-99
-     - 38-39
-     - 86-104 / 84-114
+     - 99-104
+     - 43-58
+     - 84-113 / 89-120
    * - ``du_port[3].reports``
-     - 93-103
-     - 45-47
-     - 85-112 / 76-114
+     - 93-105
+     - 52-65
+     - 81-103 / 87-116
    * - ``du_port[2].encap``, ``du_port[3].encap``
-     - 76-88
-     - 19-27
-     - 73-94 / 76-97
+     - 86-99
+     - 23-37
+     - 83-104 / 80-103
 
 Notes:
 
-* The SDRAM controller sits under banks 0 and 1 and each MAC beside its own
-  PHY bank, 18 to 41 tiles from its pins. The N3 parser and the punt buffer
-  stay on the left with MAC 0.
-* bearer_ctx fills the middle of the die. Its report mapper sits right of
-  centre on every seed, beside the report parsers of DU 2 and DU 3, and the
-  three schedulers (``choose``) sit below it next to the context RAMs.
-* DU 1 is the exception. Its PHY is on the left, but its report feeds the
-  mapper on the right, so its report parser is drawn out across the die: the
-  middle 80% of its cells spans x 13 to 25 at one end and 92 to 98 at the
-  other on every seed. The report parsers of DU 2 and DU 3 stay within
-  x 75 to 117. Placed alone, ``report_parser`` reaches 132.2 MHz (run 09).
-* The host port sits in the middle, 73 to 76 tiles from bank 8, because its
-  registers and counters reach every unit. Only the QSPI pins are in bank 8,
-  and ``qspi_sck`` still closes at 196.7 MHz or more.
+* The SDRAM controller sits under banks 0 and 1, 15 to 21 tiles from its
+  pins, and each MAC beside its own PHY bank, 12 to 41 tiles from its pins.
+  The N3 parser and the punt buffer stay on the left with MAC 0.
+* bearer_ctx fills the middle of the die, higher than in run 08 (centroid y
+  39 to 45, against 53 on run 08's seed 1). Its engine and meta queue lie
+  between y 27 and 48, the report mapper right of centre at y 53 to 63, and
+  the three schedulers (``choose``) below it at y 75 to 82. The session
+  table's result queue sits beside the engine, which takes a reserve from
+  it.
+* The session table has moved to the left (centroid x 23 to 41, y 60 to 76,
+  against 49, 78 on run 08's seed 1).
+* The builder's control, write buffer and queues sit at the top, left of the
+  SDRAM controller and above DU 1's encapsulator. The encapsulators and their
+  result slices lie in the upper half (y 23 to 37) under the SDRAM readers.
+* DU 1 is still the exception. Its PHY is on the left and its report feeds
+  the mapper right of centre, so the 80% box of its report parser is 47 to
+  84 columns wide (x 20 to 104 on seed 3), against 22 to 32 for DU 2 and
+  DU 3. Its verdict is now registered (bd1aaf2, 7129082), and no worst path
+  of run 12 runs through it. Placed alone, ``report_parser`` reaches 148.5 MHz
+  (run 13).
+* The host port sits in the middle, 67 to 77 tiles from bank 8, because its
+  registers and counters reach every unit. ``qspi_sck`` still closes at
+  188.3 MHz or more.
 
 Block RAMs
 ----------
@@ -233,41 +256,41 @@ bearer_ctx holds 46 EBRs: 33 context RAMs, 8 key RAMs, 2 timer RAMs, 2 for
 the free map and 1 for the ticket queue. The session table holds 20: 10 for
 the records and 5 for each cuckoo way.
 
-.. list-table:: EBRs of bearer_ctx and the session table by row, run 08
+.. list-table:: EBRs of bearer_ctx and the session table by row, run 12
    :header-rows: 1
 
    * - Seed
      - bearer_ctx in rows 22 / 46 / 70 / 82
      - bearer_ctx columns
-     - Session table in rows 70 / 82
+     - Session table in rows 46 / 70 / 82
      - Session table columns
-     - Row 46 and row 70 in use (of 52)
+     - Rows 22 / 46 / 70 / 82 in use (of 52)
    * - 1
-     - 3 / 16 / 26 / 1
-     - 4-120
-     - 7 / 13
-     - 22-105
-     - 45, 52
-   * - 2
-     - 4 / 16 / 24 / 2
+     - 26 / 9 / 11 / 0
      - 8-120
-     - 9 / 11
-     - 4-107
-     - 52, 52
-   * - 3
-     - 0 / 19 / 26 / 1
+     - 8 / 11 / 1
+     - 4-73
+     - 52, 50, 47, 5
+   * - 2
+     - 15 / 23 / 8 / 0
      - 4-120
-     - 9 / 11
+     - 0 / 10 / 10
      - 17-114
-     - 43, 52
-   * - 4
-     - 5 / 15 / 19 / 7
+     - 39, 52, 52, 11
+   * - 3
+     - 15 / 20 / 11 / 0
      - 4-120
-     - 9 / 11
-     - 13-105
-     - 52, 52
+     - 0 / 10 / 10
+     - 13-62
+     - 35, 52, 38, 29
+   * - 4
+     - 18 / 15 / 12 / 1
+     - 13-116
+     - 0 / 15 / 5
+     - 6-73
+     - 38, 52, 40, 24
 
-.. list-table:: Sites on seed 1, run 08 (row y: columns x)
+.. list-table:: Sites on seed 1, run 12 (row y: columns x)
    :header-rows: 1
 
    * - RAM
@@ -275,50 +298,96 @@ the records and 5 for each cuckoo way.
      - Sites
    * - ``bearers.engine.contexts``
      - 33
-     - 46: 55, 60, 62, 64, 71, 75, 78, 80, 82, 84, 87, 89, 93, 98;
-       70: 4, 6, 17, 28, 33, 62, 64, 71, 75, 84, 87, 89, 98, 100, 105, 114,
-       116, 118, 120
+     - 22: 15, 17, 37, 55, 58, 60, 75, 80, 82, 84, 114, 116, 118, 120;
+       46: 35, 51, 53, 55, 62, 80, 82, 89;
+       70: 33, 51, 53, 55, 58, 71, 73, 80, 89, 102, 107
    * - ``bearers.engine.keys``
      - 8
-     - 70: 8, 13, 24, 35, 49, 51, 60; 82: 26
+     - 22: 8, 26, 31, 40, 49, 105, 109, 111
    * - ``bearers.engine.timers``
      - 2
-     - 46: 53, 58
+     - 22: 46; 46: 87
    * - ``bearers.free_map.map``
      - 2
-     - 22: 13, 15
+     - 22: 93, 100
    * - ``bearers.tickets.queue``
      - 1
-     - 22: 53
+     - 22: 96
    * - ``sessions.records``
      - 10
-     - 70: 22, 53, 55, 58, 73, 93, 102; 82: 22, 100, 105
+     - 46: 4, 10, 17, 24, 33, 37, 46, 73; 70: 44, 46
    * - ``sessions.way0``
      - 5
-     - 82: 42, 44, 49, 51, 55
+     - 70: 15, 17, 24, 26, 28
    * - ``sessions.way1``
      - 5
-     - 82: 40, 46, 53, 58, 60
+     - 70: 10, 13, 19, 22; 82: 24
+
+The scripts list only the RAMs of bearer_ctx and the session table. The
+builder's write buffer and the three bypass FIFOs (``bypass_mem`` in each
+encapsulator) take one EBR each, and their sites were read from each seed's
+``route.json`` by cell name:
+
+.. list-table:: Write buffer and bypass FIFO sites, run 12 (row y: column x)
+   :header-rows: 1
+
+   * - Seed
+     - ``builder.buffer``
+     - ``du_port[1]``
+     - ``du_port[2]``
+     - ``du_port[3]``
+   * - 1
+     - 22: 24
+     - 22: 87
+     - 22: 102
+     - 46: 84
+   * - 2
+     - 22: 49
+     - 22: 84
+     - 22: 93
+     - 22: 89
+   * - 3
+     - 22: 46
+     - 22: 75
+     - 22: 87
+     - 22: 89
+   * - 4
+     - 22: 58
+     - 22: 53
+     - 22: 87
+     - 22: 84
 
 Notes:
 
-* bearer_ctx's 46 EBRs are 88% of one row. Most of them lie in the two
-  middle rows, and they span the die from column 4 (8 on seed 2) to 120.
-  Row 70 is full on every seed.
-* The cuckoo ways sit side by side in row 82 under the session logic
-  (x 40 to 60 on seed 1), and the record RAMs spread along row 70.
-* The free map's two EBRs move from seed to seed (x 13 on seed 1, x 69 and 71
-  on seed 4), and its logic follows them. No worst path touches it.
+* bearer_ctx's RAMs followed its logic up. 33 to 38 of its 46 EBRs lie in
+  rows 22 and 46, where run 08 had most of them in rows 46 and 70. They still
+  span the die, from column 4 (8 on seed 1, 13 on seed 4) to 120 (116 on
+  seed 4). Row 46 is full on seeds 2 to 4, row 22 on seed 1 and row 70 on
+  seed 2.
+* The session table's EBRs lie in rows 70 and 82 (row 46 for 8 records on
+  seed 1), beside its logic on the left, except on seed 2, where the records
+  run along row 70 out to column 114. The two cuckoo ways sit side by side
+  within 14 to 22 columns (x 31 to 51 in row 82 on seed 2).
+* The write buffer sits in row 22 within 10 columns of its logic's
+  centroid. The bypass FIFOs are in row 22 too (DU 3's in row 46 on seed 1),
+  between the builder that writes them and the encapsulators that read them.
+  DU 2's and DU 3's lie at x 84 to 102 beside their encapsulators, and
+  DU 1's at x 53 to 87, 11 to 38 columns right of its encapsulator's
+  centroid.
+* The free map's two EBRs move from seed to seed (x 35 and 37 on seeds 2 and
+  3, x 93 to 105 on seeds 1 and 4), and its logic follows them. No worst
+  path touches it.
 
 Worst paths
 -----------
 
 nextpnr reports one worst path per clock. The table gives it for
-``clk_pkt`` and ``clk_125`` on each seed of run 08. Logic counts clock to
-out, cell delays and setup. The span adds up the x and y distances of the
-path's routed hops.
+``clk_pkt`` and ``clk_125`` on each seed of run 12. Logic counts clock to
+out, cell delays and setup, and the steps are the cells with more than
+0.1 ns of delay. The span adds up the x and y distances of the path's routed
+hops.
 
-.. list-table:: Worst paths, run 08
+.. list-table:: Worst paths, run 12
    :header-rows: 1
 
    * - Seed
@@ -327,125 +396,178 @@ path's routed hops.
      - Over target
      - Path (ns)
      - Slack (ns)
-     - Logic (ns)
+     - Logic (ns), steps
      - Routing (ns)
      - Routing share
      - Span (tiles)
      - Runs through
    * - 1
      - ``clk_pkt``
-     - 99.85
-     - 19.8%
-     - 10.02
-     - 1.98
-     - 2.50
-     - 7.51
-     - 75%
-     - 86
-     - ``memory.cdc_sdram_ready``, ``du_port[1].encap``, ``memory.reader2``
+     - 95.14
+     - 14.2%
+     - 10.51
+     - 1.49
+     - 2.02, 9
+     - 8.50
+     - 81%
+     - 77
+     - ``bearers.engine`` (operation pick)
    * - 2
      - ``clk_pkt``
-     - 97.71
-     - 17.3%
-     - 10.23
-     - 1.77
-     - 1.74
-     - 8.49
-     - 83%
-     - 111
-     - ``builder``, ``sdu_slice``, ``builder.buffer``
+     - 86.97
+     - 4.4%
+     - 11.50
+     - 0.50
+     - 1.48, 6
+     - 10.02
+     - 87%
+     - 188
+     - ``resets`` (``rst_pkt``), ``mac2.cdc_rx_fifo``, ``du_port[2].reports``
    * - 3
      - ``clk_pkt``
-     - 94.70
-     - 13.6%
-     - 10.56
-     - 1.44
-     - 2.58
-     - 7.98
-     - 76%
-     - 98
-     - ``memory.cdc_sdram_ready``, ``du_port[1].encap``, ``memory.reader2``
+     - 98.49
+     - 18.2%
+     - 10.15
+     - 1.85
+     - 3.39, 11
+     - 6.77
+     - 67%
+     - 32
+     - ``punts``
    * - 4
      - ``clk_pkt``
-     - 92.02
-     - 10.4%
-     - 10.87
-     - 1.13
-     - 2.77
-     - 8.09
-     - 74%
-     - 101
-     - ``du_port[1].reports``
+     - 100.81
+     - 21.0%
+     - 9.92
+     - 2.08
+     - 2.20, 10
+     - 7.73
+     - 78%
+     - 47
+     - ``bearers.engine`` (operation pick)
    * - 1
      - ``clk_125``
-     - 146.63
-     - 17.3%
-     - 6.82
-     - 1.18
-     - 2.29
-     - 4.53
-     - 66%
-     - 17
-     - ``mac2.cdc_tx_fifo``, ``mac2.transmitter``
+     - 145.67
+     - 16.5%
+     - 6.87
+     - 1.13
+     - 2.12, 8
+     - 4.74
+     - 69%
+     - 14
+     - ``memory.engine``
    * - 2
      - ``clk_125``
-     - 140.29
-     - 12.2%
-     - 7.13
-     - 0.87
-     - 2.29
-     - 4.84
-     - 68%
-     - 10
-     - ``mac0.cdc_tx_fifo``, ``mac0.transmitter``
+     - 137.72
+     - 10.2%
+     - 7.26
+     - 0.74
+     - 2.12, 8
+     - 5.14
+     - 71%
+     - 14
+     - ``memory.engine``
    * - 3
      - ``clk_125``
-     - 136.93
-     - 9.5%
-     - 7.30
-     - 0.70
-     - 1.85
-     - 5.45
-     - 75%
-     - 73
-     - ``mac3`` (``tx_reset``), ``mac3.transmitter``, ``mac3.cdc_tx_fifo``
+     - 141.50
+     - 13.2%
+     - 7.07
+     - 0.93
+     - 2.12, 8
+     - 4.94
+     - 70%
+     - 11
+     - ``memory.engine``
    * - 4
      - ``clk_125``
-     - 143.86
-     - 15.1%
-     - 6.95
-     - 1.05
-     - 2.12
-     - 4.83
-     - 69%
+     - 155.57
+     - 24.5%
+     - 6.43
+     - 1.57
+     - 2.12, 8
+     - 4.31
+     - 67%
      - 11
      - ``memory.engine``
 
-The ``clk_pkt`` paths are short in logic (6 to 9 LUT and carry steps, 1.7 to
-2.8 ns) and long in wire. Each crosses the die once or twice:
+The ``clk_pkt`` paths are 67% to 87% wire (74% to 83% in run 08), but none
+of them is one of run 08's. None runs through DU 1, whose encapsulator now
+registers ``sdram_down`` where it arrives and whose report parser registers
+its verdict (bd1aaf2, 7129082), and the builder's write-buffer path of run
+08's seed 2 is not among them either. The paths are:
 
-* Seeds 1 and 3: the synchronized SDRAM-ready level leaves the memory unit
-  near the top, reaches the abort flag (``dropping``) of DU 1's encapsulator
-  at y 47, and comes back through the encapsulator's read-accept logic and a
-  carry chain into the reservation count of DU 1's SDRAM reader
-  (``memory.reader2.reserved``) at y 9 to 11. The two hops down and up take
-  4.2 ns on seed 1.
-* Seed 2: the builder's write-buffer read pointer (y 18) goes through the SDU
-  slice's valid logic next to the parser (33, 55) and back into the write
-  enable of the builder's write buffer (41, 16), 2.7 and 2.6 ns of wire.
-* Seed 4: inside DU 1's report parser, from the tag count at (30, 36) through
-  the extension-chain check and the commit decision to the clock enables of
-  the stored report words at (87, 37). The hop from x 31 to x 75 alone takes
-  2.06 ns.
+* Seeds 1 and 4: bearer_ctx's operation pick. The path starts at the turn
+  state of the dequeues (``q_dq_open``, seed 1) or of the reports
+  (``rp_turn``, seed 4), picks the DU, and ends at ``op_bearer``. Its middle
+  LUTs carry the names of the trim walker's done queue and the session
+  table's result queue, two of the sources ``op_bearer`` selects from, so
+  the script lists ``bearers.walker`` and ``sessions.result_queue`` as well.
+  On seed 4 the path stays within x 51 to 76, y 41 to 48 (longest hop
+  1.14 ns). On seed 1 two of its LUTs were placed at y 66 and 67, toward the
+  schedulers, and the hops down from (71, 40) and back to (72, 40) take
+  1.83 and 1.90 ns.
+* Seed 2: from the ``rst_pkt`` flop in the reset controller at (34, 56) to
+  DU 2's report parser at (93, 45), 3.45 ns, because the parser's
+  ``in_ready`` takes ``rst_pkt`` directly and gates the read side of MAC 2's
+  RX FIFO. The parser's input step then goes through one of its LUTs placed
+  at (35, 43), 2.61 ns away, and back (2.34 ns) into its frame phase at
+  (89, 45). These three hops are 8.40 of the 10.02 ns of wire.
+* Seed 3: inside the punt buffer, from the head length through two carry
+  chains into the reset of the fetch mask, all within x 29 to 34,
+  y 52 to 59. It is long in logic (11 steps, 3.39 ns) rather than in wire.
 
-The ``clk_125`` paths on seeds 1, 2 and 4 stay local (10 to 17 tiles of
-wire): the TX FIFO's frame count into the transmitter's next-word logic, and the
-SDRAM engine's bank state. On seed 3 MAC 3's transmitter reset flop was placed
-at (39, 30), far from the transmitter at x 97, and its 3.25 ns hop sets the
-path.
+The ``clk_125`` paths are the same on all four seeds and stay local (11 to 14
+tiles of wire): the SDRAM engine's column decision, from the steal flag
+(``b_steal``, or ``a_open`` on seed 2) through the activate-to-column and
+read-to-write checks into the reset of the first-word flag ``a_first``. It is
+the path that sets ``sdram_ctrl`` placed alone (run 13). The MAC transmit
+paths that set ``clk_125`` on seeds 1 to 3 of run 08 (the TX FIFO's frame
+count into the transmitter, and MAC 3's transmitter reset) do not appear,
+and the frame count is now registered (bd1aaf2).
 
-The least margin is 1.13 ns on ``clk_pkt`` (seed 4, 10.4% over 83.33 MHz)
-and 0.70 ns on ``clk_125`` (seed 3, 9.5% over 125 MHz).
+.. list-table:: Margin left, run 12
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_pkt`` slack (ns)
+     - ``clk_125`` slack (ns)
+     - Slowest RXC (MHz, target 125)
+     - ``qspi_sck`` (MHz, target 50)
+     - Least hold slack (ns)
+     - Worst crossing (ns, bound 6.40)
+   * - 1
+     - 1.49
+     - 1.13
+     - 157.01
+     - 204.88
+     - 0.227
+     - 4.90
+   * - 2
+     - 0.50
+     - 0.74
+     - 140.77
+     - 188.32
+     - 0.227
+     - 4.61
+   * - 3
+     - 1.85
+     - 0.93
+     - 142.25
+     - 217.77
+     - 0.227
+     - 4.62
+   * - 4
+     - 2.08
+     - 1.57
+     - 138.06
+     - 199.80
+     - 0.227
+     - 3.25
+
+The least margin is 0.50 ns on ``clk_pkt`` (seed 2, 4.4% over 83.33 MHz),
+against 1.13 ns in run 08, and 0.74 ns on ``clk_125`` (seed 2, 10.2% over
+125 MHz). The crossing check found 18 clock pairs and no fault on every
+seed, and the I/O cell check found 169 registers on 105 pads and no fault.
 
 Region constraints
 ------------------
@@ -460,23 +582,27 @@ y1)`` and then ``ctx.constrainCellToRegion(cell, name)`` for each cell.
 passes it to nextpnr and writes to ``build/full-regions/seedn/``. The release
 flow does not use it.
 
-We weighed three regions against the worst ``clk_pkt`` paths above:
+Run 10 tried regions before the idle-port bypass, on 6b1862c, whose RTL and
+constraints are those of 73957bf (run 08). It was argued from run 08's worst
+``clk_pkt`` paths, three of which ran through DU 1: the synchronized
+SDRAM-ready level through DU 1's encapsulator into its SDRAM reader's
+reservation count (seeds 1 and 3), and a path inside DU 1's report parser
+from its tag count to its commit decision, drawn across the die (seed 4).
+The fourth ran from the builder's write-buffer read pointer through the SDU
+slice and back (seed 2). We weighed three regions against them:
 
-* **bearer_ctx**: none of the four worst paths touches it. Its 46 EBRs need
-  almost a whole row, and the placer already spreads them over the two middle
-  rows end to end, so a region that holds them is no smaller than what the
-  placer does now.
-* **Session table**: none of the four worst paths touches it, and its logic
-  and RAMs already sit together below the middle of the die.
-* **DU ports**: three of the four worst paths run through DU 1 (its
-  encapsulator on seeds 1 and 3, its report parser on seed 4), and its report
-  parser is the one unit that is drawn out across the die. A box for it could
-  shorten the seed-4 path and, with a box for its encapsulator, the seeds 1
-  and 3 paths.
+* **bearer_ctx**: none of the four paths touched it. Its 46 EBRs need
+  almost a whole row, and the placer already spread them over two rows end
+  to end, so a region that holds them is no smaller than what the placer
+  does.
+* **Session table**: none of the four paths touched it, and its logic and
+  RAMs already sat together below the middle of the die.
+* **DU ports**: a box for DU 1's report parser could shorten the seed-4
+  path and, with a box for its encapsulator, the seeds 1 and 3 paths.
 
-Run 10 tried three sets of boxes for the DU ports, on seeds 1 and 4 of
-6b1862c. The schedulers were always left free, because they work against
-bearer_ctx every cycle.
+Run 10 tried three sets of boxes for the DU ports, on seeds 1 and 4. The
+schedulers were always left free, because they work against bearer_ctx
+every cycle.
 
 * A, the boxes in ``constraints/regions.py``: DU 1's report parser in x 2 to
   60, y 24 to 58, between PHY 1 and the middle of the die, and its
@@ -583,7 +709,7 @@ clock pairs and no fault in the crossing check. Run B on seed 1 missed
 option, rejects.
 
 The boxes did what they asked of DU 1: its report parser closed up on the
-left, and the seed-4 path inside it is no longer the worst. The placer then
+left, and the seed-4 path inside it was no longer the worst. The placer then
 rearranged the rest of the die on every run:
 
 * bearer_ctx's report mapper followed DU 1's report parser from x 85 to 87
@@ -594,7 +720,7 @@ rearranged the rest of the die on every run:
   x 44 to 46 read by its transmitter at x 88 to 96, or the transmitter's reset
   flop at x 52 or 53. ``clk_125`` lost 7% to 22%.
 * ``clk_pkt`` moved both ways. A lowered seed 1 to 92.49 MHz (the worst path
-  again starts at the SDRAM-ready level, now through DU 1's scheduler and
+  again started at the SDRAM-ready level, then through DU 1's scheduler and
   encapsulator) and left seed 4 where it was (a path of the same length from
   DU 1's result slice to ``bearers.meta``). B raised seed 4 to 99.66 MHz,
   where the builder's write-buffer path of seed 2 took over, and lowered
@@ -605,22 +731,31 @@ On both seeds the static placer's strict legalisation had not finished after
 58 minutes, where the other runs here took 17 to 41 minutes end to end, and
 both runs were stopped. C gave no result.
 
-B is the only set that raised ``clk_pkt`` on the worse of the two seeds
+B was the only set that raised ``clk_pkt`` on the worse of the two seeds
 (92.02 to 98.34 MHz), and it missed ``clk_125`` on seed 1. Boxes that would
 also keep MAC 2 and MAC 3 beside their banks were not tried.
 
-We therefore keep the placement free. Many ``clk_pkt`` paths of the card are
-near 10 to 11 ns with three quarters of it wire, so removing one moves the
-limit to the next, and a box on one unit moves its neighbours and the other
-clocks. What should shorten these paths is a register where they cross the
-die (DU 1's report parser before its commit, the SDRAM-ready level at each
-encapsulator, the SDU slice's valid), which is an RTL change.
+Run 12 removes the case for boxes on DU 1. None of its worst paths runs
+through DU 1, although DU 1's report parser is still drawn across the die.
+No box fits the paths it has instead:
 
-These runs are on the RTL of 73957bf. The idle-port bypass, being written
-now, changes bearer_ctx's reserve, the builder's write buffer (which the
-seed-2 path runs through) and the encapsulators' read path (which the seeds 1
-and 3 paths run through), and removes the cut-through start. The tables here
-must be made again on that RTL.
+* The operation pick of seeds 1 and 4 is inside bearer_ctx, which fills the
+  middle of the die with 15,724 cells and 46 EBRs. On seed 4 the pick
+  already lies within x 51 to 76 and y 41 to 48 and still takes 9.92 ns. On
+  seed 1 it is drawn toward the schedulers, which are left free for the
+  reason above.
+* The punt-buffer path of seed 3 lies within x 29 to 34 and y 52 to 59.
+* ``rst_pkt`` comes from one flop and reaches every unit on ``clk_pkt``, so
+  no place for that flop is near all of them. A copy of the reset registered
+  inside each report parser would take the 3.45 ns hop off the seed-2 path,
+  and would release the parser one cycle after its neighbours. That is an
+  RTL change and was not made.
+
+We therefore keep the placement free. Many ``clk_pkt`` paths of the card are
+near 10 to 11.5 ns with two thirds or more of it wire, so removing one moves the
+limit to the next, and run 10 showed that a box on one unit moves its
+neighbours and the other clocks. ``constraints/regions.py`` keeps run 10's
+boxes A and was not run on 7129082.
 
 Scripts
 -------
