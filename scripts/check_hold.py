@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import os
-import shutil
 import sys
+from trellis_db import database_file
 
 # nextpnr reports setup only, so hold is checked here: every same-clock
 # arrival against the largest hold figure the speed grade gives for that pin
@@ -14,21 +13,9 @@ SKEW_ALLOWANCE = 0.10  # ns, assumed spread of one global clock across the die
 HELD_CELLS = ("SLOGICB", "DP16KD", "IOLOGIC")
 
 
-def timing_file():
-    roots = [os.environ.get("TRELLIS_DB", "")]
-    for tool in ("ecppack", "nextpnr-ecp5"):
-        found = shutil.which(tool)
-        if found:
-            roots.append(os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(found))), "share", "trellis", "database"))
-    for root in roots:
-        path = os.path.join(root, "ECP5", "timing", SPEED, "cells.json")
-        if root and os.path.exists(path):
-            return path
-    sys.exit("check_hold: Trellis timing database not found (set TRELLIS_DB)")
-
 
 def hold_by_pin():
-    with open(timing_file()) as handle:
+    with open(database_file("timing", SPEED, "cells.json", caller="check_hold")) as handle:
         cells = json.load(handle)
     holds = {}
     for name, entries in cells.items():

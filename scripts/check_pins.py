@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import os
 import re
-import shutil
 import sys
+from trellis_db import database_file
 
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA381"
@@ -29,18 +28,6 @@ for phy in range(4):
                         f"phy{phy}_txc": 1, f"phy{phy}_txd": 4, f"phy{phy}_tx_ctl": 1})
 
 
-def database_file():
-    roots = [os.environ.get("TRELLIS_DB", "")]
-    for tool in ("ecppack", "nextpnr-ecp5"):
-        found = shutil.which(tool)
-        if found:
-            roots.append(os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(found))), "share", "trellis", "database"))
-    for root in roots:
-        path = os.path.join(root, "ECP5", DEVICE, "iodb.json")
-        if root and os.path.exists(path):
-            return path
-    sys.exit("check_pins: Trellis database not found (set TRELLIS_DB)")
-
 
 def expected_bank(port):
     match = re.match(r"phy(\d)_", port)
@@ -60,7 +47,7 @@ def main():
     parser.add_argument("lpf")
     args = parser.parse_args()
 
-    with open(database_file()) as handle:
+    with open(database_file(DEVICE, "iodb.json", caller="check_pins")) as handle:
         database = json.load(handle)
     package = database["packages"][PACKAGE]
     metadata = {(pin["row"], pin["col"], pin["pio"]): pin for pin in database["pio_metadata"]}

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import os
 import re
-import shutil
 import statistics
 import sys
+from trellis_db import database_file
 
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA381"
@@ -24,21 +23,9 @@ DETAIL = ("bearers", "sessions", "builder", "memory", "du_port[1]", "du_port[2]"
 RAM_UNITS = ("bearers", "sessions")
 
 
-def database_file():
-    roots = [os.environ.get("TRELLIS_DB", "")]
-    for tool in ("ecppack", "nextpnr-ecp5"):
-        found = shutil.which(tool)
-        if found:
-            roots.append(os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(found))), "share", "trellis", "database"))
-    for root in roots:
-        path = os.path.join(root, "ECP5", DEVICE, "iodb.json")
-        if root and os.path.exists(path):
-            return path
-    sys.exit("unit_placement: Trellis database not found (set TRELLIS_DB)")
-
 
 def load_pins(lpf_path):
-    with open(database_file()) as handle:
+    with open(database_file(DEVICE, "iodb.json", caller="unit_placement")) as handle:
         database = json.load(handle)
     balls = database["packages"][PACKAGE]
     banks = {(m["col"], m["row"], m["pio"]): m["bank"] for m in database["pio_metadata"]}
