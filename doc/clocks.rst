@@ -378,7 +378,8 @@ most two source edges after that. The next event can be sent at the source
 edge after ``src_ack``. We allow one more cycle on each synchronizer for a
 sample that settles to the old value. The worst case is the slowest
 ``clk_pkt`` against the fastest source, and we take 100 ppm for the oscillator
-as well as for the PHYs.
+as well as for the PHYs. That is the oscillator's requirement
+(``io_budget.rst``, Reference clock and PLL).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ Card interface
 
 The card is seen through its Ethernet ports, its SDRAM and its host port. This
 note gives the ports, the QSPI framing, the register map, the host tables and
-the frame formats on the wire, fully enough to build a model of the card from.
+the frame formats on the wire, fully enough to build a model of the card from,
+and the steps a host driver takes to bring the card up and run it.
 
 Ports
 -----
@@ -80,10 +81,25 @@ Ports
      - 1
      - out
      - 8, LVCMOS33
-     - driven low while an enabled interrupt is pending, high otherwise
+     - driven low while an enabled interrupt is pending, driven high
+       otherwise, so it cannot share a line with another source
 
 PHY 0 (N3, core side) is on bank 7, PHY 1 (DU 1) on bank 6, PHY 2 (DU 2) on
 bank 2 and PHY 3 (DU 3) on bank 3. Each RXC is on the PCLKT pin of its bank.
+The balls, the configuration pins and the board rules are in ``pins.rst``.
+
+``reset_n`` resets every domain, as a loss of PLL lock does. It may be left on
+its pull-up, because the card also holds itself in reset until the PLL has
+been locked for 41 µs. A host GPIO on it is needed only to reset the whole
+card without loading the bitstream again. Only ``reset_n`` and a loss of
+lock clear ``SOFT_RESET[8:0]``, ``PHY_RESET`` and the ``SDRAM_PHASE`` count.
+The host changes ``reset_n`` only while ``qspi_cs_n`` is high and ``qspi_sck``
+is low.
+
+The four MACs run RGMII at 1000 Mb/s full duplex and nothing else. They have
+no 10 or 100 Mb/s mode and ignore the in-band link status that a PHY may
+send between frames, so each PHY must advertise 1000BASE-T full duplex only
+(PHY bring-up below).
 
 QSPI framing
 ------------
@@ -117,10 +133,33 @@ the status byte on the rising edges of clocks 23 and 24 and the data word on
 clocks 25 to 32.
 ``qspi_sck`` is low between transfers.
 
+.. list-table:: Host timing
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - ``qspi_sck``
+     - 50 MHz or less, low while ``qspi_cs_n`` is high
+   * - ``qspi_cs_n`` low to the first rising edge of ``qspi_sck``
+     - 10 ns or more
+   * - ``qspi_cs_n`` high between transfers, host IO released
+     - 15 ns or more, because the card drives IO for about 15 ns after
+       ``qspi_cs_n`` rises at the end of a read
+   * - ``reset_n`` change
+     - only while ``qspi_cs_n`` is high and ``qspi_sck`` is low
+
+The limits come from the QSPI timing budget (``qspi_budget.rst``), whose host
+and board figures are assumed. A transfer whose opcode is neither 0x02 nor
+0x0B is ignored, and the card does not drive IO during it.
+
 The read status byte is 0xA1 when the data word is valid. Other values mean
 that the data word must be ignored and the read repeated:
 
-* 0xA0: the register side did not answer within the turnaround clocks;
+* 0xA0: the register side did not answer within the turnaround clocks. This
+  also happens to a read that starts right after a write, when its clock 4
+  comes less than about 100 ns (8 cycles of ``clk_pkt``) after the write's
+  last clock, because the write has not been answered yet. The write is
+  applied all the same;
 * 0xA2: the register side is in reset or reloading its crossing;
 * bit 3 (0xA8 added) is set when a write since the last read was dropped
   because the register side was in reset.
@@ -137,7 +176,9 @@ Registers
 ---------
 
 Addresses are word addresses. Reserved bits read as 0 and writes to them are
-ignored. Unlisted addresses read as 0.
+ignored. Unlisted addresses read as 0. Every RW register is 0 after a reset,
+and the table gives what that value does where it matters. Starting values
+for the timers and quotas follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +200,17 @@ ignored. Unlisted addresses read as 0.
      - RW
      - ``[3:0]`` RX k held in reset, ``[7:4]`` TX k held in reset, ``[8]``
        SDRAM controller held in reset, ``[16]`` write 1 to reset ``clk_pkt``
-       (self-clearing)
+       (self-clearing, reads 0). Every write loads ``[8:0]`` as well, so the
+       host reads the register and writes back ``[8:0]`` with the bits it
+       changes.
    * - 0x003
      - ``STATUS``
      - RO
-     - ``[0]`` PLL lock, ``[4:1]`` RX clock alive k, ``[5]`` SDRAM ready,
-       ``[6]`` SDRAM down, ``[9:7]`` DU 1 to 3 frozen
+     - ``[0]`` PLL lock, ``[4:1]`` RX clock alive k, ``[5]`` SDRAM ready
+       (initialized and the ports open), ``[6]`` SDRAM down (controller in
+       reset or not initialized), ``[9:7]`` DU 1 to 3 frozen. ``[5]`` and
+       ``[6]`` both read 0 for a few microseconds while the ports reopen after
+       a reset of ``clk_pkt``.
    * - 0x004
      - ``IRQ_STATUS``
      - W1C
@@ -183,7 +229,8 @@ ignored. Unlisted addresses read as 0.
      - RW
      - write ``[0]`` = 1 moves the SDRAM clock one 250 ps step, later when
        ``[1]`` = 0 and earlier when ``[1]`` = 1; read ``[7:0]`` is the signed
-       step count since ``reset_n`` or the last loss of PLL lock
+       step count since ``reset_n`` or the last loss of PLL lock, which is not
+       the offset from the nominal phase (SDRAM clock phase, below)
    * - 0x007
      - ``TIME_US``
      - RO
@@ -191,11 +238,12 @@ ignored. Unlisted addresses read as 0.
    * - 0x010, 0x011
      - ``N3_MAC_HI``, ``N3_MAC_LO``
      - RW
-     - card MAC on the N3 port, ``[15:0]`` and ``[31:0]``
+     - card MAC on the N3 port, ``[15:0]`` and ``[31:0]``, first byte on the
+       wire in ``N3_MAC_HI[15:8]``
    * - 0x012
      - ``N3_IP``
      - RW
-     - card IPv4 address on N3
+     - card IPv4 address on N3, first byte on the wire in ``[31:24]``
    * - 0x013
      - ``REPORT_TEID_BASE``
      - RW
@@ -204,19 +252,23 @@ ignored. Unlisted addresses read as 0.
      - ``STALL_TIMEOUT``
      - RW
      - µs that sent data may stay unconfirmed with no resend queued before
-       the PDU at window low is resent; 0 turns it off
+       the PDU at window low is resent; 0 turns it off. The time is kept in
+       64 µs units and rounded up, so the resend is due between T and
+       T + 128 µs after the bearer's stall timer restarts (when window low
+       moves, when a frame goes into an empty window and at a stall
+       resend). Values above 1,048,448 act as 1,048,448.
    * - 0x020 + 0x10(k-1)
      - ``DUk_SRC_MAC_HI``, ``_LO``
      - RW
-     - card MAC on DU port k (two words)
+     - card MAC on DU port k (two words, laid out as ``N3_MAC``)
    * - 0x022 + 0x10(k-1)
      - ``DUk_DST_MAC_HI``, ``_LO``
      - RW
-     - DU k MAC (two words)
+     - DU k MAC (two words, laid out as ``N3_MAC``)
    * - 0x024 + 0x10(k-1)
      - ``DUk_SRC_IP``
      - RW
-     - card IPv4 address on DU port k
+     - card IPv4 address on DU port k, laid out as ``N3_IP``
    * - 0x025 + 0x10(k-1)
      - ``DUk_DST_IP``
      - RW
@@ -225,15 +277,19 @@ ignored. Unlisted addresses read as 0.
      - ``DUk_REPORT_INTERVAL``
      - RW
      - µs; the DU freezes after three intervals without a valid report; 0
-       turns supervision off
+       turns supervision off. The timer runs only while a bearer of the DU
+       has committed data that is not confirmed, and is held at its start
+       while the DU is frozen.
    * - 0x027 + 0x10(k-1)
      - ``DUk_POLL_SHIFT``
      - RW
-     - ``[3:0]``: poll when the unconfirmed window exceeds ring size >> shift
+     - ``[3:0]``: poll when the unconfirmed window exceeds ring size >> shift;
+       0 sets no poll flag, because the window stays below the ring size
    * - 0x028 + 0x10(k-1)
      - ``DUk_SLOT_QUOTA``
      - RW
-     - ``[14:0]`` slots DU k may hold
+     - ``[14:0]`` slots DU k may hold; 0 refuses every reserve of the DU
+       (counter 23)
    * - 0x050
      - ``MDIO_LEFT_CMD``
      - RW
@@ -251,7 +307,8 @@ ignored. Unlisted addresses read as 0.
    * - 0x054
      - ``PHY_RESET``
      - RW
-     - ``[0]`` left PHYs held in reset, ``[1]`` right PHYs held in reset
+     - ``[0]`` left PHYs held in reset, ``[1]`` right PHYs held in reset;
+       0 drives ``phy_reset_left_n`` and ``phy_reset_right_n`` high
    * - 0x080
      - ``TBL_CMD``
      - WO
@@ -306,9 +363,93 @@ A reset of ``clk_pkt`` returns every register to 0 except ``SOFT_RESET[8:0]``,
 ``SDRAM_PHASE`` and ``PHY_RESET``, which hold other domains or the PLL and
 keep their values. They are cleared by ``reset_n`` and by a loss of PLL lock.
 
+The specification fixes no starting value for the quotas and timers. The
+table gives the values the testbench runs with and the rule each must meet,
+which the host checks against its own DUs.
+
+.. list-table:: Starting values
+   :header-rows: 1
+
+   * - Register
+     - In the tests
+     - Rule
+   * - ``DUk_SLOT_QUOTA``
+     - 9,000 per DU (27,000 of the 28,672 slots), and 24 and 64 in the two
+       cases aimed at the quota
+     - The three quotas together at most 28,672, so that a DU holding its
+       whole quota never leaves another DU without a free slot (counter 25)
+   * - ``DUk_POLL_SHIFT``
+     - 0, with DUs that report every bearer every 100 µs to 1 ms on their
+       own
+     - A DU that reports only when polled needs 1 or more, which no test runs
+   * - ``STALL_TIMEOUT``
+     - 1,000 µs, 3,000 µs in the full-size cases, 300 to 5,000 µs in cases
+       aimed at stalls and latency
+     - Longer than the DU takes to confirm a PDU (its report interval and
+       delivery), or PDUs about to be confirmed are resent
+   * - ``DUk_REPORT_INTERVAL``
+     - 0 in most cases, 2,000 µs with reports every 200 µs
+       (``smoke_path``), 150 µs with reports every 100 µs (the freeze cases)
+     - Longer than the longest gap between two valid reports of the DU,
+       because three intervals without one freeze it
+   * - ``IRQ_ENABLE``
+     - 0x1FF
+     - The bits the host services. It is 0 after every reset, so no
+       interrupt reports a reset (Detecting a reset, below).
+
+Byte order
+~~~~~~~~~~
+
+Every address register holds its field in wire order from the most
+significant byte down. A MAC is written as ``HI[15:0]`` with the first byte
+in ``HI[15:8]``, then ``LO[31:0]``, so 02:00:00:00:01:00 is 0x0200 and
+0x00000100. An IPv4 address has its first byte in ``[31:24]``, so 10.0.0.1 is
+0x0A000001. The parsers compare and the encapsulators send these words as
+they stand.
+
+SDRAM clock phase
+~~~~~~~~~~~~~~~~~
+
+The configured phase of ``clk_sdram`` is the nominal 4.00 ns after
+``clk_125``, and the SDRAM budget (``sdram_budget.rst``, I/O timing) gives a
+working range of −5 to +4 steps from it (2.75 to 5.00 ns). The PLL's reset is
+tied low, so only loading the bitstream returns the phase to nominal. The
+count that ``SDRAM_PHASE`` reads restarts from 0 at ``reset_n`` and at a loss
+of PLL lock while the phase itself is kept, so after such a reset a count of
+0 is not the nominal phase. A host that moves the phase keeps its own total of
+the steps since configuration.
+
+The host cannot read or write the SDRAM, so it has no test with which to pick
+a phase. It leaves the nominal phase unless a board's measured delays, put
+through the I/O timing of the SDRAM budget, call for another one.
+
+MDIO
+~~~~
+
 Each MDIO master sends a Clause 22 frame with a 32-bit preamble at an MDC of
 ``clk_pkt`` / 34 (2.45 MHz). A frame takes 64 MDC periods (26 µs). Writes to
 the command or data register of a busy master are ignored.
+
+Two PHYs share each bus, so they must answer different addresses. The card
+takes any address in ``MDIO_*_CMD[9:5]``, and the straps on the board fix the
+PHYs' addresses. The testbench places PHY k at address k:
+
+.. list-table:: PHY addresses
+   :header-rows: 1
+
+   * - Bus
+     - PHY
+     - Address in the testbench
+   * - left (``mdc_left``, ``mdio_left``)
+     - PHY 0 (N3), PHY 1 (DU 1)
+     - 0, 1
+   * - right (``mdc_right``, ``mdio_right``)
+     - PHY 2 (DU 2), PHY 3 (DU 3)
+     - 2, 3
+
+Many PHYs also answer address 0 as a broadcast, and on a shared bus both PHYs
+would then answer it. A board whose PHYs do so straps PHY 0 to an address
+other than 0 and 1, and the driver uses the addresses of the board.
 
 Host tables
 -----------
@@ -373,7 +514,340 @@ words with the unit's answer, and words the operation does not return read as
    * - 3
      - already present
    * - 4
-     - refused (bad argument, or the unit is in reset)
+     - refused (bad argument, the unit is clearing or busy with the bearer,
+       or no answer within 50 ms)
+
+The result is ``TBL_STATUS[3:1]``, read once ``[0]`` is 0. Each command gives
+these results:
+
+.. list-table:: Results by command
+   :header-rows: 1
+
+   * - Table, op
+     - Results
+     - Result 4 comes from
+   * - 1, 1 insert
+     - 0 placed, 2 both buckets and the stash full, 3 already present, 4
+     - the 2,048 cycles after a ``clk_pkt`` reset (retry)
+   * - 1, 2 delete
+     - 0 removed, 1 not found, 4
+     - as for insert
+   * - 1, 3 lookup
+     - 0 found, 1 not found, 4
+     - as for insert
+   * - 2, 4 write and 5 read
+     - 0, 4
+     - ``ADDR`` 2,048 or more, or as for insert (retry)
+   * - 3, 4 install
+     - 0, 4
+     - ``ADDR`` 2,048 or more or an argument outside the install checks below
+       (do not retry), or an installed bearer that is still busy (retry, see
+       Flush and remove)
+   * - 3, 5 read, 6 flush, 7 remove
+     - 0, 1 not installed, 4
+     - ``ADDR`` 2,048 or more
+   * - 4, 4 key write
+     - 0, 4
+     - ``ADDR`` 1,024 or more
+   * - 5, 4 write and 5 read
+     - 0, 4
+     - ``ADDR`` 2,048 or more
+   * - 6, 6 flush, 8 freeze, 9 thaw
+     - 0, 4
+     - ``ADDR`` other than 1 to 3
+   * - any other op of tables 1 to 6, or a table outside 1 to 6
+     - 4
+     - the command itself (do not retry)
+
+Tables 3, 4 and 6 take a command in the clearing after a ``clk_pkt`` reset
+and answer it once the contexts are clear, so the clearing never gives them
+result 4. A flush of a bearer that is already being flushed answers 0 and
+changes nothing.
+
+Bearer install and read
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An install is refused with result 4, and changes nothing, unless all of
+these hold:
+
+* the DU (``DATA0[1:0]``) is 1 to 3;
+* the log2 ring size (``DATA0[23:20]``) is 4 to 15;
+* the ring base (``DATA1``) is a multiple of the ring size;
+* the ring ends inside the ring area, base + size ≤ 1,015,808.
+
+The card does not check that rings overlap, so the host keeps its own map of
+the ring area and gives each bearer a block of its own. The UE key index,
+the NEA2 BEARER value and the first COUNT take any value of their fields.
+
+A read (op 5) of an installed bearer returns:
+
+.. list-table:: Bearer read
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - ``DATA0``
+     - the config as installed, ``[23:0]`` as in the install
+   * - ``DATA1``
+     - ring base as installed
+   * - ``DATA2``
+     - next to assign, the COUNT of the next reserve
+   * - ``DATA3``
+     - window low, the oldest COUNT the window still holds
+   * - ``DATA4``
+     - next new, the next COUNT to send for the first time
+   * - ``DATA5`` to ``DATA7``
+     - 0
+
+The three COUNTs are full 32-bit values. A bearer that is not installed
+answers 1 and leaves ``TBL_DATA`` as written.
+
+Flush and remove
+~~~~~~~~~~~~~~~~
+
+A flush (op 6) or remove (op 7) of a bearer is answered once the flush has
+started. From then on reserves of the bearer are refused and its dequeues
+stop. The flush then waits for the bearer's earlier reserves to commit and
+walks its ring, which can outlast the command by a long time.
+
+* A remove has ended when a read of the bearer answers 1. Its ring and its
+  number may be reused from then on.
+* The end of a flush shows in no register. The bearer takes packets again by
+  itself once it has ended. A host that installs the bearer again after a
+  flush repeats the install while it answers 4, which it does until the walk
+  has ended, having checked the arguments first.
+* A DU flush (table 6 op 6) flushes the DU's bearers one by one and is
+  answered once it has passed the last of them. Their walks may still run.
+
+Command times
+~~~~~~~~~~~~~
+
+A command is answered within the times below, counted from the write of
+``TBL_CMD``. They follow from the units (``units.rst``) and are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table, op
+     - Normal
+     - Longest
+   * - 1, 1 insert
+     - 7 cycles
+     - about 170 cycles (2 µs) for a chain of 32 displacements that ends in
+       the stash, up to twice that while lookups take every other cycle of
+       the memories
+   * - 1, 2 delete and 3 lookup, and table 2
+     - under 10 cycles
+     - a few tens of cycles while entries move back from the stash after a
+       delete
+   * - 3, any
+     - one bearer_ctx operation behind the one under way, under 20 cycles
+     - 24.6 µs in the clearing after a ``clk_pkt`` reset, and while the
+       SDRAM is down until the bearer's abort step
+   * - 4, 4
+     - 2 cycles
+     - 24.6 µs in the clearing
+   * - 5, any
+     - 3 cycles
+     - 3 cycles
+   * - 6, 8 and 9
+     - 2 cycles
+     - 24.6 µs in the clearing
+   * - 6, 6
+     - 2,048 operations, 172 µs
+     - about 370 µs at N3 line rate, because reserves (at most one per 3
+       operations) and forced reports (one per 5) go first. While the SDRAM
+       is down it follows the abort sweep, at least 172 µs more.
+
+A unit that has not answered within 2^22 cycles (50 ms) is given up with
+result 4. A later answer from that unit would then be taken as the answer to
+the next command, with that command's fields. No unit comes near the time-out
+in normal running, so the host treats a result 4 that took 50 ms as a fault,
+resets ``clk_pkt`` (``SOFT_RESET[16]``) and installs everything again. A
+refused command answers within the normal times above, which is how the two
+are told apart.
+
+N3 TEIDs
+~~~~~~~~
+
+The two cuckoo hashes are invertible on every window of 20 consecutive TEID
+bits (``units.rst``, Lookup), so TEIDs that differ only in one such window
+never share both buckets. We advise handing out the card's N3 TEIDs from one
+range of 2^20, for instance with ``TEID[31:20]`` fixed. TEIDs that share both
+buckets have only the four places of their buckets and the four of the
+stash, so a ninth is refused with result 2 even in an empty table.
+
+The TEID on which a DU sends its reports for bearer b is
+``REPORT_TEID_BASE[31:11]`` with b in ``[10:0]``. The host passes it to the
+DU through the central unit's control plane, and writes the DU's own F1-U
+TEID of the bearer into table 5.
+
+Limits
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Range
+   * - ``TBL_ADDR`` of tables 2, 3 and 5 (session, bearer)
+     - 0 to 2,047
+   * - ``TBL_ADDR`` of table 4 (UE key)
+     - 0 to 1,023
+   * - ``TBL_ADDR`` of table 6 (DU)
+     - 1 to 3
+   * - TEIDs in table 1
+     - 2,048 sessions in 4,096 bucket places and a stash of 4
+   * - QFI pairs per session record
+     - 4, QFI 0 to 63, and a default bearer
+   * - slots
+     - 28,672 in all, ``DUk_SLOT_QUOTA`` 0 to 32,767
+   * - ring size
+     - 16 to 32,768 entries, a power of two
+   * - ring area
+     - entries 0 to 1,015,807, each ring aligned to its size
+   * - unconfirmed PDUs per bearer
+     - 2,048 (12-bit SN) or 131,072 (18-bit SN), and the ring size
+   * - ``STALL_TIMEOUT``
+     - 0 (off), or 1 to 1,048,448 µs
+   * - ``DUk_REPORT_INTERVAL``
+     - 0 (off), or 1 to 2^32 − 1 µs
+   * - ``DUk_POLL_SHIFT``
+     - 0 to 15
+
+Bring-up
+--------
+
+The host brings the card up in this order. The times are those of the RTL
+except the PLL lock time, which is assumed (``io_budget.rst``).
+
+#. Wait until the card is configured (``pins.rst``, Configuration). Until
+   then the host keeps ``qspi_sck`` low and ``qspi_cs_n`` high, drives no
+   ``qspi_io`` line and ignores ``irq_n``.
+#. If the host drives ``reset_n``, it releases it while ``qspi_cs_n`` is high.
+   The card holds every domain in reset until the PLL has been locked for
+   1,024 oscillator cycles (41 µs), and the lock takes up to 15 ms.
+#. Read ``ID`` until the read status is 0xA1 or 0xA9 and the word is
+   0x48435550. Reads give 0xA0 until ``clk_pkt`` runs and the reset ends, and
+   0xA2 for 64 cycles after, while the counter and configuration memories
+   are cleared.
+#. Read ``STATUS`` until ``[0]`` (PLL lock) and ``[5]`` (SDRAM ready) are
+   set. The SDRAM init starts with a 200 µs power-up wait, so ``[5]`` comes
+   about 200 µs after the reset ends, and ``[6]`` is set until then. The card
+   refuses packets (counter 24) for 256 cycles more.
+#. The session table and the bearer contexts clear themselves in the 2,048
+   cycles (24.6 µs) after the reset. Tables 1 and 2 answer 4 meanwhile, so the
+   host waits that long after the first valid read or retries them.
+#. Write the registers: ``N3_MAC``, ``N3_IP``, ``REPORT_TEID_BASE``,
+   ``STALL_TIMEOUT`` and the three DU blocks with their quotas.
+#. Bring up the PHYs (below).
+#. Install keys, bearers, DU TEIDs and sessions (Installing and removing).
+#. Clear ``IRQ_STATUS`` by writing ones to every bit, then write
+   ``IRQ_ENABLE``.
+
+No reset of the card resets the PHYs, so after one the host starts at step 3
+and may skip the PHYs.
+
+PHY bring-up
+~~~~~~~~~~~~
+
+The driver brings up each PHY over MDIO. An MDIO write is a write of
+``MDIO_*_DATA`` and then ``MDIO_*_CMD`` with ``[10]`` = 0, and a read is a
+write of ``MDIO_*_CMD`` with ``[10]`` = 1. Either way the host then reads
+``MDIO_*_CMD`` until ``[31]`` is 0, about 26 µs, and a read's data is then in
+``MDIO_*_DATA``. The registers named below are the standard ones of IEEE
+802.3 clause 22, and the delay settings are in each PHY's own registers or
+straps.
+
+#. Write ``PHY_RESET`` = 3 to hold the four PHYs in reset, wait the PHY's
+   reset pulse width, write 0 and wait the PHY's time from reset to its first
+   MDIO access. Both times are in the PHY's data sheet. The card holds no
+   timer for them.
+#. Read registers 2 and 3 (PHY identifier) of each PHY at its address
+   (MDIO, above) to see that it answers.
+#. Set the internal RX delay off and the internal TX delay on, unless the
+   board's straps already do. The receive budget of ``io_budget.rst``
+   assumes the RX delay off, and the card's TXC is edge aligned.
+#. Advertise 1000BASE-T full duplex alone: clear the 10 and 100 Mb/s
+   abilities in register 4, set only the 1000BASE-T full-duplex bit in
+   register 9, and restart autonegotiation in register 0.
+#. Wait for the link: register 1 bit 2 (read twice, because it latches a
+   loss), and the resolved speed and duplex in register 10 or the PHY's own
+   status register. ``STATUS[4:1]`` shows that the PHY's RXC runs.
+
+A link at another speed or in half duplex is not supported, and the driver
+takes it down and tries again.
+
+Installing and removing
+-----------------------
+
+The host installs a flow in this order, so that no packet finds part of its
+path missing:
+
+#. the UE key (table 4);
+#. the bearer (table 3 op 4), then its DU TEID (table 5);
+#. the session record (table 2), then the N3 TEID (table 1 op 1). The TEID
+   goes last, because packets are looked up from the moment it is in.
+
+It takes a flow down in the reverse order:
+
+#. delete the N3 TEID (table 1 op 2). Packets already past the lookup go on;
+#. remove the bearer (table 3 op 7) and read it until it answers 1;
+#. reuse the session record, the bearer number and its ring only after that.
+
+A key write applies to the reserves that follow its answer. A record that a
+TEID still points at is rewritten only as the Ordering section describes
+(write the new record before the insert, delete the TEID before rewriting the
+record).
+
+DU supervision
+--------------
+
+While a bearer of DU k has committed data that is not confirmed, the DU
+freezes when three ``DUk_REPORT_INTERVAL`` pass without a valid report from
+it. Its bearers then send nothing, reserves for them are refused (counter
+24), ``STATUS[6+k]`` and ``IRQ_STATUS[k-1]`` are set and ``irq_n`` falls if
+that bit is enabled. Reports from the DU are still applied, and the other DUs
+carry on. The host then:
+
+#. reads ``IRQ_STATUS``, writes the bits it read back to clear them, and
+   reads ``STATUS[9:7]`` for the DUs that are frozen. An event between the
+   read and the clear is cleared with the bit, so ``STATUS`` is the record;
+#. finds out why the DU fell silent, for instance from ``STATUS[4:1]``, the
+   report counters (28 to 33) and the PHY over MDIO;
+#. flushes the DU (table 6 op 6, ``ADDR`` k) and waits for result 0. The
+   flush empties the windows of the DU's bearers, and their COUNTs that were
+   never sent are assigned again;
+#. thaws the DU (table 6 op 9) and reads ``STATUS`` again. A freeze in the
+   same cycle as the thaw wins, and the host then thaws again once it has
+   handled the new interrupt.
+
+After the flush, reports that still name an h from before it are taken as
+window low − 1, so the DU gets credit back (specification, Supervision,
+freeze, flush and thaw). The timer is held while the DU is frozen, and after
+the thaw it runs again whenever a bearer of the DU has committed data that is
+not confirmed. The host can also freeze a DU itself (table 6 op 8), which it
+does before it changes the DU's address registers (Ordering).
+
+Detecting a reset
+-----------------
+
+A reset of ``clk_pkt``, from ``SOFT_RESET[16]``, ``reset_n`` or a loss of
+PLL lock, returns every register (``IRQ_ENABLE`` included), the tables and
+the counters to their reset values (specification, Resets). No interrupt
+reports it, so the host looks for it:
+
+* ``IRQ_ENABLE``, which the host keeps non-zero, reads 0 after any such
+  reset. The host checks it when it services an interrupt and on a timer of
+  its own;
+* ``TIME_US`` starts again from 0, and wraps only after 71.6 minutes;
+* a read during the reset gives 0xA2, and a write dropped then sets bit 3 of
+  the next read status.
+
+A reset of ``clk_pkt`` alone keeps ``SOFT_RESET[8:0]``, ``PHY_RESET`` and
+the ``SDRAM_PHASE`` count. ``reset_n`` and a loss of lock clear those too and
+run the SDRAM init again, so ``STATUS[5]`` stays 0 for about 200 µs after it.
+After any of them the host runs the bring-up again from step 3.
 
 Counters
 --------

@@ -2,8 +2,11 @@ RGMII, MDIO and reference clock budget
 ======================================
 
 The four PHY ports run RGMII at 1 Gb/s, so data moves on both edges of a
-125 MHz clock. Receive data enters IDDRX1F registers in the I/O cells,
-clocked by the PHY's RXC, which comes in on the PCLKT pin of its bank and is
+125 MHz clock. The MACs have no 10 or 100 Mb/s mode, no half duplex and no
+use for the in-band status a PHY may send between frames, so every PHY must
+advertise 1000BASE-T full duplex alone (``interface.rst``, PHY bring-up).
+Receive data enters IDDRX1F registers in the I/O cells, clocked by the PHY's
+RXC, which comes in on the PCLKT pin of its bank and is
 put on a global network by a DCCA. Transmit data, TX_CTL and TXC leave
 ODDRX1F registers in the I/O cells on ``clk_125``. The two MDIO buses are slow
 and run from fabric flip-flops on ``clk_pkt``. The 25 MHz oscillator feeds
@@ -19,7 +22,8 @@ Each figure names its source:
   nextpnr builds its timing model, given as minimum to maximum. These are the
   tools' figures, not measurements, and must be checked against the family
   data sheet;
-* assumed: a board, PHY or part figure that no run of ours has produced.
+* assumed: a board, PHY or part figure that no run of ours has produced;
+* required: a figure the board must meet, for the reason given with it.
 
 nextpnr gives the DCCA and the global network no delay at all, so every clock
 insertion beyond the route into the DCCA is assumed.
@@ -105,9 +109,14 @@ insertion of the global network then plays the part that the delay would
 play on the PHY side. The setup margin is small and rests wholly on the
 assumed global delay. Below 0.76 ns the delay-off setting fails setup, and
 between 0.65 and 0.76 ns neither setting works. A DELAYG on RXD and RX_CTL
-would make the capture point adjustable, but the RTL has none. The RX delay
-setting must be fixed on the board (strap or PHY register) before the first
-bring-up, and the insertion checked on the board.
+would make the capture point adjustable, but the RTL has none.
+
+The card cannot set the PHY's delays itself. The RX delay must be off and the
+TX delay on (next section), either by the PHY's straps or by the driver over
+MDIO before the link is used. The board designer chooses which, and the
+driver's steps are in ``interface.rst`` (PHY bring-up). Whichever sets them,
+the receive margin rests on the assumed insertion G, which no run of ours has
+produced, so G must be measured on the first board.
 
 .. list-table:: Receive, port by port, with the PHY's RX delay off
    :header-rows: 1
@@ -223,11 +232,11 @@ MDIO output changes on the same ``clk_pkt`` edge as the falling edge of MDC.
      - 0.5 to 1.0 ns, ±0.5 ns
      - assumed
    * - oscillator
-     - ±50 ppm
-     - assumed
+     - ±100 ppm
+     - required (Reference clock and PLL)
 
 The MDC period is 408 ns against 400 ns, a margin of 8 ns that the oscillator
-changes by 0.02 ns, and the high and low times keep 44 ns over 160 ns.
+changes by 0.04 ns, and the high and low times keep 44 ns over 160 ns.
 
 On a write the card changes MDIO with the falling edge of MDC. The two paths
 differ by at most 0.55 ns at the card's pins and by 1.05 ns at the PHY, so the
@@ -267,14 +276,26 @@ report of the card is without jitter and the jitter must fit in the slack.
 The same pin also drives the root reset counter through a DCCA, 2.80 ns from
 the pad (nextpnr).
 
+The board needs one 25 MHz oscillator with a 3.3 V LVCMOS output on A6. Its
+part is the board designer's choice. Its frequency must stay within ±100 ppm, because ``clk_125`` and so
+every TXC and every transmitted bit are made from it, and a 1000BASE-T link
+takes a transmit clock within ±100 ppm (IEEE 802.3). The clock crossings were
+worked out with the same ±100 ppm (``clocks.rst``, Toggle round trip), and
+the MDIO margin above keeps its 8 ns with it. No figure of the card needs a
+tighter oscillator. The jitter figures below are assumed and are met by the
+slacks that follow them.
+
 .. list-table:: Reference and PLL assumptions
    :header-rows: 1
 
    * - Item
      - Value
      - Source
-   * - oscillator frequency, duty cycle
-     - 25 MHz ± 50 ppm, 40 to 60%
+   * - oscillator frequency
+     - 25 MHz ± 100 ppm over temperature and life
+     - required
+   * - oscillator duty cycle
+     - 40 to 60%
      - assumed
    * - oscillator period jitter
      - 0.1 ns peak to peak
@@ -307,9 +328,11 @@ synchronizer, to the host status word. In ``reset_ctrl`` a low LOCK asserts the
 root reset at once, and the root reset is released 1,024 ``clk_25m`` cycles
 (41 µs) after LOCK has stayed high. If LOCK chatters while the PLL acquires,
 each drop restarts that count, so no domain leaves reset before lock has held
-for 41 µs. The card is ready at most 15 ms and
-41 µs after the oscillator is stable and ``reset_n`` is high. A phase step of
-``clk_sdram`` moves CLKOS only, while the feedback is taken from CLKOP, so it
+for 41 µs. The register port answers at most 15 ms and 41 µs after the
+oscillator is stable and ``reset_n`` is high. That is register access only.
+The SDRAM is ready about 200 µs later (``STATUS[5]``), the tables clear
+themselves in 24.6 µs, and the PHYs still have to be brought up and linked
+(``interface.rst``, Bring-up). A phase step of ``clk_sdram`` moves CLKOS only, while the feedback is taken from CLKOP, so it
 is assumed not to disturb LOCK.
 
 I/O cell check

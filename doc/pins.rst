@@ -264,6 +264,42 @@ The VREF1 ball of each PHY bank is left free.
 The RXD balls next to each RXC happen to be clock-capable as well. They are
 used as data inputs only.
 
+PHY management
+~~~~~~~~~~~~~~
+
+The PHY part is the board designer's choice. The card asks this of it:
+
+* RGMII at 1000 Mb/s full duplex, advertised alone. The MACs have no 10 or
+  100 Mb/s mode and do not read in-band status.
+* Internal RX delay off and internal TX delay on (``io_budget.rst``), set by
+  straps or by the driver over MDIO.
+* Clause 22 MDIO at 2.45 MHz, two PHYs on each bus at different addresses.
+  The testbench places PHY k at address k, and the driver uses whatever the
+  straps give (``interface.rst``, MDIO). Where the PHY also answers address 0
+  as a broadcast, PHY 0 is strapped to an address other than 0 and 1.
+
+``phy_reset_left_n`` holds PHYs 0 and 1 in reset and ``phy_reset_right_n``
+PHYs 2 and 3. ``PHY_RESET`` is 0 after configuration and after every reset
+of the card, which drives both pins high. The PHYs therefore leave reset the
+moment the card is configured, and no reset of the card, ``reset_n``
+included, resets them. The card does not drive the pins before it is
+configured. Each needs a pull-down on the board, so that the
+PHYs are held in reset through power-up and configuration, and an RC or
+supervisor where the PHY needs its reset held for a time after its supply and
+clock are good. The driver can pulse the reset again through ``PHY_RESET``.
+
+The MDIO lines have the FPGA's internal pull-up, which is weak and is not
+counted on. The card releases MDIO for the turnaround of every read, so each
+bus needs an external pull-up to 2.5 V of the value its PHYs ask for. MDC is
+driven at all times once the card is configured.
+
+The LPF sets no pull on RXD and RX_CTL, and the repository fixes nothing about
+these pins before configuration ends. Many PHYs read straps from these pins
+while they leave reset. The board sets every such strap with its own
+resistors, strong enough to hold against any pull of the FPGA, and relies on
+no state of the FPGA's pins. The pull that the packed image gives these pins
+after configuration is listed under Drive, pull and slew.
+
 Bank 8
 ------
 
@@ -324,6 +360,47 @@ Bank 8 has no clock-capable pin, so ``qspi_sck`` reaches its global buffer
 through fabric routing. The QSPI timing budget (``qspi_budget.rst``) shows
 that reads still work at 50 MHz with that insertion delay.
 
+Configuration
+~~~~~~~~~~~~~
+
+The Makefile packs the image with ``ecppack --compress`` and no other
+option. We packed the seed-1 image of 4aa1091 that way, and the device's
+empty configuration with and without ``--spimode`` and ``--freq``, and
+compared the headers:
+
+* no SPI read-mode command is written (``--spimode`` adds one), so the FPGA
+  reads the flash in the read mode it starts in, not in the quad mode that
+  the wiring allows. Which mode that is, is in the family's configuration
+  documentation and has not been checked here;
+* the master clock field of the control word is the one that
+  ``--freq 2.4`` writes, so the master clock stays at the 2.4 MHz setting.
+
+The compressed image is 1,306,101 bytes. At one bit per clock, which no read
+mode is slower than, it loads in about 4.4 s. A faster load needs
+``--spimode`` and ``--freq`` in the Makefile, within what the chosen flash
+allows, and has not been tried.
+
+The rest of configuration is the board's: the CFG straps that select master
+SPI, PROGRAMN, INITN and DONE, the JTAG port, and the flash part and how it
+is written in the field. These are dedicated pins outside the 205 and are not
+in the Trellis database, so the repository fixes none of them. The flash is
+wired to bank 8, so it must have 3.3 V I/O.
+
+The eight host pins are configuration pins of other modes, and the repository
+fixes nothing about their state before configuration ends. ``qspi_io[2]``
+sits on SN, the select of the slave SPI port, and ``irq_n`` on DOUT/CSON.
+Until DONE is high the host therefore keeps ``qspi_cs_n`` high and
+``qspi_sck`` low, drives no ``qspi_io`` line and ignores ``irq_n``. The card
+reads ``reset_n`` only once configured. The host learns of DONE from the
+board, which routes DONE to it, or waits longer than the worst load.
+
+``reset_n`` may sit on its internal pull-up, because the card holds itself in
+reset until its PLL has been locked for 41 µs. A host GPIO on it is needed
+only to reset the whole card without loading the image again
+(``interface.rst``, Ports). Where no GPIO drives it, an external pull-up keeps
+noise from resetting the card. ``irq_n`` is driven high and low, so it goes
+to one host input and is not wired with other sources.
+
 I/O registers
 -------------
 
@@ -336,3 +413,102 @@ leave through ODDRX1F on ``clk_125``.
 The QSPI read nibble leaves through OFS1P3DX on ``qspi_sck``. ``make full``
 checks on every routed seed that each of these registers is packed in the
 I/O cell of its pad (``io_budget.rst``, I/O cell check).
+
+Board rules
+-----------
+
+The interface budgets assume these figures of the board. None has been
+measured, and each must be checked on the layout and, where marked, on the
+first board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net or part
+     - Rule
+     - Budget
+   * - SDRAM, every net
+     - trace delay 0.30 to 0.50 ns each way
+     - ``sdram_budget.rst``, I/O timing
+   * - ``sdram_clk`` against every other SDRAM net
+     - matched within ±0.10 ns
+     - ``sdram_budget.rst``, I/O timing
+   * - RGMII RXC against RXD and RX_CTL of its port
+     - matched within ±0.1 ns, no delay on the board
+     - ``io_budget.rst``, RGMII receive
+   * - RGMII TXC against TXD and TX_CTL of its port
+     - matched within ±0.1 ns, no delay on the board
+     - ``io_budget.rst``, RGMII transmit
+   * - PHY delays
+     - RX delay off, TX delay on, by strap or by the driver
+     - ``io_budget.rst``
+   * - RGMII clock insertion G
+     - 1.0 to 2.0 ns assumed, measured on the first board
+     - ``io_budget.rst``, RGMII receive
+   * - QSPI, every net
+     - trace 0.5 ns, at most 10 pF on each IO line
+     - ``qspi_budget.rst``
+   * - MDC and MDIO
+     - trace 0.5 to 1.0 ns, MDC against MDIO within ±0.5 ns, external
+       pull-up on MDIO
+     - ``io_budget.rst``, MDIO
+   * - ``phy_reset_left_n``, ``phy_reset_right_n``
+     - pull-down, and an RC where the PHY needs a longer reset
+     - PHY management, above
+   * - oscillator on A6
+     - 25 MHz, 3.3 V LVCMOS, ±100 ppm
+     - ``io_budget.rst``, Reference clock and PLL
+   * - PHY straps
+     - set by the board's own resistors
+     - PHY management, above
+
+Drive, pull and slew
+~~~~~~~~~~~~~~~~~~~~
+
+The LPF sets IO_TYPE and, on five ports, PULLMODE=UP. It sets no DRIVE,
+SLEWRATE, OPENDRAIN or termination, so every other setting is the default of
+the tools. We read the settings back from the seed-1 image of 4aa1091 with
+``ecpunpack`` and from the configuration nextpnr wrote:
+
+* every 3.3 V output and bidirectional pin (SDRAM, ``qspi_io``, ``irq_n``)
+  has DRIVE 8 (mA);
+* no pin has a fast slew rate, so every output has the slow one, the
+  database's default;
+* ``reset_n``, ``irq_n``, ``qspi_cs_n``, ``mdio_left`` and ``mdio_right``
+  have the pull-up, the 32 SDRAM DQ have no pull, and every other pin,
+  RXD and RX_CTL included, has the database's default, the pull-down.
+
+The drive of the 2.5 V outputs does not decode to a named value, so it is not
+given here. The output figures of the budgets are nextpnr's for each I/O
+standard and name no drive or slew rate. They hold only if the data sheet
+gives the same figures for the settings above, and a change of drive or slew
+means the budgets must be worked again.
+
+The budgets take every trace as a plain delay, with no series resistor. Series
+termination is the board designer's choice. A resistor adds to the delay of
+its net, which must still fall inside the figures of the table above.
+
+Power
+-----
+
+No power estimate has been made. The tools we use give none, and no board
+has been measured. The board designer sizes the supplies from the family data
+sheet and the resources of the full image, which run 08 gives as 40,817 logic
+cells, 25,488 flip-flops, 150 of 208 EBRs, one PLL and 120 I/O
+(``runs/08-release``). The bank supplies are fixed by the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - VCCIO
+     - Loads
+   * - 0, 1
+     - 3.3 V
+     - oscillator input, SDRAM (57 pins, 32 of them DQ)
+   * - 2, 3, 6, 7
+     - 2.5 V
+     - four RGMII ports, two MDIO buses, two PHY resets
+   * - 8
+     - 3.3 V
+     - QSPI host port, ``irq_n``, ``reset_n``, configuration flash

@@ -17,6 +17,12 @@ The port contract is in ``units.rst``.
 Engine
 ------
 
+The part is a 512 Mbit SDR SDRAM, 16 M words of 32 bits in 4 banks of 8,192
+rows of 512 columns, with 3.3 V LVCMOS I/O and 8,192 refreshes in 64 ms
+(``specification.rst``, section SDRAM). The card addresses it with BA[1:0],
+A[12:0] for the row and A[8:0] for the column, and A10 selects auto precharge.
+The figures a part must meet are collected under Part limits below.
+
 The engine keeps a state machine per bank (open or closed, and the wait
 before its next ACTIVE) and a queue of two accesses, each of which counts the
 age of the bank it has opened. Slot A owns the column commands. Slot B opens its own bank by taking one column slot from A, so by
@@ -619,3 +625,65 @@ register). It passes from φ = 1.75 ns to 5.50 ns and fails at 1.50 ns
 (command setup at the SDRAM) and 5.75 ns (read setup at the input register),
 as the arithmetic with those figures predicts (1.75 ns to 5.58 ns). The
 routed I/O delays of the full design have not been read yet.
+
+Part limits
+-----------
+
+No part has been chosen. The board designer picks one that meets every limit
+below at 125 MHz and CL3. The clock counts are fixed in ``sdram_engine``, so a
+part must not need more than the count allows. The I/O figures are those the
+working range of ``clk_sdram`` was derived from. A part that is slower in
+any of them narrows that range, and the I/O timing above must then be worked
+again with its figures.
+
+.. list-table:: Limits a part must meet
+   :header-rows: 1
+
+   * - Figure
+     - Engine
+     - Limit
+   * - organisation, I/O
+     - 4 banks, 13 row and 9 column address bits, 32 DQ, 4 DQM
+     - 512 Mbit x32 SDR, LVCMOS 3.3 V
+   * - CAS latency at 8 ns clock
+     - CL3 (mode 0x030)
+     - CL3 supported at 125 MHz or faster
+   * - tRCD, tRP
+     - 3 clocks
+     - 24 ns or less
+   * - tRAS (minimum)
+     - 6 clocks
+     - 48 ns or less
+   * - tRC
+     - 8 clocks
+     - 64 ns or less
+   * - tRFC
+     - 9 clocks
+     - 72 ns or less
+   * - tWR, tRRD
+     - 2 clocks
+     - 16 ns or less
+   * - tMRD
+     - 2 clocks
+     - 2 clocks or less
+   * - refresh
+     - one AUTO REFRESH every 960 clocks (7.68 µs)
+     - 8,192 in 64 ms, or fewer
+   * - power-up wait
+     - 200 µs with DQM high, then PRECHARGE ALL and two AUTO REFRESH
+     - 200 µs or less
+   * - tAC (CL3), tHZ (CL3)
+     -
+     - 5.4 ns or less
+   * - tOH
+     -
+     - 2.7 ns or more
+   * - tIS, tIH
+     -
+     - 1.5 ns and 0.8 ns or less
+
+The testbench's SDRAM model checks the card against these clock counts, the
+refresh interval and the I/O figures (``testbench.rst``, Board figures). It
+checks the init order but not tMRD or the length of the power-up wait. The
+board rules that the I/O timing
+assumes, trace delays and the CLK match, are listed in ``pins.rst``.

@@ -1348,7 +1348,8 @@ Limits
 
 * The reference model has no MDIO, so MDIO registers are read with plain
   harness reads and checked against the PHY models, not the reference model.
-  The PHY addresses are a board assumption; the documents give none.
+  The PHY models answer at the addresses that ``interface.rst`` (MDIO)
+  assumes for the board, PHY k at address k.
 * The area check sees the pins only. A ring entry or record write that
   lands at a multiple of 64 columns in the slot rows, a slot read of an
   even 2 to 12 words that lands at column 4 of a ring row, and any access
