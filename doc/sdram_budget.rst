@@ -358,11 +358,12 @@ into a tenth of the packets resent and counted the descriptors in full. A
   descriptors counted in full the budget's 16.12 accesses per packet at
   1,518 bytes become 16.24.
 
-``loss_rate_1518`` took 16.87 accesses per packet and 1.37 M a second
-against 16.12 and 1.31 M. Split by kind, almost all of the difference is
-run-history writes:
+In the release run (4258fe7) ``loss_rate_1518`` took 13.20 accesses per
+packet and 1.07 M a second, against 16.12 and 1.31 M. A PDU that goes out
+through the idle-port bypass needs no ring read and no slot read, so only
+resends and PDUs for busy ports read their slots:
 
-.. list-table:: Accesses per packet in the loss runs, budget against measured
+.. list-table:: Accesses per packet in the loss runs of 4258fe7, budget against measured
    :header-rows: 1
 
    * - Access
@@ -382,52 +383,48 @@ run-history writes:
      - 1.001
    * - ring reads (dequeue, resend, trim)
      - 2.225
-     - 1.997
+     - 1.727
      - 2.225
-     - 2.092
+     - 1.567
    * - run-history writes
      - 0.2
-     - 0.230
+     - 0.225
      - 0.2
      - 1.098
    * - run-history reads
      - 0.1
-     - 0.099
+     - 0.097
      - 0.1
      - 0.087
    * - slot read grants
      - 1.1
-     - 1.131
+     - 0.857
      - 6.6
-     - 6.588
+     - 3.441
    * - all
      - 5.625
-     - 5.457
+     - 4.906
      - 16.125
-     - 16.867
+     - 13.195
    * - clocks, refresh included (M/s)
      - 66.3
-     - 65.1
+     - 60.9
      - 71.3
-     - 71.8
+     - 55.5
 
 The first frame of a bearer after install always starts a run-history record
 (``no run`` in the context, ``units.rst``). The 1,518-byte run sends 1,790
 packets to 2,048 bearers, so every packet is its bearer's first and writes a
-record, one per packet, and each resend writes one more. At 64 bytes every
-bearer has sent its first frame before the window opens. Without the
-first-frame records the 1,518-byte run takes 15.87 accesses per packet, under
-the budget, and in clocks they cost 9 of its 883 per packet. We keep the
-requirements' tenth as the sizing figure. What decides whether the
-card carries a loss is the capacity, and at 10% loss the runs took 52.1% and
-57.4% of the clocks.
+record, one per packet, and each resend writes one more. On the RTL before
+the bypass (73957bf) these records took the run to 16.87 accesses per packet,
+over the budget. We keep the requirements' tenth as the sizing figure. What
+decides whether the card carries a loss is the capacity, and at 10% loss the
+release runs took 49% and 44% of the clocks.
 
-The measured figures come from ``loss_rate_64`` and ``loss_rate_1518`` on
-the RTL of 73957bf, which still grants urgent reads, seed 1, over their 20 ms
-windows. Each loss case charges every access the SDRAM model sees as above,
-adds 20 clocks for every REFRESH, and fails when a 5 ms slice or the window
-needs more than 125 M clocks a second or reads more than 83.3 M words a
-second.
+Each loss case charges every access the SDRAM model sees as above, adds 20
+clocks for every REFRESH, and fails when a 5 ms slice or the window needs
+more than 125 M clocks a second or reads more than 83.3 M words a second
+(``rates.rst``).
 
 Arbiter order
 -------------

@@ -62,81 +62,100 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Figures name the run and the commit they come from. Runs are recorded in
-`runs/`, rates and latency in `doc/rates.rst`. Commit 73957bf holds the final
-RTL; later commits change the testbench, the reference model, scripts and
-documents only, and no file under `rtl/` or `constraints/`.
+This is release 1.0 of the card: the commit that holds this README. Its RTL
+and constraints are those of 7129082, which run 12 placed and routed on
+seeds 1 to 4. Its testbench, reference model and models are those of
+4258fe7, on which the results run was made (`make -k results` in a clean
+clone, reusing run 12's build folder, whose content stamps matched). The
+commits after 4258fe7 change documents, run records and one script that
+finds the Trellis database, whose outputs on run 12 are the same. Every
+figure below names the run and the commit it comes from. Runs are recorded in
+`runs/`, rates and latency in `doc/rates.rst`.
 
 | Target | Result | Source |
 |---|---|---|
-| Every unit at full size (2,048 bearers, 1,024 keys, 28,672 slots, 2 x 1,024 x 2 cuckoo places), with punt and inject buffers | built; 40,817 logic cells, 25,488 flip-flops and 150 of 208 EBRs against the estimate of 49,000 LUTs and 138 EBRs; 120 I/O | run 08, 73957bf |
+| Every unit at full size (2,048 bearers, 1,024 keys, 28,672 slots, 2 x 1,024 x 2 cuckoo places), with punt and inject buffers and the idle-port bypass | built; 41,016 logic cells, 25,627 flip-flops and 154 of 208 EBRs against the estimate of 49,000 LUTs and 138 EBRs; 120 I/O | run 12, 7129082 |
 | Every port on its ball and I/O standard by the bank plan | met, `make pins` | every commit |
-| Every clock (clk_pkt 83.33, clk_125 125, four RXC 125, qspi_sck 50, clk_25m 25 MHz), no allow-fail option | met on the committed seed 1 and on seeds 2, 3 and 4 (clk_pkt 99.9, 97.7, 94.7, 92.0 MHz; clk_125 146.6, 140.3, 136.9, 143.9 MHz; RXC 146.9 MHz at least) | run 08, 73957bf |
-| Hold on every clock, every crossing bounded | met on all four seeds (least hold slack 0.227 ns, worst crossing 3.91 ns of 6.40 ns, 18 clock pairs) | run 08, 73957bf |
-| Bitstream packs with ecppack | yes, all four seeds | run 08, 73957bf |
-| Every SDRAM, RGMII and QSPI interface register in its I/O cell, no fabric between pad and register | met on all four seeds (169 registers on 105 pads) | `io_budget.rst`, run 08 images, 73957bf |
-| Floorplan: units against their banks, EBR sites of bearer_ctx and the session table, worst paths | written; no region constraints, because boxes for DU 1 cost `clk_125` 7% to 22% on seeds 1 and 4 and either left `clk_pkt` where it was or missed `clk_125` (`floorplan.rst`) | run 08, 73957bf; run 10, 6b1862c |
-| Each unit a third faster than its clock alone | met by every unit but `mac` (`clk_125` 159.6 MHz against 167 on seed 1); `sdram_ctrl` 180.6 MHz on `clk_125` | run 09, 421314c |
-| Top-level smoke set, 44 cases | 44 passed | 7a3b893 |
-| Every case of the testbench, 101 cases | 101 passed, seed 1 (`testbench.rst`, Results) | coverage run, 7a3b893 |
-| Line rate at 64 to 1,518-byte frames, 510 bearers over three DUs, no ingress drop | met (1,488.0 k frames/s at 64 bytes) | `rates.rst`, 1864765 |
-| Line rate with 2,048 bearers, 2,048 sessions, 1,024 keys, cuckoo stash in use, over three DUs and over exactly two, every size and a mixed load | met, no ingress drop, no report dropped | `rates.rst`, 1864765 |
-| A tenth of the DU frames lost at 64 and 1,518 bytes | every SDU delivered, no ingress drop; SDRAM over its budget at 1,518 bytes (known issue) | `rates.rst`, 7a3b893 |
-| Host inserts, deletes and key changes racing line-rate lookups | met, no wrong or missing session | `rates.rst`, 1864765 |
-| One bearer at 95% of its port | met on each DU port (99.9%) and at the 12-bit window cap | `rates.rst`, 1864765 |
-| 1,500-byte packet out on an idle port within 20 µs (R3) | met in every run: unloaded 11.15 µs at most; other ports backlogged 15.80 µs at most over 651 probes; adversarial load 19.17 µs at most over 600 probes (mean 13.31 µs) | `rates.rst`, 1864765 and 7a3b893 |
-| Design review tests R1 to R11, S1 to S6, C1, F1, F2 | pass | 7a3b893 |
-| Murphi models | pass (window 5.26 M states, pipeline 1.76 M states); each fix shown to matter, every planted model fault fails as expected (`make -C murphi bad`) | 421314c, 705ed28 |
-| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | 7a3b893 |
-| Four-state run after reset (Icarus) | pass | 421314c |
-| Netlist smoke test | 44 of 44 smoke cases pass on the synthesized netlist | `netlist_checks.rst`, 73957bf |
-| Line coverage of `rtl/` over every case | 95.7% (4,403 of 4,601 lines); four files under 90% (known issue) | `testbench.rst`, 7a3b893 |
-| CI (`.ci/run` with an empty HOME, clean clone) | 6 checks passed in 932 s; planted bugs 2, 3, 4, 6 and 7 caught, 1 and 5 shown equivalent | 705ed28 |
+| Every clock (clk_pkt 83.33, clk_125 125, four RXC 125, qspi_sck 50, clk_25m 25 MHz), no allow-fail option | met on the committed seed 1 and on seeds 2, 3 and 4 (clk_pkt 95.1, 87.0, 98.5, 100.8 MHz; clk_125 145.7, 137.7, 141.5, 155.6 MHz; RXC 138.1 MHz at least; qspi_sck 188.3 MHz at least) | run 12, 7129082 |
+| Hold on every clock, every crossing bounded | met on all four seeds (least hold slack 0.227 ns, worst crossing 4.90 ns of 6.40 ns, 18 clock pairs) | run 12, 7129082 |
+| Bitstream packs with ecppack | yes, all four seeds | run 12, 7129082 |
+| Every SDRAM, RGMII and QSPI interface register in its I/O cell, no fabric between pad and register | met on all four seeds (169 registers on 105 pads); the check fails on an image with one SDRAM input register moved into the fabric (`io_budget.rst`) | run 12, 7129082 |
+| Floorplan | written from the release placement; no region constraints, because no worst path of run 12 runs where a box would shorten it and boxes for DU 1 cost `clk_125` 7% to 22% in run 10 (`floorplan.rst`) | runs 10 and 12 |
+| Each unit a third faster than its clock alone | met by every unit but `sdram_ctrl`, whose `clk_125` side reaches 158.0, 168.2 and 164.8 MHz on seeds 1 to 3 against 167 (known issue); `mac` 195.0 MHz, `bearer_ctx` 112.4 MHz against 111 | run 13, 7129082; run 09 for the units that did not change |
+| 1,500-byte packet out on an idle port within 20 µs (R3) | met by a bound of 7.4 µs that depends on no other port (specification, section Latency); measured at most 6.69 µs unloaded (200 probes), 6.73 µs with the other ports backlogged (651 probes), 6.75 µs under the adversarial load and 6.69 µs with both other ports restarting on idle ports inside every probe's window (600 probes each) | `rates.rst`, 4258fe7 |
+| No frame underruns | met by design: every frame starts only when its last word is in the TX FIFO (`sdram_budget.rst`); no TX_ER in any case | 4258fe7 |
+| Line rate at 64 to 1,518-byte frames over three DUs, full size with 2,048 bearers over three DUs and over exactly two, mixed load, host races, one bearer at 95% of its port | met: N3 at 1,488.0 k frames/s at 64 bytes to 81.3 k/s at 1,518, no ingress drop in any run, no report dropped; one bearer holds its port 99.92% to 99.93% busy on each DU and at the 12-bit window cap | `rates.rst`, 4258fe7 |
+| A tenth of the DU frames lost at 64 and 1,518 bytes | met: every SDU delivered, no ingress drop, 4.91 and 13.20 accesses per packet against the budget of 5.62 and 16.12, 49% and 44% of the SDRAM's clocks | `rates.rst`, 4258fe7 |
+| Report intake under bursts from all three DUs at 64-byte line rate | met: no report dropped, longest header wait 188 cycles against the 825-cycle bound (3 headers over the 133 cycles of the pick alone, on DU 2) | `rates.rst`, 4258fe7 |
+| Every case of the testbench, @NCASES@ cases | @CASES@ | coverage run, 4258fe7 |
+| Top-level smoke set, 44 cases | @SMOKE@ | CI, 4258fe7 |
+| Design review tests R1 to R11, S1 to S6, C1, F1, F2, V1 to V14, O3 | pass (O1 and O2 have no case) | coverage run, 4258fe7 |
+| Murphi models | pass (window 5,330,331 states in 87 s, pipeline 5,125,307 states in 58 s, with the idle-port bypass); every planted model fault fails as expected (`make -C murphi bad`, 11 faults) | results run, 4258fe7 |
+| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | CI, 4258fe7 |
+| Four-state run after reset (Icarus) | pass | results run, 4258fe7 |
+| Netlist smoke test | @NETLIST@ | `netlist_checks.rst`, 4258fe7 |
+| Line coverage of `rtl/` over every case | @COV@ | `testbench.rst`, 4258fe7 |
+| Hand-off documents read by a reader who had no part in them, as a board designer and as a driver writer | read; the gaps found were filled in `interface.rst` (bring-up, results, limits, procedures), `pins.rst` (board rules, configuration, power), `sdram_budget.rst` and `io_budget.rst` | 4258fe7 |
+| CI (`.ci/run` with an empty HOME, clean clone) | @CI@ | 4258fe7 |
 
 ## Known issues
 
 Each item names its reason and where it is recorded.
 
-- **The latency bound has no margin in the adversarial case.** With the other
-  two ports backlogged the derived bound is 18.0 µs. If both of them restart
-  on idle ports around the probe, their cut-through reads share the
-  urgent grants and the bound is 23.7 µs (specification, section Latency),
-  although no run has exceeded 19.17 µs.
-- **Cut-through frames can underrun in one corner.** With three cut-through
-  frames at once, the push-to-data bound of a frame's third grant is 0.9 µs
-  short. Such a frame would end with TX_ER and be recovered by a resend. No
-  run showed it, and the simulation asserts on it.
-- **The SDRAM budget is exceeded under loss at 1,518 bytes.**
-  `loss_rate_1518` used 16.87 accesses per packet against 16.12 and 1.37 M
-  accesses per second against 1.31 M. The case prints these figures but does
-  not check them, and no packet was dropped.
-- **A COUNT named by two frames of one report is resent twice.** The card
-  queues a report's lost ranges piece by piece, so a report that names both
-  the first frame and a resend of one COUNT queues it twice. The UE's PDCP
-  drops the duplicate. The Murphi window model queues the pieces the same way
-  and reaches this case without a failing check.
-- **bearer_ctx is over its estimate**: about 9,500 logic cells and 46 EBRs
-  against 5,000 and 40, and an operation takes 7 cycles (11.9 M per second;
-  10.05 M per second used at 64-byte line rate with 2,048 bearers). The
-  report intake bound assumes that no higher-priority request is made twice
-  between two report picks, which a burst does not guarantee.
-- **`mac` alone misses a third over `clk_125`** (159.6 MHz against 167 on
-  seed 1): the TX FIFO's block RAM output feeds the transmitter's logic
-  without a register. The full image meets `clk_125` at 136.9 MHz or more.
+- **`sdram_ctrl` alone misses a third over `clk_125` on two of three
+  seeds** (158.0 and 164.8 MHz against 167; 168.2 MHz on seed 2). The worst
+  path is in the engine's bank state, logic that did not change; the
+  smaller arbiter moved the engine's cells. The full image meets `clk_125` at
+  137.7 MHz or more (runs 12 and 13).
+- **`no_underrun_worst_mix` is a listed miss** (`tests/known_misses.txt`). Its
+  restart rounds start all three DU ports within 30 µs in only about a third
+  of its 100 rounds, so it does not drive three simultaneous restarts as
+  meant. No frame in it had TX_ER or was broken, and no frame can underrun by
+  design. The case that forced an underrun through held SDRAM read data has
+  no underrun left to show; `no_underrun_read_hold` shows the held frame
+  going out whole instead.
+- **A report can wait on a bypassed commit.** A report of a bearer whose PDU
+  went out at its reserve waits until that PDU is committed, at most 8.3 µs,
+  so the 133-cycle report bound holds only for the other reports.
+  `report_bursts_line_rate_64` checks 825 cycles and prints how many headers
+  waited over 133 (`rates.rst`).
+- **Three DU ports draining backlog at wire rate with N3 at line rate
+  over-subscribe the SDRAM at 1,518 bytes** (104% of its clocks, 93% of the
+  read crossing). The frames wait, so each port sends about 93% of its rate
+  while that lasts (`sdram_budget.rst`).
+- **bearer_ctx is over its estimate**: about 10,200 logic cells and 46 EBRs
+  against 5,000 and 40, 7 cycles per operation, and only 1% over 111 MHz
+  placed alone, because a reserve now decides a dequeue's work in the same
+  compute cycle. The EBRs of the card are 154 against the estimate of 138.
 - **I/O timing is budgeted, not measured.** The RGMII, MDIO, SDRAM and QSPI
   budgets rest on assumed board and part figures (`io_budget.rst`,
   `sdram_budget.rst`, `qspi_budget.rst`), and nextpnr does not time
-  pad-to-register paths. The SDRAM and QSPI budgets have not been compared
-  with the routed I/O delays. nextpnr gives the global clock network no
-  delay, so the RXC insertion is assumed. With the assumed 1 to 2 ns the
-  RGMII receive capture needs the PHYs' internal RX delay off and has
-  0.245 ns of setup margin. The TX delay must be on. The PLL's analog
-  settings and the dynamic phase step have not been checked on a board. The
-  MDIO PHY addresses are assumed.
+  pad-to-register paths. nextpnr gives the global clock network no delay, so
+  the RXC insertion is assumed; with the assumed 1 to 2 ns the RGMII receive
+  capture needs the PHYs' internal RX delay off and has 0.245 ns of setup
+  margin, and the TX delay must be on. The PLL's analog settings, the dynamic
+  phase step and the MDIO PHY addresses are assumed and unchecked on a board.
+  No power estimate was made.
+- **Resend and stall guards rest on timing.** A resend of a COUNT at or above
+  committed is refused; no report can ask for one, and a stall time-out would
+  need a commit slower than the time-out. A resend offered just as its DU
+  freezes is refused, and only the stall time-out recovers it for RLC AM.
+- **Host corners found by reading** (`interface.rst`, Ordering): a bearer
+  installed straight after a remove can take the old bearer's mapped ranges,
+  which are mostly dropped at dequeue; a DU address register written under
+  traffic can give one frame a mixed address, so the host writes them while
+  the DU is frozen. The fixes for a table command given while bearer_ctx
+  clears its contexts and for a thaw meeting a freeze have no case.
+- **An SDRAM abort can put a short frame on the wire.** A frame cut inside
+  its header goes out as 60 bytes with padding; the DU discards it like any
+  frame whose lengths disagree.
 - **Reference model and RTL differ in rare cases** that no case reaches: after
   an SDRAM abort, with a run history that is not yet full, and where an RLC
-  UM whole-window resend starts. The model does not know the punt buffer's
-  size, so counters 56 to 59 are checked as a range while punts are unread.
+  UM whole-window resend starts. Around an abort the model cannot tell which
+  of two identical PDUs of a bearer took a COUNT, so
+  `sdram_abort_alone_traffic` sends no frame shorter than 100 bytes. The
+  model does not know the punt buffer's size, so counters 56 to 59 are
+  checked as a range while punts are unread.
 - **Punt and inject limits**: an injected frame cannot be cancelled and waits
   while its transmitter is held in reset; CNT60 to CNT63 count a frame when it
   enters the TX FIFO; a data frame can wait up to 12.3 µs behind an injected
@@ -146,15 +165,15 @@ Each item names its reason and where it is recorded.
   section Frames).
 - **Lint waivers remain line by line**, among them the BLKSEQ waiver over the
   decide and settle block of `bearer_engine.v`, whose variables carry values
-  between phases; that block was checked by reading only. `bearer_engine`
-  does not read `cm_ok`, so a failed commit relies on the abort sweep after
-  SDRAM goes down, which no case drives on its own.
-- **Four files are under 90% line coverage**: `mac_tx.v` 80.0% (padding
-  and the underrun end, which the card never needs), `stream_slice.v` 70.6%
-  (the spare register behind a stalled consumer), `bearer_report.v` 85.2%
-  (an SDRAM abort or a freeze during mapping, rare merge and saturation
-  paths) and `cdc/cdc_fifo.v` 85.7% (reset reload with frames waiting, the
-  skid register). The lines are listed in `testbench.rst`.
+  between phases; that block was checked by reading only.
+- @COVISSUE@
+- **The Murphi pipeline model needs four threads** to finish in about 1 to 4
+  minutes depending on machine load (`models.rst`); one more packet or
+  bearer would need a cut.
+- **Duplicated code left**: `mac_tx_fifo` and `cdc_fifo` share their gray-code
+  functions; the two parsers' header aligners are alike; the floorplan
+  scripts read the LPF and the nextpnr report as `check_pins.py` and
+  `check_hold.py` do.
 - **Small limits**: eight TEIDs that share both cuckoo buckets fill the
   stash; a MAC RX FIFO holds at most 31 committed frames; a link partner
   that sends fragments closer together than the toggle round trip can make
