@@ -201,21 +201,19 @@ A card netlist edited to use ``WRITETHROUGH`` on one block made
 Results
 ~~~~~~~
 
-On the final RTL (netlist of 73957bf, the one that run 08 placed and routed,
-with the testbench of the same commit) ``make netlist-rams`` passed,
-``bram_modes.py`` found every DP16KD setting of the card among those the RAM
-check uses, and every one of the 44 smoke cases passed on the netlist.
-The testbench of the final commit differs from that of 73957bf only in the
-reference model's queueing of lost ranges and in non-smoke cases.
+On the release RTL (the netlist of 7129082, the one that run 12 placed and
+routed, with the testbench of 4258fe7, in the results run of the release)
+``make netlist-rams`` passed, ``bram_modes.py`` found every DP16KD setting of
+the card among those the RAM check uses, and every one of the 44 smoke cases
+passed on the netlist.
 
 Run time
 ~~~~~~~~
 
-The final netlist holds 25,607 LUT4, 4,181 CCU2C, 25,612 TRELLIS_FF, 150
-DP16KD and 628 TRELLIS_DPR16X4. Its Verilator build took 45 minutes on four
-compiler jobs on a loaded machine, most of it in the C++ compiler, so the
-build now uses ``NETLIST_JOBS`` (eight by default). The netlist simulates
-about 15 times slower than the RTL (``n3_errors``, 565.3 µs simulated, took
-40.4 s). The 44 smoke cases ran four at a time (``CASE_JOBS``) in 16
-minutes, the longest ``tx_reset_alone_3`` at 174 s. From a clean build
+The release netlist holds 26,170 LUT4, 4,197 CCU2C, 25,751 TRELLIS_FF, 154
+DP16KD and 562 TRELLIS_DPR16X4. Its Verilator build took 26 minutes on eight
+compiler jobs on a machine running the rate and coverage runs at the same
+time, most of it in the C++ compiler. The netlist simulates about 15 times
+slower than the RTL (``n3_errors``, 565.3 µs simulated, took 37.5 s). The 44
+smoke cases ran six at a time in 10 minutes, the longest at 151 s. From a clean build
 folder ``netlist-smoke`` takes about an hour with synthesis.

@@ -93,7 +93,7 @@ figure below names the run and the commit it comes from. Runs are recorded in
 | Murphi models | pass (window 5,330,331 states in 87 s, pipeline 5,125,307 states in 58 s, with the idle-port bypass); every planted model fault fails as expected (`make -C murphi bad`, 11 faults) | results run, 4258fe7 |
 | Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | CI, 4258fe7 |
 | Four-state run after reset (Icarus) | pass | results run, 4258fe7 |
-| Netlist smoke test | @NETLIST@ | `netlist_checks.rst`, 4258fe7 |
+| Netlist smoke test | 44 of 44 smoke cases pass on the synthesized netlist of 7129082 | `netlist_checks.rst`, results run, 4258fe7 |
 | Line coverage of `rtl/` over every case | @COV@ | `testbench.rst`, 4258fe7 |
 | Hand-off documents read by a reader who had no part in them, as a board designer and as a driver writer | read; the gaps found were filled in `interface.rst` (bring-up, results, limits, procedures), `pins.rst` (board rules, configuration, power), `sdram_budget.rst` and `io_budget.rst` | 4258fe7 |
 | CI (`.ci/run` with an empty HOME, clean clone) | @CI@ | 4258fe7 |
