@@ -762,7 +762,7 @@ none may appear in these cases, an SDRAM abort included.
      - 600 probes within 20 µs, every probe with both restarts inside its
        window, 95% of the grants on an idle port
 
-The results below predate these cases.
+The results below include these cases.
 
 Showing that the checks fail
 ----------------------------
@@ -896,37 +896,40 @@ drift check with ``--drift 0`` ("PHY receive clocks did not drift").
 Results
 -------
 
-Every case of the testbench ran on commit 7a3b893 with seed 1, one case per
-process and five at a time, in the coverage build of ``make coverage`` (the
-RTL built with line coverage, so its wall times are longer than those of
-``make tb``). All 101 cases passed. The table is written by
-``scripts/case_table.py`` from that run's logs; the smoke marks are those of
-``--list``. Rate and latency figures are in ``rates.rst``, and the smoke set
-on the netlist in ``netlist_checks.rst``.
+Every case of the testbench ran in the results run of the release, a clean
+clone of commit 4258fe7 (RTL of 7129082), seed 1, one case per process and
+five at a time, in the coverage build of ``make coverage`` (the RTL built
+with line coverage, so its wall times are longer than those of ``make tb``).
+Of the 110 cases 109 passed. ``no_underrun_worst_mix`` failed on its own
+precondition, "fewer than 90% of the grants restarted all three ports", and
+is listed in ``tests/known_misses.txt``: its restart rounds start all three
+ports within 30 µs in only about a third of the rounds, while no frame had
+TX_ER or was broken. The table is written by ``scripts/case_table.py`` from
+that run's logs; the smoke marks are those of ``--list``. Rate and latency
+figures are in ``rates.rst``, and the smoke set on the netlist in
+``netlist_checks.rst``.
 
 Line coverage
 ~~~~~~~~~~~~~
 
-The same run covered 4,403 of 4,601 lines of ``rtl/`` (95.7%). A line counts
-only when every coverage point on it was hit. Four files are under 90%:
+The same run covered 4,489 of 4,662 lines of ``rtl/`` (96.3%). A line counts
+only when every coverage point on it was hit. Three files are under 90%:
 
-* ``mac_tx.v`` (80.0%): the padding of a frame under 60 bytes, which no
-  frame of the card needs (DL USER DATA frames are longer and injected
-  frames under 60 bytes are refused), and the underrun end with TX_ER, which
-  the egress design never let happen (lines 39, 94, 110 to 134, 173, 174).
-  The underrun end has since been removed, because every frame now starts
-  only once it is whole in the TX FIFO.
 * ``stream_slice.v`` (70.6%): the spare register, which holds a word only
   when the consumer stalls while a word is taken; the builder never stalls
-  the SDU slice in the runs (lines 40 to 50).
+  the SDU slice in the runs (lines 40, 41, 47, 49, 50).
 * ``bearer_report.v`` (85.2%): an SDRAM abort in the middle of a report's
   mapping, a DU frozen while its report is mapped, a merge whose clipped
   first COUNT lies below the merge start, the 16-bit saturation of the done
   count, and the age test of a run-history record at zero (lines 154 to 157,
-  180, 212, 213, 224 to 232, 302 to 312, 328 to 330, 346 to 357).
+  180, 212, 213, 224, 230, 232, 302 to 304, 307 to 309, 312, 328 to 330, 346,
+  351, 353 to 357).
 * ``cdc/cdc_fifo.v`` (85.7%): the read side's reset reload with frames
   waiting and the skid register behind a stalled consumer (lines 126, 127,
-  190, 218 to 233, 301 to 310, 330 to 334).
+  190, 218 to 223, 233, 301 to 303, 305, 309, 310, 330 to 334).
+
+``mac_tx.v``, under 90% before, is at 95.9%: the underrun end it could not
+reach was removed with the cut-through start.
 
 Cases
 ~~~~~
@@ -939,19 +942,47 @@ Cases
      - Result
      - Simulated (µs)
    * - ``register_id``
-     - yes
+     - no
      - pass
      - 251
    * - ``host_registers``
-     - yes
+     - no
      - pass
      - 592
+   * - ``bypass_idle_port_resend``
+     - no
+     - pass
+     - 1,129
+   * - ``bypass_two_bearers_back_to_back``
+     - no
+     - pass
+     - 2,563
+   * - ``bypass_busy_port_in_order``
+     - no
+     - pass
+     - 1,159
+   * - ``bypass_sdram_abort_mid_cipher``
+     - no
+     - pass
+     - 12,065
+   * - ``sdram_abort_alone_traffic``
+     - no
+     - pass
+     - 2,344
+   * - ``no_underrun_worst_mix``
+     - no
+     - fail
+     - 15,521
+   * - ``no_underrun_read_hold``
+     - no
+     - pass
+     - 1,937
    * - ``n3_errors``
-     - yes
+     - no
      - pass
      - 565
    * - ``report_errors``
-     - yes
+     - no
      - pass
      - 848
    * - ``lost_rx_clock_n3``
@@ -971,23 +1002,23 @@ Cases
      - pass
      - 13,363
    * - ``qspi_sck_stops_mid_transfer``
-     - yes
+     - no
      - pass
      - 713
    * - ``freeze_flush_thaw_line_rate``
      - no
      - pass
-     - 4,917
+     - 4,916
    * - ``n3_length_errors_mid_traffic``
-     - yes
+     - no
      - pass
      - 608
    * - ``report_formats``
-     - yes
+     - no
      - pass
-     - 820
+     - 816
    * - ``report_parser_back_to_back``
-     - yes
+     - no
      - pass
      - 1,508
    * - ``full_rate_64``
@@ -1041,7 +1072,7 @@ Cases
    * - ``loss_rate_64``
      - no
      - pass
-     - 46,779
+     - 47,139
    * - ``loss_rate_1518``
      - no
      - pass
@@ -1053,7 +1084,7 @@ Cases
    * - ``host_races_line_rate``
      - no
      - pass
-     - 37,703
+     - 37,714
    * - ``one_bearer_95_du1``
      - no
      - pass
@@ -1070,12 +1101,20 @@ Cases
      - no
      - pass
      - 49,228
+   * - ``report_bursts_line_rate_64``
+     - no
+     - pass
+     - 32,807
    * - ``latency_1500_adversarial``
      - no
      - pass
      - 43,510
+   * - ``latency_1500_restart``
+     - no
+     - pass
+     - 65,096
    * - ``mdio_smoke``
-     - yes
+     - no
      - pass
      - 362
    * - ``mdio_all_phys``
@@ -1087,11 +1126,11 @@ Cases
      - pass
      - 0
    * - ``ring_overwrite_before_walk``
-     - yes
+     - no
      - pass
      - 644
    * - ``trim_past_lost_range``
-     - yes
+     - no
      - pass
      - 1,066
    * - ``tail_loss_never_reported``
@@ -1099,11 +1138,11 @@ Cases
      - pass
      - 1,899
    * - ``flush_stale_h_no_credit``
-     - yes
+     - no
      - pass
-     - 1,019
+     - 1,016
    * - ``flush_skips_counts``
-     - yes
+     - no
      - pass
      - 839
    * - ``stale_h_aliases_after_flush``
@@ -1115,7 +1154,7 @@ Cases
      - pass
      - 1,842
    * - ``abort_frees_reserved_slot``
-     - yes
+     - no
      - pass
      - 1,763
    * - ``ring_entries_overwritten_before_walk``
@@ -1123,43 +1162,43 @@ Cases
      - pass
      - 2,392
    * - ``lost_frame_named_in_report_is_resent``
-     - yes
+     - no
      - pass
      - 981
    * - ``tail_loss_stall_resend``
-     - yes
+     - no
      - pass
      - 1,827
    * - ``flush_then_old_h_regains_credit``
-     - yes
+     - no
      - pass
-     - 1,557
+     - 1,555
    * - ``flush_long_queue_keeps_count``
      - no
      - pass
      - 4,412
    * - ``du_tx_reset_other_dus_continue``
-     - yes
+     - no
      - pass
      - 1,365
    * - ``punt_arp_reply_n3``
-     - yes
+     - no
      - pass
      - 532
    * - ``punt_gtp_echo_n3``
-     - yes
+     - no
      - pass
      - 560
    * - ``punt_mixed_line_rate``
-     - yes
+     - no
      - pass
      - 812
    * - ``punt_overflow_counted``
-     - yes
+     - no
      - pass
-     - 980
+     - 960
    * - ``inject_busy_du_ports``
-     - yes
+     - no
      - pass
      - 1,370
    * - ``line_rate_64``
@@ -1169,7 +1208,7 @@ Cases
    * - ``line_rate_128``
      - no
      - pass
-     - 56,385
+     - 56,365
    * - ``line_rate_256``
      - no
      - pass
@@ -1181,7 +1220,7 @@ Cases
    * - ``line_rate_1518``
      - no
      - pass
-     - 56,425
+     - 56,405
    * - ``one_bearer_95``
      - no
      - pass
@@ -1195,7 +1234,7 @@ Cases
      - pass
      - 32,685
    * - ``rx_reset_mid_traffic``
-     - yes
+     - no
      - pass
      - 1,312
    * - ``rx_reset_alone_0``
@@ -1203,7 +1242,7 @@ Cases
      - pass
      - 1,407
    * - ``rx_reset_alone_1``
-     - yes
+     - no
      - pass
      - 1,689
    * - ``rx_reset_alone_2``
@@ -1211,11 +1250,11 @@ Cases
      - pass
      - 1,689
    * - ``rx_reset_alone_3``
-     - yes
+     - no
      - pass
      - 1,689
    * - ``r7_tx_reset_mid_traffic``
-     - yes
+     - no
      - pass
      - 1,332
    * - ``tx_reset_alone_1``
@@ -1227,27 +1266,27 @@ Cases
      - pass
      - 2,260
    * - ``tx_reset_alone_3``
-     - yes
+     - no
      - pass
      - 2,260
    * - ``r6_sdram_reset_mid_traffic``
-     - yes
+     - no
      - pass
      - 1,342
    * - ``sdram_reset_release_access``
-     - yes
+     - no
      - pass
      - 1,957
    * - ``r7_pkt_reset_mid_traffic``
-     - yes
+     - no
      - pass
      - 983
    * - ``pkt_reset_release_frames``
-     - yes
+     - no
      - pass
      - 1,185
    * - ``host_reset_mid_transfer``
-     - yes
+     - no
      - pass
      - 355
    * - ``card_reset_release_access``
@@ -1259,15 +1298,15 @@ Cases
      - pass
      - 964
    * - ``r1_no_progress_report``
-     - yes
+     - no
      - pass
      - 1,009
    * - ``r1_dbs0_silent_du``
-     - yes
+     - no
      - pass
      - 1,901
    * - ``r4_lost_resend_recovered``
-     - yes
+     - no
      - pass
      - 1,027
    * - ``r5_window_cap_12bit``
@@ -1275,25 +1314,25 @@ Cases
      - pass
      - 2,371
    * - ``r5_sn_wrap``
-     - yes
+     - no
      - pass
      - 1,352
    * - ``r8_duplicate_ranges_trim_busy``
-     - yes
+     - no
      - pass
      - 1,000
    * - ``r10_nea2_annex_c_through_top``
-     - yes
+     - no
      - pass
      - 450
    * - ``r11_two_long_range_reports``
      - no
      - pass
-     - 3,690
+     - 3,710
    * - ``resend_past_run_history``
-     - yes
+     - no
      - pass
-     - 1,245
+     - 1,244
    * - ``sdram_phase_early_end``
      - no
      - pass
@@ -1319,27 +1358,27 @@ Cases
      - pass
      - 0
    * - ``smoke_path``
-     - yes
+     - no
      - pass
      - 1,022
    * - ``short_frames``
-     - yes
+     - no
      - pass
      - 636
    * - ``frame_sizes_sample``
-     - yes
+     - no
      - pass
      - 596
    * - ``frame_sizes``
      - no
      - pass
-     - 9,936
+     - 9,916
    * - ``stall_credit_zero``
      - no
      - pass
      - 1,704
    * - ``lost_frames_and_reports``
-     - yes
+     - no
      - pass
      - 1,655
 

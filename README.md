@@ -65,10 +65,13 @@ redone when the content of its inputs changes.
 This is release 1.0 of the card: the commit that holds this README. Its RTL
 and constraints are those of 7129082, which run 12 placed and routed on
 seeds 1 to 4. Its testbench, reference model and models are those of
-4258fe7, on which the results run was made (`make -k results` in a clean
-clone, reusing run 12's build folder, whose content stamps matched). The
-commits after 4258fe7 change documents, run records and one script that
-finds the Trellis database, whose outputs on run 12 are the same. Every
+4258fe7, on which the results run was made: the targets of `make -k results`
+in clean clones of 4258fe7, the release checks, rates, four-state, netlist
+smoke and Murphi runs in one that reused run 12's build folder (its content
+stamps matched, so nothing was placed again) and the coverage run in one of
+its own. The commits after 4258fe7 change documents, run records and one
+script that finds the Trellis database, whose outputs on run 12 are the
+same. Every
 figure below names the run and the commit it comes from. Runs are recorded in
 `runs/`, rates and latency in `doc/rates.rst`.
 
@@ -87,16 +90,16 @@ figure below names the run and the commit it comes from. Runs are recorded in
 | Line rate at 64 to 1,518-byte frames over three DUs, full size with 2,048 bearers over three DUs and over exactly two, mixed load, host races, one bearer at 95% of its port | met: N3 at 1,488.0 k frames/s at 64 bytes to 81.3 k/s at 1,518, no ingress drop in any run, no report dropped; one bearer holds its port 99.92% to 99.93% busy on each DU and at the 12-bit window cap | `rates.rst`, 4258fe7 |
 | A tenth of the DU frames lost at 64 and 1,518 bytes | met: every SDU delivered, no ingress drop, 4.91 and 13.20 accesses per packet against the budget of 5.62 and 16.12, 49% and 44% of the SDRAM's clocks | `rates.rst`, 4258fe7 |
 | Report intake under bursts from all three DUs at 64-byte line rate | met: no report dropped, longest header wait 188 cycles against the 825-cycle bound (3 headers over the 133 cycles of the pick alone, on DU 2) | `rates.rst`, 4258fe7 |
-| Every case of the testbench, @NCASES@ cases | @CASES@ | coverage run, 4258fe7 |
-| Top-level smoke set, 44 cases | @SMOKE@ | CI, 4258fe7 |
-| Design review tests R1 to R11, S1 to S6, C1, F1, F2, V1 to V14, O3 | pass (O1 and O2 have no case) | coverage run, 4258fe7 |
+| Every case of the testbench, 110 cases | 109 passed; `no_underrun_worst_mix` failed on its own precondition and is a listed miss (`testbench.rst`, Results) | coverage run, 4258fe7 |
+| Top-level smoke set, 44 cases | 44 passed | CI dry run, cc6dbb4 |
+| Design review tests R1 to R11, S1 to S6, C1, F1, F2, V1 to V14, O3 | pass, but for the listed miss `no_underrun_worst_mix` of C1 (O1 and O2 have no case) | coverage run, 4258fe7 |
 | Murphi models | pass (window 5,330,331 states in 87 s, pipeline 5,125,307 states in 58 s, with the idle-port bypass); every planted model fault fails as expected (`make -C murphi bad`, 11 faults) | results run, 4258fe7 |
-| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | CI, 4258fe7 |
+| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | CI dry run, cc6dbb4 |
 | Four-state run after reset (Icarus) | pass | results run, 4258fe7 |
 | Netlist smoke test | 44 of 44 smoke cases pass on the synthesized netlist of 7129082 | `netlist_checks.rst`, results run, 4258fe7 |
-| Line coverage of `rtl/` over every case | @COV@ | `testbench.rst`, 4258fe7 |
+| Line coverage of `rtl/` over every case | 96.3% (4,489 of 4,662 lines); three files under 90% (known issue) | `testbench.rst`, 4258fe7 |
 | Hand-off documents read by a reader who had no part in them, as a board designer and as a driver writer | read; the gaps found were filled in `interface.rst` (bring-up, results, limits, procedures), `pins.rst` (board rules, configuration, power), `sdram_budget.rst` and `io_budget.rst` | 4258fe7 |
-| CI (`.ci/run` with an empty HOME, clean clone) | @CI@ | 4258fe7 |
+| CI (`.ci/run` with an empty HOME, clean clone) | 6 checks passed in 821 s on a machine busy with the coverage run; planted bugs 2, 3, 4, 6 and 7 caught, 1 and 5 equivalent | cc6dbb4 |
 
 ## Known issues
 
@@ -166,7 +169,11 @@ Each item names its reason and where it is recorded.
 - **Lint waivers remain line by line**, among them the BLKSEQ waiver over the
   decide and settle block of `bearer_engine.v`, whose variables carry values
   between phases; that block was checked by reading only.
-- @COVISSUE@
+- **Three files are under 90% line coverage**: `stream_slice.v` 70.6%
+  (the spare register behind a stalled consumer), `bearer_report.v` 85.2%
+  (an SDRAM abort or a freeze during mapping, rare merge and saturation
+  paths) and `cdc/cdc_fifo.v` 85.7% (reset reload with frames waiting, the
+  skid register). The lines are listed in `testbench.rst`.
 - **The Murphi pipeline model needs four threads** to finish in about 1 to 4
   minutes depending on machine load (`models.rst`); one more packet or
   bearer would need a cut.
@@ -174,6 +181,13 @@ Each item names its reason and where it is recorded.
   functions; the two parsers' header aligners are alike; the floorplan
   scripts read the LPF and the nextpnr report as `check_pins.py` and
   `check_hold.py` do.
+- **Smaller open points**: no case checks the 7.4 µs latency bound itself
+  (`latency_1500_restart` still counts probes over an earlier 9.7 µs); the
+  least `clk_pkt` margin of run 12 is 0.50 ns on seed 2, on the `clk_pkt`
+  reset's fan-out into DU 2's report parser (`floorplan.rst`); the flash
+  read mode the bitstream asks for is the device default, which was not
+  checked (`pins.rst`); a comment in `hirta_top.v` still calls `irq_n`
+  open-drain, while it is push-pull as `interface.rst` says.
 - **Small limits**: eight TEIDs that share both cuckoo buckets fill the
   stash; a MAC RX FIFO holds at most 31 committed frames; a link partner
   that sends fragments closer together than the toggle round trip can make
