@@ -396,8 +396,11 @@ cannot read stops the check with an error.
 
    io cells: 169 registers on 105 pads, 0 faults
 
-``make full SEED=1`` on the current tree rebuilt the seed-1 image of run 08
-bit for bit and wrote the same table. The QSPI output enables and the MDIO
+``make full SEED=1`` on the tree of that time rebuilt the seed-1 image of
+run 08 bit for bit and wrote the same table. The release run 12 (7129082)
+wrote the same table on each of its four seeds. The routed pad delays quoted
+in this document were read on run 08; the pads and their I/O cells sit on
+the same sites in run 12, and the delays were not read again. The QSPI output enables and the MDIO
 pins are fabric paths by design and are not in the list.
 
 We saw the check fail on a routed image with one register moved into the
