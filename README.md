@@ -91,15 +91,15 @@ figure below names the run and the commit it comes from. Runs are recorded in
 | A tenth of the DU frames lost at 64 and 1,518 bytes | met: every SDU delivered, no ingress drop, 4.91 and 13.20 accesses per packet against the budget of 5.62 and 16.12, 49% and 44% of the SDRAM's clocks | `rates.rst`, 4258fe7 |
 | Report intake under bursts from all three DUs at 64-byte line rate | met: no report dropped, longest header wait 188 cycles against the 825-cycle bound (3 headers over the 133 cycles of the pick alone, on DU 2) | `rates.rst`, 4258fe7 |
 | Every case of the testbench, 110 cases | 109 passed; `no_underrun_worst_mix` failed on its own precondition and is a listed miss (`testbench.rst`, Results) | coverage run, 4258fe7 |
-| Top-level smoke set, 44 cases | 44 passed | CI dry run, cc6dbb4 |
+| Top-level smoke set, 44 cases | 44 passed | CI dry run, 5145a30 |
 | Design review tests R1 to R11, S1 to S6, C1, F1, F2, V1 to V14, O3 | pass, but for the listed miss `no_underrun_worst_mix` of C1 (O1 and O2 have no case) | coverage run, 4258fe7 |
 | Murphi models | pass (window 5,330,331 states in 87 s, pipeline 5,125,307 states in 58 s, with the idle-port bypass); every planted model fault fails as expected (`make -C murphi bad`, 11 faults) | results run, 4258fe7 |
-| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | CI dry run, cc6dbb4 |
+| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | CI dry run, 5145a30 |
 | Four-state run after reset (Icarus) | pass | results run, 4258fe7 |
 | Netlist smoke test | 44 of 44 smoke cases pass on the synthesized netlist of 7129082 | `netlist_checks.rst`, results run, 4258fe7 |
 | Line coverage of `rtl/` over every case | 96.3% (4,489 of 4,662 lines); three files under 90% (known issue) | `testbench.rst`, 4258fe7 |
 | Hand-off documents read by a reader who had no part in them, as a board designer and as a driver writer | read; the gaps found were filled in `interface.rst` (bring-up, results, limits, procedures), `pins.rst` (board rules, configuration, power), `sdram_budget.rst` and `io_budget.rst` | 4258fe7 |
-| CI (`.ci/run` with an empty HOME, clean clone) | 6 checks passed in 821 s on a machine busy with the coverage run; planted bugs 2, 3, 4, 6 and 7 caught, 1 and 5 equivalent | cc6dbb4 |
+| CI (`.ci/run` with an empty HOME, clean clone) | 6 checks passed in 777 s (821 s on cc6dbb4 with the coverage run beside it); planted bugs 2, 3, 4, 6 and 7 caught, 1 and 5 equivalent | 5145a30 |
 
 ## Known issues
 
