@@ -510,6 +510,11 @@ nextpnr does not time paths between clocks, so ``scripts/check_crossings.py``
 reads the full run's timing report (``--detailed-timing-report``) and log. It
 fails on any net from one clock to another whose sink is not inside an
 instance named ``cdc_``, which is why the held-bus captures carry that prefix.
+It also fails on a net into the first flop of a synchronizer (``cdc_meta`` of
+``cdc_sync``, the chain of ``cdc_reset``) that is driven by anything other
+than a flip-flop or an I/O cell, because logic after the source domain's last
+register can glitch while several of its inputs change. Held-bus captures and
+FIFO read data may pass logic, since they are stable when sampled.
 It bounds the worst routed delay of each pair of clocks at 0.8 of the faster
 clock's period. That is 6.4 ns for a pair with ``clk_125`` or an RXC on either
 side, and 9.6 ns for ``clk_pkt`` against ``qspi_sck`` or ``clk_25m``. The bound

@@ -696,6 +696,10 @@ started. From then on reserves of the bearer are refused and its dequeues
 stop. The flush then waits for the bearer's earlier reserves to commit and
 walks its ring, which can outlast the command by a long time.
 
+* Every slot of the window returns to the free map and to the DU's slot
+  count. Sent PDUs that no report confirmed go with it, and the bearer's
+  next frames carry DL Flush with next new − 1, whatever its discard timer,
+  until a report's h reaches it.
 * A remove has ended when a read of the bearer answers 1. Its ring and its
   number may be reused from then on.
 * The end of a flush shows in no register. The bearer takes packets again by
@@ -798,8 +802,8 @@ Limits
      - 2,047 (12-bit SN) or 131,071 (18-bit SN); the next reserve is refused
        (counter 22)
    * - ``STALL_TIMEOUT``
-     - 0 (off), or 1 to 1,048,448 µs; a bearer with a finite discard timer
-       needs it on, because it repeats a lost frame that carried only DL Flush
+     - 0 (off), or 1 to 1,048,448 µs; it must be on to repeat a lost frame
+       that carried only DL Flush
    * - ``DUk_REPORT_INTERVAL``
      - 0 (off), or 1 to 2^32 − 1 µs
    * - ``DUk_POLL_SHIFT``
@@ -1952,8 +1956,8 @@ completes it, and both are engine operations.
        completes (its slots are released once, its COUNTs counted, DL Flush
        set if it dropped sent COUNTs) and the flush's walk follows it. No step
        starts while the flush runs. At its end every position goes to next
-       new, past any COUNT the step skipped, and for a finite timer DL Flush is
-       pending with flushed at next new − 1 if that is at or above confirmed.
+       new, past any COUNT the step skipped, and DL Flush is pending with
+       flushed at next new − 1 if that is at or above confirmed.
      - Flush phases and the walking flag
      - ``discard_during_flush``
    * - A remove and a discard step of the same bearer
@@ -1983,7 +1987,7 @@ completes it, and both are engine operations.
      - The step's reads are dropped with the meta queue and its completion
        never comes, so its COUNTs are not counted. The bearer's abort step
        clears the step and sets the positions as a flush end does, with DL
-       Flush pending for a finite timer as there.
+       Flush pending as there.
      - Abort sweep
      - ``discard_sdram_abort``
    * - A frame without a PDU and a report of the same bearer

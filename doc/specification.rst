@@ -657,7 +657,15 @@ reserves of the bearer finish first. The COUNTs from next new up were never
 sent, so next to assign returns to next new and the next packet takes that
 COUNT. No COUNT is skipped, because a skip of 2,048 or more would break the
 UE's HFN inference. A packet reserved before the flush and committed after it
-frees its slot at commit.
+frees its slot at commit. A walk job that the trim walker hands back for want
+of release room is offered again by the timer scan, and the flush goes on
+walking meanwhile, so every slot of the window returns.
+
+Sent COUNTs that no report has confirmed are dropped with the window. Their DU
+is told with DL Flush of next new − 1 whatever the discard timer (section DL
+Flush and frames without a PDU). Without it, a PDU lost on F1-U before the
+flush would hold the DU's h below window low for good, and the bearer's credit
+would end after one desired buffer size.
 
 A dequeue that scheduler k has offered when DU k freezes is kept. bearer_ctx
 takes no dequeue of a frozen DU and leaves ``dq_ready[k]`` low, and a dequeue
@@ -691,7 +699,8 @@ gives each bearer one timer value at install, every SDU of the bearer ages from
 its reserve, and an SDU whose timer has run out is dropped from the window with
 its slot. The DU is told in DL USER DATA with DL Flush and the highest PDCP SN
 that was sent and then discarded (TS 38.425 section 5.5.2.1). A bearer whose
-timer is infinity behaves exactly as in release 1.0.
+timer is infinity has no discard steps and no refusal, and shares only the
+DL Flush that ends a flush or an abort.
 
 The ageing is kept out of the context engine. An ageing RAM holds, per bearer,
 the timer and the deadline of the oldest COUNT still in the window. It has a
@@ -1030,7 +1039,7 @@ Repeat. If the stall time-out (``STALL_TIMEOUT``) passes while DL Flush is
 pending, no resend is queued and the window holds no sent data, flush frame
 due is set again, so a lost frame without a PDU is repeated. The stall timer
 restarts at the frame. With ``STALL_TIMEOUT`` at 0 there is no repeat, so a
-bearer with a finite timer needs a time-out.
+lost frame that carried only DL Flush is not sent again.
 
 We assume that the DU, on DL Flush with SN f, drops the PDUs up to f and
 counts them as passed, so that its next report's h is at least f, also when f
@@ -1077,7 +1086,7 @@ Flush, freeze, thaw, remove, abort and resets
      - no step starts while the flush runs, and a step under way completes
        with its walk; at the end the positions return to next new (skipped
        COUNTs stay unused, the gap being inside the refusal limit), flushed
-       becomes next new − 1 and, for a finite timer, DL Flush is pending and a
+       becomes next new − 1 and, whatever the timer, DL Flush is pending and a
        flush frame due if that is at or above confirmed; the window is empty,
        so the bearer is not live
    * - remove
@@ -1224,7 +1233,7 @@ The architecture left these points open. We settled them as follows:
   carries no report polling, and the run history records it as a frame of
   COUNT flushed.
 * A lost frame without a PDU is repeated through the stall time-out.
-* A host flush or an abort of a bearer with a finite timer leaves DL Flush
+* A host flush or an abort of a bearer with any timer leaves DL Flush
   pending for the COUNTs it dropped after sending, as a discard would.
 * A discard operation is picked after the end of a range mapping and before
   dequeues and reports.

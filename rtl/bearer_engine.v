@@ -930,6 +930,7 @@ module bearer_engine (
     reg  [15:0] s_walk_confirmed;
     reg  [15:0] t_walk;             // walk length if window low does not move
     reg         t_none;             // t_walk is zero
+    reg         t_handed_back;      // the walk job came back unstarted
     reg         s_none;             // s_walk_confirmed is zero
     reg         s_settle;
     reg         t_flush_end;
@@ -966,6 +967,7 @@ module bearer_engine (
             s_none = confirmed_walked;
             t_walk = walk_low;
             t_none = low_walked;
+            t_handed_back = 1'b0;
 
             (* parallel_case *)
             case (op)
@@ -1018,6 +1020,7 @@ module bearer_engine (
                         w_walk_wanted = 1'b1;
                         t_walk = 16'd0;
                         t_none = 1'b1;
+                        t_handed_back = 1'b1;
                     end
 
                     // The discarded entries end at D, the new walked. Window low
@@ -1258,8 +1261,10 @@ module bearer_engine (
             // A flush ends once the walk has reached committed, and every
             // position goes back to next new. It is tested ahead of the
             // settle below, which never runs while a flush walks, so that the
-            // end does not wait for the settle's logic.
-            t_flush_end = op != OP_ABORT && n_flush == F_WALKING && !n_walking && t_none;
+            // end does not wait for the settle's logic. A job handed back for
+            // want of release room sets t_none only to leave the retry to the
+            // scan, so the flush keeps walking.
+            t_flush_end = op != OP_ABORT && n_flush == F_WALKING && !n_walking && t_none && !t_handed_back;
 
             // An RLC AM window low follows confirmed, and a queued resend left
             // below it is dropped at dequeue. An RLC UM window low waits until
@@ -1304,7 +1309,9 @@ module bearer_engine (
             if (t_flush_end || t_abort_end) begin
                 n_uncommitted = 8'd0;
                 n_unsent = nn18;
-                if (finite_now && confirmed_gap != 18'd0) begin
+                // Sent COUNTs that no report confirmed are gone, so the DU
+                // is told whatever the timer, or its h stays below them.
+                if (confirmed_gap != 18'd0) begin
                     n_fpend = 1'b1;
                     n_fdue = 1'b1;
                 end

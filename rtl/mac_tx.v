@@ -13,7 +13,7 @@ module mac_tx (
 
     output reg  [7:0]  txd,          // [3:0] rising edge, [7:4] falling edge
     output reg  [1:0]  tx_ctl,       // [0] rising edge, [1] falling edge
-    output wire        busy,
+    output reg         busy,         // leaves a register, it crosses to clk_pkt
     output reg         ev_frame
 );
 
@@ -44,13 +44,13 @@ module mac_tx (
     );
 
     assign crc_byte = ~crc[7:0];
-    assign busy     = state != S_IDLE;
 
     // A frame starts only once its last word is in the FIFO, so every next
     // word is taken without a look at rd_valid.
     always @(posedge clk)
         if (rst) begin
             state    <= S_IDLE;
+            busy     <= 1'b0;
             rd_ready <= 1'b0;
             txd      <= 8'h00;
             tx_ctl   <= 2'b00;
@@ -66,6 +66,7 @@ module mac_tx (
                     tx_ctl <= 2'b00;
                     if (rd_valid) begin
                         state <= S_PRE;
+                        busy  <= 1'b1;
                         step  <= 4'd0;
                     end
                 end
@@ -131,12 +132,16 @@ module mac_tx (
                     txd    <= 8'h00;
                     tx_ctl <= 2'b00;
                     step   <= step + 1'b1;
-                    if (step == 4'd11)
+                    if (step == 4'd11) begin
                         state <= S_IDLE;
+                        busy  <= 1'b0;
+                    end
                 end
 
-                default:
+                default: begin
                     state <= S_IDLE;
+                    busy  <= 1'b0;
+                end
             endcase
         end
 

@@ -45,7 +45,7 @@ module n3_parser (
 );
 
     localparam GTPU_PORT    = 16'd2152;
-    localparam MAX_SDU      = 11'd1500;
+    localparam MAX_SDU      = 11'd1456;
     localparam SDU_DEPTH    = 12'd2048;      // words
 
     // Frame phases. One frame is in the parser at a time.

@@ -19,6 +19,13 @@ def clock_name(event):
     return name.replace("$glbnet$", "")
 
 
+def registered(net):
+    driver, port = net.get("driver"), net.get("port")
+    if driver is None or port is None:
+        sys.exit(f"check_crossings: net {net.get('net')} has no driver in the report")
+    return port == "Q" or driver.endswith("$IOL")
+
+
 def target_periods(log_path):
     periods = {}
     with open(log_path) as log:
@@ -37,6 +44,8 @@ def main():
                         help="bound as a fraction of the faster clock's period")
     parser.add_argument("--sync-pattern", default=r"cdc_",
                         help="cell names that may capture a crossing")
+    parser.add_argument("--first-flop-pattern", default=r"\.cdc_(meta|chain|out)",
+                        help="first flops of a synchronizer, which must be fed by a register")
     parser.add_argument("--out", help="write the crossing table here")
     args = parser.parse_args()
 
@@ -48,6 +57,7 @@ def main():
     if not periods:
         sys.exit("check_crossings: no clock targets found in the log")
     sync = re.compile(args.sync_pattern)
+    first_flop = re.compile(args.first_flop_pattern)
 
     groups = {}
     faults = []
@@ -71,6 +81,13 @@ def main():
             if not control and not sync.search(endpoint["cell"]):
                 faults.append(f"unsynchronized crossing {source_clock} -> {sink_clock}: "
                               f"net {net['net']} into {endpoint['cell']}.{endpoint['port']}")
+            # A level that passes logic after its last source register can
+            # glitch while several bits change, and the synchronizer may
+            # take the glitch. Only a flip-flop or an I/O cell may drive it.
+            if first_flop.search(endpoint["cell"]) and not registered(net):
+                faults.append(f"logic before a synchronizer {source_clock} -> {sink_clock}: "
+                              f"net {net['net']} from {net.get('driver')}.{net.get('port')} "
+                              f"into {endpoint['cell']}.{endpoint['port']}")
 
     if not groups:
         faults.append("no clock-domain crossings found; the report cannot be right for this design")
