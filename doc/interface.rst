@@ -277,16 +277,19 @@ Starting values for the timers and quotas follow the table.
    * - 0x026 + 0x10(k-1)
      - ``DUk_REPORT_INTERVAL``
      - RW
-     - µs; the DU freezes after three intervals without a valid report; 0
-       turns supervision off. The timer runs only while a bearer of the DU
-       has committed data that is not confirmed or a DL Flush that is not,
-       or a COUNT of the DU was discarded since its last valid report, and is
-       held at its start while the DU is frozen.
+     - µs; 0 turns supervision off. The timer runs only while a bearer of
+       the DU has committed data that is not confirmed or a DL Flush that is
+       not, or a COUNT of the DU was discarded since its last valid report,
+       and is held at its start while the DU is frozen. It starts from a full
+       interval whenever it starts to run and at each valid report, and the
+       DU freezes three intervals after the later of the two.
    * - 0x027 + 0x10(k-1)
      - ``DUk_POLL_SHIFT``
      - RW
-     - ``[3:0]``: poll when the unconfirmed window exceeds ring size >> shift;
-       0 sets no poll flag, because the window stays below the ring size
+     - ``[3:0]``: poll when the unconfirmed window, counting the PDU of the
+       frame being sent, exceeds ring size >> shift (ring 64, shift 2: the
+       17th unconfirmed PDU is the first polled); 0 sets no poll flag,
+       because that window never exceeds the ring size
    * - 0x028 + 0x10(k-1)
      - ``DUk_SLOT_QUOTA``
      - RW
@@ -512,7 +515,8 @@ Host tables
      - ``DATA0`` TEID
    * - 1 cuckoo
      - 3 lookup
-     - ``DATA0`` TEID; ``DATA1`` returns the session
+     - ``DATA0`` TEID; a hit returns the TEID in ``DATA0`` and the session in
+       ``DATA1[10:0]``
    * - 2 session record
      - 4 write, 5 read
      - ``ADDR`` session; ``DATA0[31]`` default valid, ``DATA0[10:0]`` default
@@ -797,7 +801,7 @@ Limits
    * - ring area
      - entries 0 to 1,015,807, each ring aligned to its size
    * - unconfirmed PDUs per bearer
-     - 2,048 (12-bit SN) or 131,072 (18-bit SN), and the ring size
+     - 2,048 (12-bit SN) or 131,071 (18-bit SN), and the ring size
    * - COUNTs assigned past the last confirmed one, finite discard timer
      - 2,047 (12-bit SN) or 131,071 (18-bit SN); the next reserve is refused
        (counter 22)
@@ -1160,7 +1164,8 @@ Resets
 * While transmitter k is in reset its FIFO refuses words, so a frame for port
   k waits in the inject buffer (status busy) and goes out after the release.
   A frame already in the TX FIFO when the reset comes is dropped although it
-  was counted as sent.
+  was counted as sent. The frame being sent is cut (TX_EN falls without
+  TX_ER), so the link partner sees a bad FCS.
 * A reset of receiver k drops only the frame being received, which never
   reaches the punt buffer.
 
@@ -1311,9 +1316,9 @@ and reserve counters (20 to 25).
        length − 16
      - dropped
      - 54
-   * - ICMP to ``N3_IP``, or GTP-U to ``N3_IP`` port 2152 with message type
-       echo request (1), echo response (2), error indication (26) or end
-       marker (254)
+   * - IPv4 to ``N3_IP`` that is not a fragment, carrying ICMP, or GTP-U on
+       port 2152 with message type echo request (1), echo response (2), error
+       indication (26) or end marker (254)
      - kept for the host
      - 17
    * - anything else (fragments, other ports, other GTP-U messages, a broken

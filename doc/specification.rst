@@ -478,12 +478,14 @@ is measured from walked, not from window low, because an entry must survive
 until the trim walker has read it. Walked advances only after the walker's
 read and any earlier egress ring reads of those entries have finished.
 
-Next new never runs more than 2^(SN length - 1) past the last confirmed COUNT
-(2,048 for a 12-bit SN, 131,072 for an 18-bit SN), so a PDCP SN in a report
-maps to exactly one COUNT and the UE's receive window is never overrun. At the
-cap the bearer takes no new data, but its resends still go. The cap is
-measured from the last confirmed COUNT and not from window low, so a flush
-cannot move it.
+New data is sent only while next new is less than 2,048 (12-bit SN) or
+131,071 (18-bit SN) past both window low and the first unconfirmed COUNT. A
+bearer therefore has at most 2,048 or 131,071 unconfirmed PDUs, the last of
+them at the last confirmed COUNT + 2,048 or + 131,071. A PDCP SN in a report
+then maps to exactly one COUNT and the UE's receive window is never overrun.
+At the cap the bearer takes no new data, but its resends still go. A flush
+moves window low up to next new and leaves the last confirmed COUNT, so it
+cannot move the cap.
 
 Reports
 ~~~~~~~
@@ -618,7 +620,7 @@ Rules fixed by the protocol models
 The Murphi models of ``models.rst`` settled the points the architecture left
 open. The card follows them:
 
-* The cap counts from the lower of window low and the last confirmed COUNT.
+* The cap counts from the lower of window low and the first unconfirmed COUNT.
 * A report without h, or with an h taken as window low - 1 after a flush, sets
   only the credit. It never moves window low or the last confirmed COUNT.
 * A flush or an abort sets the credit to 0 until the next report.
@@ -644,10 +646,11 @@ Supervision, freeze, flush and thaw
 Each DU's supervision timer runs while any of its bearers has committed data
 that is not confirmed (committed differs from window low) or has DL Flush
 pending, or a discard step has dropped a COUNT of the DU since its last valid
-report (section PDCP discard timer). It restarts on every valid report from
-that DU. After three report intervals
-(``DUk_REPORT_INTERVAL``) without one, the DU's bearers freeze: no dequeue, and
-reserve drops their packets (counted). IRQ_N is raised. A host flush command
+report (section PDCP discard timer). It starts from a full interval whenever
+it starts to run and at every valid report from that DU. Three report
+intervals (``DUk_REPORT_INTERVAL``) after the later of the two, the DU's
+bearers freeze: no dequeue, and reserve drops their packets (counted). IRQ_N
+is raised. A host flush command
 empties the frozen bearers and a thaw command restarts them. The other DUs are
 not touched. This is the resync timer with its clear-queue directive of the
 Proximity-1 implementation paper, moved to the host.
@@ -843,9 +846,8 @@ discard timer the positions are ordered
   code while next to assign is that far ahead.
 
 Window low can now pass confirmed without a flush. The cap on new data still
-counts from the lower of the two, so no COUNT is ever sent 2^(SN length − 1)
-or more past the last confirmed COUNT. Every h that the card accepts therefore
-names exactly one COUNT.
+counts from the lower of the two (section Retransmit window), so every h that
+the card accepts names exactly one COUNT.
 
 The UE does not derive the HFN from the last confirmed COUNT but from its own
 RX_DELIV (TS 38.323 section 5.2.2.1). A discarded COUNT that never reached the
@@ -1279,9 +1281,11 @@ that reload is done.
        FIFO are still delivered
      - the next frame that starts after release is received
    * - transmitter k (``SOFT_RESET.TX[k]``)
-     - frames in the TX FIFO are dropped; the FIFO refuses transfers, so egress
-       k stalls and its slot reads wait, and a frame injected for port k waits
-       in the inject buffer; the other DUs carry on
+     - the frame being sent is cut (TX_EN falls without TX_ER), so the link
+       partner sees a bad FCS. Frames in the TX FIFO are dropped; the FIFO
+       refuses transfers, so egress k stalls and its slot reads wait, and a
+       frame injected for port k waits in the inject buffer; the other DUs
+       carry on
      - the read side reloads its pointer, the FIFO reopens, and egress k goes on
        with the next frame
    * - SDRAM controller (``SOFT_RESET.SDRAM``)
@@ -1337,7 +1341,7 @@ Limits
    * - ring entries in all
      - 1,015,808
    * - unconfirmed PDUs per bearer
-     - 2,048 (12-bit SN) or 131,072 (18-bit SN), and the ring size
+     - 2,048 (12-bit SN) or 131,071 (18-bit SN), and the ring size
    * - COUNTs assigned past the last confirmed one, finite discard timer
      - 2,047 (12-bit SN) or 131,071 (18-bit SN)
    * - discard timer
@@ -1412,9 +1416,11 @@ The card sets these fields of DL USER DATA (TS 38.425 section 5.5.2.1):
   discard NR PDCP PDU SN field after the NR-U SN. The field holds the
   bearer's PDCP SN of 12 or 18 bits, and the padding grows from one octet to
   two.
-* Report polling, set when the bearer's unconfirmed window exceeds the ring
-  size shifted right by ``DUk_POLL_SHIFT``, so the DU reports in time. A frame
-  without a PDU never sets it (section PDCP discard timer).
+* Report polling, set when the bearer's unconfirmed window, counting the PDU
+  of the frame being sent, exceeds the ring size shifted right by
+  ``DUk_POLL_SHIFT``, so the DU reports in time. With a ring of 64 and a shift
+  of 2 the 17th unconfirmed PDU is the first polled. A frame without a PDU
+  never sets it (section PDCP discard timer).
 * Retransmission flag, set on every frame that carries a COUNT sent before.
 * NR-U SN, the bearer's next, 24 bits, starting at 0 when the bearer is
   installed.

@@ -348,8 +348,8 @@ Every frame raises exactly one event, from the first row that matches.
        GTP-U (version 1, PT 1) whose length disagrees with the UDP length
      - ``ev_length``
      - no
-   * - ICMP, or GTP-U echo request (1), echo response (2), error indication
-       (26) or end marker (254)
+   * - IPv4 that is not a fragment, carrying ICMP, or GTP-U echo request (1),
+       echo response (2), error indication (26) or end marker (254)
      - ``ev_punt``
      - yes
    * - anything else
