@@ -202,7 +202,11 @@ it: a data frame sent after a skip, which would need the rule that every frame
 carries DL Flush, and an h more than one below window low that is not after a
 flush. Both rules are in the model, and their switches were taken out because
 turning them off changed nothing at this size. The testbench cases of rows D2
-and D5 of ``design_review.rst`` cover them. Supervision with DL Flush pending
+and D5 of ``design_review.rst`` cover them. DL Flush after a flush of a bearer
+with an infinite timer is in the model too. Without it the RLC UM runs find
+nothing, and an RLC AM run with flush, outside the limit (54,260,643 states,
+685 s on five threads), ends in stall resends of window low that the DU already
+has. The testbench cases of the flush faults cover it. Supervision with DL Flush pending
 (D4) is in the freeze rule but not checked, because the model's freeze is a
 free choice. The finite-timer runs repeat no frame or report, which keeps the
 model inside its time.

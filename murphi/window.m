@@ -663,7 +663,7 @@ begin
   end;
   window_low := next_new;
   flushed := max(flushed, next_new - 1);
-  if finite & flushed >= confirmed then
+  if flushed >= confirmed then
     pending := true;
     flush_due := true;
   end;
