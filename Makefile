@@ -95,6 +95,10 @@ io-cells: $(PNR_DIR)/seed$(SEED)/io_cells.md
 $(PNR_DIR)/seed%/top_paths.md: $(PNR_DIR)/seed%/route.json scripts/top_paths.py
 	python3 scripts/top_paths.py $(@D) --out $@ > /dev/null
 
+# Routed delays of the QSPI pads, for qspi_budget.rst
+$(PNR_DIR)/seed%/qspi_delays.md: $(PNR_DIR)/seed%/route.json scripts/qspi_delays.py
+	python3 scripts/qspi_delays.py $(@D)/hirta.sdf --out $@
+
 $(PNR_DIR)/seed%/floorplan.md: $(PNR_DIR)/seed%/route.json scripts/unit_placement.py scripts/worst_paths.py
 	python3 scripts/unit_placement.py $< --lpf $(LPF) --title "Units, seed $*" --out $(@D)/units.md > /dev/null
 	python3 scripts/worst_paths.py $(@D) --out $(@D)/paths.md > /dev/null
@@ -102,11 +106,11 @@ $(PNR_DIR)/seed%/floorplan.md: $(PNR_DIR)/seed%/route.json scripts/unit_placemen
 
 full: $(PNR_DIR)/seed$(SEED)/bitstream.md $(PNR_DIR)/seed$(SEED)/crossings.md $(PNR_DIR)/seed$(SEED)/hold.md \
 	$(PNR_DIR)/seed$(SEED)/io_cells.md $(PNR_DIR)/seed$(SEED)/placement.png $(PNR_DIR)/seed$(SEED)/floorplan.md \
-	$(PNR_DIR)/seed$(SEED)/top_paths.md
+	$(PNR_DIR)/seed$(SEED)/top_paths.md $(PNR_DIR)/seed$(SEED)/qspi_delays.md
 
 release: $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/bitstream.md $(PNR_DIR)/seed$(s)/crossings.md \
 	$(PNR_DIR)/seed$(s)/hold.md $(PNR_DIR)/seed$(s)/io_cells.md $(PNR_DIR)/seed$(s)/floorplan.md \
-	$(PNR_DIR)/seed$(s)/top_paths.md)
+	$(PNR_DIR)/seed$(s)/top_paths.md $(PNR_DIR)/seed$(s)/qspi_delays.md)
 
 # Floorplan tables of each seed in SEEDS
 .PHONY: floorplan

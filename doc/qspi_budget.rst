@@ -18,14 +18,18 @@ chip). The output enable stays in the fabric and turns on at clock 21, one
 period before the first status nibble, so it has two periods to reach the
 pads.
 
-Figures marked "assumed" are not from this project's runs. They are typical
-values for a 3.3 V host and board and must be replaced by the datasheet figures
-of the chosen host and by the routed delays of the full image. Figures marked
-"nextpnr" come from a placement of ``host_port`` alone on the card's bank-8
-pins (``qspi_sck`` R1, ``qspi_cs_n`` T1, ``qspi_io`` U1, V1, T2, U2) with
-nextpnr-ecp5 0.11.1, seed 1, in which the four output registers were packed
-into the I/O cells. nextpnr does not time the clock insertion, the I/O
-registers or the I/O buffers, so those are assumed.
+Each figure names its source:
+
+* nextpnr: the worst routed delay over the images of run 19, 0a654a4, seeds
+  1 to 4, read from each seed's SDF with ``scripts/qspi_delays.py`` (Routed
+  delays, below). A range gives the least minimum and the greatest maximum
+  over the four seeds;
+* assumed: a host, board or buffer figure that no run of ours has produced.
+  These are typical values for a 3.3 V host and board and must be replaced
+  by the datasheet figures of the chosen host and board.
+
+nextpnr gives the I/O buffers, the I/O register's clock to output, the DCCA
+and the global network no delay, so every such figure is assumed.
 
 Clock insertion
 ---------------
@@ -34,27 +38,33 @@ Clock insertion
    :header-rows: 1
 
    * - Item
-     - Delay (ns)
+     - Min (ns)
+     - Max (ns)
      - Source
    * - SCK board trace, host to card
+     - 0.5
      - 0.5
      - assumed
    * - input buffer, LVCMOS33
      - 1.0
-     - assumed
-   * - fabric route, pad to DCCA
-     - 4.5
-     - assumed, like the 3.8 to 5.0 ns nextpnr gives from the same pins to
-       flops near the middle of the die
+     - 1.0
+     - assumed (nextpnr gives the pad no delay)
+   * - fabric route, pad R1 to DCCA
+     - 2.394
+     - 2.778
+     - nextpnr, the same on all four seeds
    * - global net, DCCA to flop
      - 1.5
-     - assumed
-   * - insertion from the host's SCK pin, maximum
-     - 7.5
+     - 1.5
+     - assumed (nextpnr gives 0)
+   * - insertion from the host's SCK pin
+     - 5.394
+     - 5.778
      -
-   * - insertion, minimum
-     - 6.0
-     - assumed
+
+The assumed parts are single figures, so the spread of the insertion is that
+of the route alone. Every slack below that rests on the minimum insertion
+still holds if the 3.0 ns of assumed parts in it were zero.
 
 Read path
 ---------
@@ -69,11 +79,14 @@ rising edge n + 1, one period later.
      - Delay (ns)
      - Source
    * - clock insertion, maximum
-     - 7.5
+     - 5.778
      - above
-   * - I/O register clock to pad, LVCMOS33 output buffer, 10 pF
+   * - I/O register to pad
+     - 0.100
+     - nextpnr
+   * - I/O register clock to output, LVCMOS33 output buffer, 10 pF
      - 4.5
-     - assumed
+     - assumed (nextpnr gives neither)
    * - data board trace, card to host
      - 0.5
      - assumed
@@ -81,16 +94,17 @@ rising edge n + 1, one period later.
      - 3.0
      - assumed
    * - total against 20.0
-     - 15.5
+     - 13.878
      -
 
-The margin is 4.5 ns. Host hold is not at risk, since the earliest change
-after the host's edge is the minimum insertion plus the register and buffer
-delay, well over 5 ns.
+The margin is 6.122 ns. Host hold is not at risk, since the earliest change
+after the host's edge is the minimum insertion of 5.394 ns plus the register
+and buffer delay.
 
 The output enable is launched on the rising edge of clock 21 and must have
 turned the drivers on when the host samples the first status nibble on clock
-23, two periods later.
+23, two periods later. It runs from the ``qspi_io_oe`` flop through one
+inverter LUT per pad to the pad's tristate input.
 
 .. list-table::
    :header-rows: 1
@@ -99,10 +113,19 @@ turned the drivers on when the host samples the first status nibble on clock
      - Delay (ns)
      - Source
    * - clock insertion, maximum
-     - 7.5
+     - 5.778
      - above
-   * - flop to the pad's tristate input, through the inverter LUT
-     - 3.8
+   * - flop clock to Q
+     - 0.395
+     - nextpnr
+   * - route, flop to inverter LUT
+     - 2.460
+     - nextpnr
+   * - inverter LUT
+     - 0.180
+     - nextpnr
+   * - route, LUT to the pad's tristate input
+     - 0.781
      - nextpnr
    * - output buffer turn-on
      - 4.5
@@ -111,19 +134,28 @@ turned the drivers on when the host samples the first status nibble on clock
      - 3.5
      - assumed
    * - total against 40.0
-     - 19.3
+     - 17.594
      -
 
-Without the I/O registers the read path grows by the fabric route from the
-shift register to the pads, 4.6 ns in an earlier probe placement, and the
-margin falls to almost nothing. An out-of-context run uses fabric flops
+The four fabric figures are those of the longest enable path, ``qspi_io[3]``
+on seed 2, 3.816 ns from the clock edge to the pad. The margin is 22.406 ns.
+
+Without the I/O registers the read path would also carry a fabric route from
+the shift register to the pads. An out-of-context run uses fabric flops
 because it has no I/O cells, so its read path does not represent the chip.
+``make full`` checks on every routed seed that the four read registers sit in
+the I/O cells (``io_budget.rst``, I/O cell check).
 
 Write path
 ----------
 
 The host launches a nibble on the falling edge of SCK, 10 ns before the rising
 edge that the card samples it on. Times are from that rising edge at the host.
+
+Each IO pad reaches two flops directly, a bit of the shift register and of the
+write data, on their M inputs. It reaches four more on their DI inputs through
+one or two LUTs: the opcode decode, the word address and the request address.
+The route figure covers all six.
 
 .. list-table::
    :header-rows: 1
@@ -137,42 +169,121 @@ edge that the card samples it on. Times are from that rising edge at the host.
    * - board trace, input buffer
      - 1.5
      - assumed
-   * - route, pad to flop
-     - 3.8 to 5.0
+   * - pad to flop input, route and up to two LUTs
+     - 2.142 to 4.369
+     - nextpnr
+   * - flop setup, hold
+     - 0, 0.232
      - nextpnr
    * - data valid at the flop, latest
-     - 0.5
-     - -10 + 4.0 + 1.5 + 5.0
+     - −0.131
+     - −10 + 4.0 + 1.5 + 4.369
    * - next nibble at the flop, earliest
-     - 15.3
-     - 10 + 0 + 1.5 + 3.8
+     - 13.642
+     - 10 + 0 + 1.5 + 2.142
    * - clock at the flop
-     - 6.0 to 7.5
+     - 5.394 to 5.778
      - insertion
 
-Setup slack is 6.0 - 0.5 = 5.5 ns and hold slack is 15.3 - 7.5 = 7.8 ns. The
-late clock only moves the sampling point into the second half of the data eye.
+Setup slack is 5.394 + 0.131 − 0 = 5.525 ns and hold slack is
+13.642 − 5.778 − 0.232 = 7.632 ns. The late clock only moves the sampling
+point into the second half of the data eye.
 
 Select and reset
 ----------------
 
-``qspi_cs_n`` high clears the framing flops asynchronously. The longest route
-from ``qspi_cs_n`` or ``reset_n`` to a flop's reset input is 6.3 ns (nextpnr,
-including the 0.3 ns recovery time), so with the input buffer and board the
-release arrives 7.8 ns after the host drives it. The host must drive
-``qspi_cs_n`` low at least 10 ns before the first rising edge of SCK (assumed
-host figure), which leaves 10 - 7.8 + 6.0 = 8.2 ns of recovery slack against
-the earliest clock. At the end of a read the card keeps driving IO until the
-clear reaches ``qspi_io_oe`` and the output buffer turns off, about 15 ns after
-``qspi_cs_n`` rises, so the host must keep ``qspi_cs_n`` high and its own IO
-released for that long before the next transfer. ``reset_n`` takes the same
-path and is released only while ``qspi_cs_n`` is high, so its release meets no
-clock edge.
+``qspi_cs_n`` high clears the framing flops asynchronously. The pad reaches
+no other flop input. Its path to the 131 reset inputs passes one LUT, which
+also takes ``reset_n``, and ``reset_n`` reaches the other ``qspi_sck`` flops
+through an inverter LUT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Delay (ns)
+     - Source
+   * - board trace, input buffer
+     - 1.5
+     - assumed
+   * - ``qspi_cs_n`` pad to a flop's reset input, route, LUT and route
+     - 6.455
+     - nextpnr (0.702, 0.180 and 5.573, seed 4)
+   * - reset recovery of the flop
+     - 0.287
+     - nextpnr
+   * - release at the flops after the host drives ``qspi_cs_n`` low
+     - 8.242
+     -
+   * - ``reset_n`` pad to a flop's reset input, with recovery
+     - 7.218
+     - nextpnr
+
+The host must drive ``qspi_cs_n`` low at least 10 ns before the first rising
+edge of SCK (assumed host figure), which leaves 10 − 8.242 + 5.394 = 7.152 ns
+of recovery slack against the earliest clock. ``reset_n`` changes only while
+``qspi_cs_n`` is high and SCK is low, so its release meets no clock edge.
+
+At the end of a read the card keeps driving IO until the clear reaches
+``qspi_io_oe`` and the output buffers turn off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Delay (ns)
+     - Source
+   * - board trace, input buffer
+     - 1.5
+     - assumed
+   * - ``qspi_cs_n`` pad to the reset input of ``qspi_io_oe``
+     - 3.495
+     - nextpnr
+   * - ``qspi_io_oe`` to the pad's tristate input, route, LUT and route
+     - 3.421
+     - nextpnr
+   * - output buffer turn-off
+     - 4.5
+     - assumed, as the turn-on
+   * - drivers off after ``qspi_cs_n`` rises at the host
+     - 12.916
+     -
+
+The flop's reset-to-output delay adds to this. nextpnr gives none, and the
+15 ns that the host keeps ``qspi_cs_n`` high with its own IO released
+(``interface.rst``, Host timing) leaves 2.084 ns for it.
+
+Routed delays
+-------------
+
+``scripts/qspi_delays.py`` reads the SDF that nextpnr writes beside a routed
+image and prints the figures above as a table. ``make full`` and
+``make release`` write it for each seed as ``build/full/seedN/qspi_delays.md``
+from the seed's existing image, without placing again. It follows the
+connections, not the cell names: from the ``qspi_sck`` pad to its one DCCA
+and on to every register that DCCA clocks, and from each input pad through
+any logic to the inputs of those registers. The read data must come from an
+I/O register and the enable from a ``qspi_sck`` flop through logic. A missing
+pad, DCCA or enable flop, a pad that drives anything besides its DCCA, a
+connection to a cell the file does not define, a LUT without a delay from a
+used input and a line it cannot read each stop it with an error and exit
+status 1.
+
+On a copy of the seed-1 SDF of run 19 without the route from the ``qspi_sck``
+pad to its DCCA it stops with:
+
+.. code-block:: text
+
+   qspi_delays: qspi_sck pad reaches 0 DCCA inputs, expected exactly one
 
 Not checked
 -----------
 
-The clock insertion, I/O register, I/O buffer and board figures are assumed.
-nextpnr does not report the route from the SCK pad to the DCCA or the global
-skew, and the figures from the probe placement will change in the full image.
-The budget must be redone from the full run's routed delays before release.
+The board, host, input and output buffer, I/O register clock-to-output,
+global net and flop reset-to-output figures are assumed, because nextpnr
+gives them no delay and no board or host has been chosen. None has been
+measured. The routed figures are nextpnr's timing model of speed grade 8 and
+have not been compared with the family data sheet. The budget takes the worst
+figure of each path over the four seeds, not the figures of one image. The
+capacitive load of 10 pF on each IO line is a board rule (``pins.rst``, Board
+rules) that nothing here checks.

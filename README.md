@@ -47,7 +47,7 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full SEED=n` | synthesis, placement and routing of the whole card on seed n, bitstream and its configuration settings (`pins.rst`), crossing bounds, hold check, I/O cell check, placement picture, unit placement and worst paths (in `build/full/seedn/`) |
+| `make full SEED=n` | synthesis, placement and routing of the whole card on seed n, bitstream and its configuration settings (`pins.rst`), crossing bounds, hold check, I/O cell check, routed QSPI pad delays (`qspi_budget.rst`), placement picture, unit placement and worst paths (in `build/full/seedn/`) |
 | `make full SEED=n REGIONS=1` | the same with the placement regions of `constraints/regions.py` (in `build/full-regions/seedn/`) |
 | `make release` | `make full` on the committed seed 1 and on seeds 2, 3 and 4, without any allow-fail option |
 | `make io-cells SEED=n` | the I/O cell check alone: every SDRAM, RGMII and QSPI register that the budgets place in an I/O cell is packed there in the routed image of seed n, with no fabric between pad and register (`io_budget.rst`) |
