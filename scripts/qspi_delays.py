@@ -218,12 +218,17 @@ def register_inputs(timing, reached, clocked):
             if timing.types[end[0]] in REGISTERS and end[0] in clocked}
 
 
-def output_enable(timing, port, clocked):
+def pad_driver(timing, port, pin, types, missing):
     io = pad(timing, port)
-    if (io, "T") not in timing.driver:
-        raise Fault(f"{port}: nothing drives the pad's T input")
-    (logic, out), route_low, route_high = timing.driver[(io, "T")]
-    timing.cell_type(logic, LOGIC)
+    if (io, pin) not in timing.driver:
+        raise Fault(f"{port}: {missing}")
+    (cell, out), low, high = timing.driver[(io, pin)]
+    timing.cell_type(cell, types)
+    return cell, out, low, high
+
+
+def output_enable(timing, port, clocked):
+    logic, out, route_low, route_high = pad_driver(timing, port, "T", LOGIC, "nothing drives the pad's T input")
     paths = []
     for pin, arcs in timing.arcs[logic].items():
         for end, cell_low, cell_high in arcs:
@@ -244,11 +249,8 @@ def output_enable(timing, port, clocked):
 
 
 def read_data(timing, port, clocked):
-    io = pad(timing, port)
-    if (io, "IOLDO") not in timing.driver:
-        raise Fault(f"{port}: pad data does not come from an I/O register")
-    (logic, _), low, high = timing.driver[(io, "IOLDO")]
-    timing.cell_type(logic, OUTPUT_REGISTERS)
+    logic, _, low, high = pad_driver(timing, port, "IOLDO", OUTPUT_REGISTERS,
+                                     "pad data does not come from an I/O register")
     if logic not in clocked:
         raise Fault(f"{port}: {logic} is not clocked by {CLOCK_PAD}")
     clock = timing.arc(logic, "CLK", "IOLDO")
