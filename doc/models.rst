@@ -14,7 +14,9 @@ error.
 
 Every fix below has a switch at the top of its model (``FIX_...: true``).
 ``make -C murphi bad`` turns each one off in a copy under the build folder and
-passes only if rumur reports the expected violation.
+passes only if rumur reports the expected violation for every switch but those
+listed in ``murphi/equivalent.txt``, each with its reason, and for those it
+must not.
 
 Window model
 ------------
@@ -479,7 +481,9 @@ carry.
      - liveness violated
      - COUNT 2 is in flight at a flush and is lost, so the DU's h stays at 1
        while window low is 3. Every later report is out of range and ignored,
-       and the credit stays at 0.
+       and the credit stays at 0. Since every such flush ends with DL Flush,
+       the model's DU drops up to it and the switch changes nothing at this
+       size (``equivalent.txt``).
    * - ``flush_skips_counts``
      - ``FIX_COUNT_REASSIGN``
      - window cap failed

@@ -4,14 +4,20 @@ build=$1 model=$2 switch=$3 message=$4
 name=$model-$switch
 mkdir -p "$build/bad"
 
+# every outcome other than the expected failure is recorded for the verdict
+missed() {
+  echo "$name" >> "$build/bad/missed"
+  exit 1
+}
+
 sed "s/^  $switch: true;/  $switch: false;/" "$model.m" > "$build/bad/$name.m"
 if ! grep -q "^  $switch: false;" "$build/bad/$name.m"; then
   echo "$name: switch not found in $model.m"
-  exit 1
+  missed
 fi
 
-rumur -q --deadlock-detection stuck --threads "${BAD_THREADS:-1}" "$build/bad/$name.m" -o "$build/bad/$name.c" || exit 1
-cc -O2 -mcx16 -o "$build/bad/$name" "$build/bad/$name.c" -lpthread || exit 1
+rumur -q --deadlock-detection stuck --threads "${BAD_THREADS:-1}" "$build/bad/$name.m" -o "$build/bad/$name.c" || missed
+cc -O2 -mcx16 -o "$build/bad/$name" "$build/bad/$name.c" -lpthread || missed
 
 timeout 300 "$build/bad/$name" > "$build/bad/$name.log" 2>&1
 status=$?
@@ -20,4 +26,4 @@ if [ $status -eq 1 ] && grep -qF "$message" "$build/bad/$name.log"; then
   exit 0
 fi
 echo "$name: expected a failure with '$message', got exit $status, see $build/bad/$name.log"
-exit 1
+missed
