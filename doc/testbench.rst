@@ -499,6 +499,35 @@ Smoke set
      - slot quota 64 per DU, DU 1's transmitter held 500 µs while 240
        64-byte frames go to each DU
      - DUs 2 and 3 deliver all 240 while DU 1 is held
+   * - ``flush_long_queue_slots``
+     - DU 1's slot quota 300, no credit; 250 packets of 60 bytes committed
+       on one bearer (ring of 1,024, no timer), flushed (table 3 op 6) and
+       read until its positions are level; then 280 more
+     - next to assign 250 past next new before the flush, every position at
+       0 after it, none of the 280 refused (CNT23), next to assign 280 past
+       next new
+   * - ``remove_long_queue_slots``
+     - as ``flush_long_queue_slots`` with a remove (op 7), read until it
+       answers 1, and a fresh install
+     - as ``flush_long_queue_slots``
+   * - ``flush_lost_frame_infinite_timer``
+     - one RLC AM bearer without a timer, reports every 30 µs with 5,000
+       bytes; COUNTs 0 to 3 confirmed, then reports stopped and COUNTs 4 to
+       7 sent with the frame of COUNT 5 lost; flushed, reports again, 100
+       packets of 200 bytes 10 µs apart
+     - next new 8 after the flush, every frame with DL Flush naming SN 7,
+       CNT85 up, the DU flushed to COUNT 7, all 100 packets delivered
+   * - ``freeze_lost_frame_infinite_timer``
+     - as ``flush_lost_frame_infinite_timer``, but DU 1 falls silent
+       (supervision 100 µs) and freezes, then a DU flush (table 6 op 6) and
+       a thaw; a bearer on DU 2 carries traffic beside it
+     - as ``flush_lost_frame_infinite_timer``, and DU 1 running after the
+       100 packets
+   * - ``n3_tpdu_over_limit``
+     - untagged G-PDUs of 1,519 to 1,522 bytes with FCS (T-PDU of 1,457 to
+       1,460 bytes) for an installed bearer, between two with a T-PDU of
+       1,456 bytes
+     - CNT19 up by 4, CNT16 up by 2, two COUNTs taken and two frames sent
    * - ``rx_reset_alone_1``, ``rx_reset_alone_3``
      - ``SOFT_RESET.RX[k]`` across two report intervals in traffic, then 41
        more releases, each with a probe report started from 64 ns before to
@@ -610,6 +639,33 @@ longer than the other DUs need to use up 28,672 slots at 1.488 M packets per
 second, 19 ms. With a quota of 64 the same rate uses up a DU's slots in
 43 µs, so the 500 µs hold is more than ten times that, as a 190 ms hold
 would be at full size.
+
+The five cases of ``cases_flush_faults.cpp`` were run on the release 1.1 RTL,
+with the reference model of the rule that a flush, remove or abort leaves
+DL Flush pending for sent COUNTs that no report confirmed, whatever the
+timer. Each failed as below and passes on the RTL with the flush walk kept
+going, DL Flush after a flush for every timer and the SDU limit at 1,456
+bytes.
+
+.. list-table:: Failures on the release 1.1 RTL
+   :header-rows: 1
+
+   * - Case
+     - Failure seen
+   * - ``flush_long_queue_slots``
+     - "CNT23 counted 102 of the 280 packets after the walk, so DU 1 kept
+       122 slots of the 250 released"
+   * - ``remove_long_queue_slots``
+     - the same
+   * - ``flush_lost_frame_infinite_timer``
+     - "no DL Flush although COUNT 7 was discarded after it was sent and no
+       report has confirmed it" (model), "0 of the 100 packets after the
+       flush delivered"
+   * - ``freeze_lost_frame_infinite_timer``
+     - the same
+   * - ``n3_tpdu_over_limit``
+     - "CNT19 up by 0 for the four over-long T-PDUs, expected 4", "PDU
+       matches no packet that could hold COUNT 1" (model)
 
 Full set only
 ~~~~~~~~~~~~~
@@ -1144,7 +1200,9 @@ neither released, moves that count.
        counts
    * - ``discard_remove_reinstall``
      - two bearers (DU 1 and DU 2) as in ``discard_during_flush``, removed
-       5 and 20 µs after their edge and installed again with a 20 ms timer
+       5 and 20 µs after their edge, read until they answer 1 (the remove's
+       walk of 1,200 entries ran up to 1.2 ms) and installed again with a
+       20 ms timer
        and first COUNT 500; five packets without credit, then credit and
        four SDUs
      - no drop at 10 ms, all five dropped unsent (CNT79, CNT80) by 20 ms
@@ -1302,10 +1360,11 @@ of 4258fe7 as on that of b79ba6f, with every timer at infinity too:
   only 128 of their slots. In a scratch case that was not kept, a bearer
   with 300 and with 1,200 queued PDUs and nothing else on its DU, flushed,
   left 172 and 1,072 slots held (a quota of 1,500 then took 1,328 and 428
-  packets), and one with 100 left none. The
-  release queue of each DU in ``bearer_tickets`` is 128 deep.
-  ``discard_during_flush`` and ``discard_remove_reinstall`` fail their slot
-  count on it.
+  packets), and one with 100 left none. The flush ended its walk when the
+  trim walker handed a job back for want of release room in the 128-deep
+  release queue of ``bearer_tickets``. ``flush_long_queue_slots`` and
+  ``remove_long_queue_slots`` now check it, and with the walk kept going
+  ``discard_remove_reinstall`` passes its slot count.
 
 Showing that the checks fail
 ----------------------------

@@ -68,17 +68,28 @@ void Card::State::flush(Time t, int index)
     Segment& old = b.segments.back();
     old.closed = t;
 
-    // Steps may have moved the card's next new past COUNTs never sent, and
-    // the flush sets flushed to next new - 1, so DL Flush may name any of them.
-    if (finite(b)) {
-        b.flush_guess_low = b.next_new;
-        b.flush_guess_high = assign_range(b, nullptr).second - 1;
-    }
+    // The flush sets flushed to the card's next new - 1 for every timer.
+    // Steps, frames still on their way and results an abort drops may have
+    // moved the card's next new past the model's, so DL Flush may name any
+    // COUNT from the last one sent up to the last one reserved.
+    b.flush_guess_low = b.next_new - 1;
+    b.flush_guess_high = assign_range(b, nullptr).second - 1;
 
     int64_t assign_high = assign_range(b, nullptr).second;
     Segment fresh;
     fresh.base_low = b.next_new;
     fresh.base_high = timing.egress ? std::max(b.next_new, assign_high) : b.next_new;
+
+    // A step may have moved the card's next new past unsent COUNTs that had
+    // expired, and the flush leaves it there, so the base stays open until
+    // the bearer's first frame shows where it went on.
+    if (finite(b) && timing.egress) {
+        Time reach = t + timing.command;
+        for (const AttemptPtr& a : old.attempts)
+            fresh.skipped |= !a->sent && a->state != Attempt::State::Refused && a->expire_early <= reach;
+        for (auto it = b.counts.lower_bound(b.next_new); it != b.counts.end(); ++it)
+            fresh.skipped |= !it->second.sent && it->second.attempt && it->second.attempt->expire_early <= reach;
+    }
 
     for (const AttemptPtr& a : old.attempts) {
         if (a->count != kNone)
@@ -408,7 +419,8 @@ void Card::State::collect(Time t)
         while (b.segments.size() > 1 && b.segments.front().closed + timing.egress + timing.command < t) {
             b.segments.pop_front();
             Segment& open = b.segments.back();
-            if (b.segments.size() == 1 && open.base_low != open.base_high && !b.gap_allowed && !open.rollback) {
+            if (b.segments.size() == 1 && open.base_low != open.base_high && !b.gap_allowed && !open.rollback
+                && !open.skipped) {
                 open.base_low = std::max(open.base_low, b.next_new);
                 open.base_high = open.base_low;
                 settle(b);
@@ -644,6 +656,12 @@ void Card::State::report(Time t, int du, const Bytes& frame, bool certain)
     if (has) {
         h = held - 1 + modulo(int64_t(value) - (held - 1), b.config.sn_modulo());
         in_range = h <= b.next_new - 1;
+
+        // After a flush that may have kept COUNTs skipped by steps, the
+        // card's next new may lie up to the top of the open base.
+        const Segment& open = b.segments.back();
+        if (open.skipped)
+            in_range |= h <= open.base_high - 1;
     }
     if (has && !in_range && !p.post_flush) {
         counters.add(kReportRange + du - 1, t, late, certain);
@@ -770,8 +788,8 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
         return cut ? Verdict{} : fail(who + parsed.reason);
     if ((parsed.octet1 & 0xFC) || (parsed.octet2 & 0xFA))
         return fail(who + text("DL USER DATA octets 1 and 2 are 0x%02llx 0x%02llx", parsed.octet1, parsed.octet2));
-    if (parsed.fields.flush && !finite(b))
-        return fail(who + "DL Flush on a bearer without a discard timer");
+    if (parsed.fields.flush && !flush_checked(b))
+        return fail(who + "DL Flush on a bearer that had no discard timer and no flush");
     if (!parsed.has_pdu())
         return cut ? Verdict{} : check_empty_frame(t, du, index, parsed, frame);
     if (parsed.fields.data_flag != kDataFlagWithPdu)
@@ -866,6 +884,8 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
                     return fail(who + text("COUNT %lld skipped %lld us before its discard timer ran out", c,
                                            (skipped->second.attempt->expire_early - t) / kMicrosecond));
             }
+    }
+    if (flush_checked(b)) {
         Verdict flush = check_flush(b, t, dequeued, parsed.fields, who);
         if (!flush)
             return fail(flush.why);
@@ -977,6 +997,22 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
     if (count >= b.next_new) {
         if (b.next_new == b.policy().window_low)
             b.empty_send = dequeued;
+        // A sent COUNT may be dropped from its expiry on, or from a flush of
+        // the segment it was sent in, and never before the COUNT ahead of it.
+        auto add_mark = [&](int64_t c, const CountEntry& e, Time early, Time late) {
+            SentMark mark{c, early, late, e.cumulative - e.pdu.size(), e.cumulative};
+            if (from_closed) {
+                mark.early = std::min(mark.early, b.flushed_at);
+                mark.late = std::min(mark.late, b.flushed_at + timing.command + timing.report);
+            }
+            if (!b.sent_marks.empty())
+                mark.early = std::max(mark.early, b.sent_marks.back().early),
+                mark.late = std::max(mark.late, b.sent_marks.back().late);
+            b.sent_marks.push_back(mark);
+            b.flush_guess_high = std::min(b.flush_guess_high, c - 1);
+            if (b.flush_guess_high < b.flush_guess_low)
+                b.flush_guess_low = b.flush_guess_high = kNone;
+        };
         if (finite(b)) {
             // COUNTs skipped by new data were discarded before they were sent
             int64_t running = int64_t(cumulative(b, b.next_new - 1));
@@ -997,29 +1033,26 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
                 e.cumulative = uint64_t(running);
                 if (e.attempt) {
                     e.attempt->sent = true;
-                    SentMark mark{c, e.attempt->expire_early, e.attempt->expire_late, e.cumulative - e.pdu.size(),
-                                  e.cumulative};
-                    if (from_closed) {
-                        mark.early = std::min(mark.early, b.flushed_at);
-                        mark.late = std::min(mark.late, b.flushed_at + timing.command + timing.report);
-                    }
-                    if (!b.sent_marks.empty())
-                        mark.early = std::max(mark.early, b.sent_marks.back().early),
-                        mark.late = std::max(mark.late, b.sent_marks.back().late);
-                    b.sent_marks.push_back(mark);
-                    b.flush_guess_high = std::min(b.flush_guess_high, c - 1);
-                    if (b.flush_guess_high < b.flush_guess_low)
-                        b.flush_guess_low = b.flush_guess_high = kNone;
+                    add_mark(c, e, e.attempt->expire_early, e.attempt->expire_late);
                 }
             }
         } else {
-            for (int64_t c = b.next_new; c <= count; ++c)
+            // Without a timer the sent COUNTs are dropped only by a flush,
+            // remove or abort, which sets their marks.
+            for (int64_t c = b.next_new; c <= count; ++c) {
                 mark_sent(b, c);
+                const CountEntry& e = b.counts[c];
+                if (!e.attempt)
+                    continue;
+                add_mark(c, e, kNever, kNever);
+            }
         }
         b.vanish_slack = std::max<int64_t>(0, b.vanish_slack - (count + 1 - b.next_new));
         b.next_new = count + 1;
 
         Segment& open = b.segments.back();
+        if (!from_closed)
+            open.skipped = false;
         open.base_low = std::max(open.base_low, b.next_new);
         open.base_high = std::max(open.base_high, open.base_low);
         if (from_closed && b.flush_point < b.next_new) {
@@ -1171,8 +1204,8 @@ Verdict Card::State::check_empty_frame(Time t, int du, int index, const DlUserDa
     Bearer& b = bearers[index];
     std::string who = "DU " + std::to_string(du) + ": bearer " + std::to_string(index) + ": ";
     auto fail = [&](const std::string& why) { return Verdict{false, who + why}; };
-    if (!finite(b))
-        return fail("frame without a PDU on a bearer without a discard timer");
+    if (!flush_checked(b))
+        return fail("frame without a PDU on a bearer that had no discard timer and no flush");
     if (!parsed.fields.flush)
         return fail("frame without a PDU and without DL Flush");
     if (parsed.fields.retx)
@@ -1264,10 +1297,12 @@ bool Card::State::emulated_gone(const Bearer& b, int64_t count, Time t) const
 
 std::optional<int64_t> Card::State::emulated_flush(const Bearer& b, Time t) const
 {
-    if (!finite(b))
+    if (!flush_checked(b))
         return std::nullopt;
-    auto end = std::partition_point(b.sent_marks.begin(), b.sent_marks.end(),
-                                    [&](const SentMark& m) { return emulated_discard(m.early) <= t; });
+    // A flush drops its marks at once, not at a tick edge.
+    auto end = std::partition_point(b.sent_marks.begin(), b.sent_marks.end(), [&](const SentMark& m) {
+        return std::min(emulated_discard(m.early), m.late) <= t;
+    });
     if (end == b.sent_marks.begin() || (end - 1)->count <= b.policy().h)
         return std::nullopt;
     return (end - 1)->count;

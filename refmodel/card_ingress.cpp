@@ -436,6 +436,14 @@ void Card::State::rollback_segment(Bearer& b, const AttemptPtr& a, bool certain)
     fresh.base_low = b.next_new;
     fresh.base_high = certain ? b.next_new : std::max(b.next_new, continued);
     fresh.rollback = !certain;
+
+    // Rolled back from a base still open after a flush or an abort, the
+    // card's flushed + 1 lies anywhere in that base.
+    if (old.base_low != old.base_high) {
+        fresh.base_high = std::max(fresh.base_high, old.base_high);
+        fresh.rollback = true;
+        fresh.skipped = old.skipped;
+    }
     fresh.attempts.assign(at, old.attempts.end());
     old.attempts.erase(at, old.attempts.end());
     old.closed = a->arrival;
@@ -643,6 +651,11 @@ void Card::State::release(Time t, const AttemptPtr& a)
     }
 }
 
+bool Card::State::flush_held(const Bearer& b) const
+{
+    return b.installed && b.policy().post_flush && !b.sent_marks.empty() && b.sent_marks.back().count > b.policy().h;
+}
+
 void Card::State::update_busy(Time t, Bearer& b)
 {
     DuState& d = dus[b.config.du];
@@ -666,6 +679,10 @@ void Card::State::update_busy(Time t, Bearer& b)
         }
         busy = live;
     }
+
+    // A DL Flush left pending by a flush or an abort keeps the DU supervised
+    // until a report reaches it, whatever the timer.
+    busy |= flush_held(b);
     if (busy == b.busy)
         return;
     if (!busy && d.busy_bearers == 1)

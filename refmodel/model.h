@@ -225,6 +225,7 @@ struct Segment {
     int64_t base_low = 0, base_high = 0;
     Time closed = kNever;
     bool rollback = false;    // opened by a discard roll-back that may not have happened
+    bool skipped = false;     // opened by a flush after steps that may have skipped unsent COUNTs
     std::deque<AttemptPtr> attempts;
 };
 
@@ -554,6 +555,10 @@ struct Card::State {
     // A bearer that has had a finite timer keeps the discard checks on, since
     // its DL Flush and its queued packets outlive a change to infinity.
     bool finite(const Bearer& bearer) const { return bearer.timed; }
+    // DL Flush is checked on a bearer that has had a finite timer or has been
+    // flushed, since a flush or abort leaves it pending whatever the timer.
+    bool flush_checked(const Bearer& bearer) const { return bearer.timed || bearer.flushed_at != -kNever; }
+    bool flush_held(const Bearer& bearer) const;
     void change_timer(Time t, int index, uint32_t word);
     uint32_t timer_command(Time t, int index, uint32_t word);
     Tri discarded_by(const Attempt& attempt, Time early, Time late) const;

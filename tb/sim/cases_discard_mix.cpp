@@ -1175,6 +1175,24 @@ HIRTA_CASE(discard_remove_reinstall, "bearers removed in a run of discard steps 
   result.expect(runs[0].steps_before > 0 || runs[1].steps_before > 0, "no remove came after a step read of its bearer");
 
   // INSTALL AGAIN
+  // A remove has ended when a read answers 1, and an install before that is
+  // refused, so each bearer is read until it does.
+  for (LongRun& r : runs) {
+    uint64_t start = bench.now();
+    for (;;) {
+      bench.harness_.write(kTblAddr, uint32_t(r.bearer));
+      bench.harness_.write(kTblCmd, 0x35);
+      QspiHost::Result status = bench.harness_.read_raw(kTblStatus);
+      while (status.data & 1) status = bench.harness_.read_raw(kTblStatus);
+      if ((status.data >> 1 & 7) == 1) break;
+      if (bench.now() - r.command > 2 * kMs) {
+        result.fail(text("bearer %d still installed 2 ms after its remove", r.bearer));
+        return;
+      }
+    }
+    printf("  remove    bearer %d: gone %.1f us after its command, %.1f us of reads\n", r.bearer,
+           us(int64_t(bench.now()) - int64_t(r.command)), us(int64_t(bench.now() - start)));
+  }
   for (LongRun& r : runs) {
     proto::Flow f = bench.flows.at(r.bearer);
     f.discard_ms = 20;

@@ -889,6 +889,37 @@ Result discard_timer_change(const BenchOptions& options)
                  !drained ? "did not drain" : !all ? why : "discarded " + std::to_string(early) + ", then " + std::to_string(kept));
 }
 
+// Frames offered to both models on DU 1's link; one they accept goes on to
+// the DU.
+struct FrameReferee {
+    Bench& bench;
+    std::vector<Card*> models;
+    std::vector<std::string> bad;
+
+    explicit FrameReferee(Bench& owner) : bench(owner), models{&owner.card}
+    {
+        if (bench.checker)
+            models.push_back(bench.checker.get());
+    }
+
+    void accepted(const Bytes& frame, const char* what)
+    {
+        for (Card* model : models)
+            if (!model->check_frame(bench.now, 1, frame)) {
+                bad.push_back(std::string("the model rejected ") + what);
+                return;
+            }
+        bench.dus[1]->receive(bench.now, frame);
+    }
+
+    void refused(const Bytes& frame, const char* what)
+    {
+        for (Card* model : models)
+            if (model->check_frame(bench.now, 1, frame))
+                bad.push_back(std::string("the model accepted ") + what);
+    }
+};
+
 // Frames a card with a discard timer must not send, offered to both models
 // next to the right ones.
 Result discard_rejects(const BenchOptions& options)
@@ -908,23 +939,10 @@ Result discard_rejects(const BenchOptions& options)
     bench.run(1000 * kMicrosecond);
     bench.dus[1]->stop_reports(44, true);
     bench.hold[1] = true;
-    std::vector<Card*> models = {&bench.card};
-    if (bench.checker)
-        models.push_back(bench.checker.get());
-    std::vector<std::string> bad;
-    auto accepted = [&](const Bytes& frame, const char* what) {
-        for (Card* model : models)
-            if (!model->check_frame(bench.now, 1, frame)) {
-                bad.push_back(std::string("the model rejected ") + what);
-                return;
-            }
-        bench.dus[1]->receive(bench.now, frame);
-    };
-    auto refused = [&](const Bytes& frame, const char* what) {
-        for (Card* model : models)
-            if (model->check_frame(bench.now, 1, frame))
-                bad.push_back(std::string("the model accepted ") + what);
-    };
+    FrameReferee referee(bench);
+    std::vector<std::string>& bad = referee.bad;
+    auto accepted = [&](const Bytes& frame, const char* what) { referee.accepted(frame, what); };
+    auto refused = [&](const Bytes& frame, const char* what) { referee.refused(frame, what); };
 
     // COUNT 0, then COUNT 1 five milliseconds later
     bench.send(44, 100);
@@ -995,6 +1013,68 @@ Result discard_rejects(const BenchOptions& options)
     return check(bench, true, "");
 }
 
+// A flush of a bearer without a timer drops two sent PDUs that no report
+// confirmed, so DL Flush of the second is pending. Frames offered to both
+// models next to the right one.
+Result flush_rejects(const BenchOptions& options)
+{
+    Bench bench(options);
+    Flow f;
+    f.bearer = 44;
+    f.du = 1;
+    bench.add_flow(f);
+    bench.configure();
+    bench.run(1000 * kMicrosecond);
+    bench.dus[1]->stop_reports(44, true);
+    bench.hold[1] = true;
+    FrameReferee referee(bench);
+    std::vector<std::string>& bad = referee.bad;
+    auto accepted = [&](const Bytes& frame, const char* what) { referee.accepted(frame, what); };
+    auto refused = [&](const Bytes& frame, const char* what) { referee.refused(frame, what); };
+
+    // COUNT 0 and 1 sent, never confirmed
+    bench.send(44, 100);
+    bench.send(44, 100);
+    bench.run(20 * kMicrosecond);
+    std::optional<Bytes> first = bench.card.next_frame(bench.now, 1);
+    if (!first)
+        return {false, "no frame for COUNT 0"};
+    accepted(*first, "the frame of COUNT 0");
+    std::optional<Bytes> second = bench.card.next_frame(bench.now, 1);
+    if (!second)
+        return {false, "no frame for COUNT 1"};
+    accepted(*second, "the frame of COUNT 1");
+    wire::DuHeader header{get48(&(*first)[0]), get48(&(*first)[6]), get32(&(*first)[26]), get32(&(*first)[30]),
+                          get32(&(*first)[46])};
+    wire::DlUserData fields;
+    fields.flush = true;
+    fields.flush_sn = 1;
+    refused(wire::build_du_frame(header, fields, 2, {}), "a frame without a PDU before any flush");
+
+    Host h;
+    h.flush_bearer(44);
+    bench.host(h);
+    bench.run(400 * kMicrosecond);
+    std::optional<Bytes> empty = bench.card.next_frame(bench.now, 1);
+    if (!empty)
+        return {false, "no frame without a PDU offered after the flush"};
+    if (wire::build_du_frame(header, fields, 2, {}) != *empty)
+        bad.push_back("the frame without a PDU is not DL Flush of SN 1");
+    wire::DlUserData wrong = fields;
+    wrong.flush_sn = 0;
+    refused(wire::build_du_frame(header, wrong, 2, {}), "DL Flush naming COUNT 0 below the flushed COUNT 1");
+    wrong.flush_sn = 2;
+    refused(wire::build_du_frame(header, wrong, 2, {}), "DL Flush naming COUNT 2, never sent");
+    accepted(*empty, "the frame without a PDU");
+
+    for (const std::string& text : bad)
+        bench.failures.push_back(text);
+    bench.failures.erase(std::remove_if(bench.failures.begin(), bench.failures.end(),
+                                        [](const std::string& text) { return text.find("DU 1 at") == 0; }),
+                         bench.failures.end());
+    return check(bench, true, "");
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -1028,6 +1108,7 @@ int main(int argc, char** argv)
         {"discard_outage", discard_outage},
         {"discard_timer_change", discard_timer_change},
         {"discard_rejects", discard_rejects},
+        {"flush_rejects", flush_rejects},
     };
 
     // Each scenario runs once with the exact model alone and once with a
