@@ -212,7 +212,7 @@ A 100 ms discard timer (``<case>_timer100``)
    waits that long (the longest waits, behind the held reports of the
    latency cases, are about 20 ms), so the card must behave as at infinity,
    and counters 79 to 90 must read 0 after the drain. Each run prints its
-   figures beside those of release 1.0 (the Results below, typed into the
+   figures beside those of release 1.0 (4258fe7, typed into the
    cases) and fails on any that is worse by more than its slack. Rates and
    wire shares may fall short by the table's rounding and two frames over
    the window, the frames in flight at its ends. Latencies (minimum, mean
@@ -253,20 +253,29 @@ every coverage point on it was hit, and the target fails below 90%
 Results
 -------
 
-Every case of ``RATE_CASES``, 30 in all, ran with ``make rates RATE_JOBS=5``
-in a clean clone of commit 4258fe7, seed 1, one case per process. The RTL of
-4258fe7 is that of 7129082, the release RTL, and the commits after 4258fe7
-change documents, run records and scripts only. The first line of every log names
-4258fe7 without uncommitted changes. All 30 cases passed and none failed.
-The figures of earlier RTL are in the git history of this file.
+Every case of ``RATE_CASES``, 48 in all, ran with ``make rates RATE_JOBS=4``
+in a clean clone of 0c4b476, release RTL of 0a654a4, seed 1, one case per
+process. The RTL of 0c4b476 is that of 0a654a4, which was placed and routed
+as run 19, and the commits between the two change documents and the window
+model only. The first line of every log names 0c4b476 without uncommitted
+changes. 47 cases passed and ``discard_product_mixed`` failed, a listed miss
+(What failed or was not checked). The figures of earlier RTL, release 1.0
+(4258fe7) among them, are in the git history of this file.
 
-.. table:: Line rate, 510 bearers, 50 ms window (4258fe7), SDRAM budget in parentheses
+The reference model of 0c4b476 expects DL Flush after a flush, remove or
+abort only on a bearer that had a finite timer, and that of eee7bbc expects
+it whatever the timer. Of the rate cases only ``latency_1500_restart``, its
+100 ms variant and ``host_races_line_rate`` may meet such a flush, so these
+three were run again with the testbench of eee7bbc. All three passed again
+with the same figures.
+
+.. table:: Line rate, 510 bearers, 50 ms window (0c4b476), SDRAM budget in parentheses
 
    =====  ========  ===================  ============  =============  ===========  ===========  =====
    Frame  N3 (k/s)  DU 1, 2, 3 (k/s)     N3 frames,    Accesses per   Accesses     Data (Gb/s)  Busy
                                          dropped       packet         (M/s)
    =====  ========  ===================  ============  =============  ===========  ===========  =====
-   64     1,488.0   495.9, 496.1, 496.0  76,281, 0     4.31 (5.62)    6.42 (8.37)  0.58 (0.86)  19.8%
+   64     1,488.0   495.9, 496.1, 496.0  76,281, 0     4.33 (5.62)    6.44 (8.37)  0.58 (0.86)  19.8%
    128    844.5     281.6, 281.4, 281.5  43,295, 0     3.80 (5.62)    3.21 (4.75)  0.91 (1.39)  25.4%
    256    452.9     150.8, 151.0, 151.1  23,216, 0     3.80 (5.62)    1.72 (2.55)  1.14 (1.72)  29.9%
    512    234.9     78.3, 78.3, 78.3     12,045, 0     5.21 (7.72)    1.22 (1.82)  1.26 (1.90)  32.6%
@@ -279,7 +288,7 @@ within two frames. The budget counts a slot read for every packet and
 resends for a tenth of them. These runs resend nothing, and a PDU sent on
 the bypass reads no slot, so every figure stays well under the budget.
 
-.. table:: Full size, 20 ms window (4258fe7)
+.. table:: Full size, 20 ms window (0c4b476)
 
    =====  ===============  ===================  ==============  ==========
    Frame  N3 (k/s, wire)   Three DUs (k/s)      Two DUs (k/s)   N3 frames,
@@ -298,46 +307,46 @@ displacement, the eighth shared TEID in the stash, the ninth refused), no N3
 frame was dropped, refused or unknown, and nothing was resent. Each DU took
 15,136 to 15,169 valid reports over three DUs and 22,717 to 22,742 over two,
 with none dropped at a MAC. The two-DU runs read more slots than the
-three-DU runs (0.859 against 0.656 slot reads per packet at 64 bytes, 4.104
-against 2.649 at 1,518 bytes), which fits fewer PDUs finding their port idle
+three-DU runs (0.864 against 0.660 slot reads per packet at 64 bytes, 4.105
+against 2.650 at 1,518 bytes), which fits fewer PDUs finding their port idle
 when two ports carry the load.
 
-.. table:: SDRAM and bearer_ctx over the 20 ms window (4258fe7), budget in parentheses
+.. table:: SDRAM and bearer_ctx over the 20 ms window (0c4b476), budget in parentheses
 
    ==================  =============  ===========  ===========  =====  ===========  ==============
    Load                Accesses per   Accesses     Data (Gb/s)  Busy   Clocks       bearer_ctx
                        packet         (M/s)                            (M/s, of     (M/s, of 11.9)
                                                                        125)
    ==================  =============  ===========  ===========  =====  ===========  ==============
-   64                  4.31 (5.62)    6.42 (8.37)  0.58 (0.86)  19.8%  50.7 (41%)   10.05 (84%)
-   128                 3.91 (5.62)    3.31 (4.75)  0.94 (1.39)  26.1%  47.4 (38%)   7.47 (63%)
+   64                  4.32 (5.62)    6.43 (8.37)  0.58 (0.86)  19.8%  50.7 (41%)   10.05 (84%)
+   128                 3.92 (5.62)    3.31 (4.75)  0.94 (1.39)  26.1%  47.4 (38%)   7.47 (63%)
    256                 4.02 (5.62)    1.82 (2.55)  1.17 (1.72)  30.9%  48.0 (38%)   5.91 (50%)
    512                 5.67 (7.72)    1.33 (1.82)  1.31 (1.90)  33.8%  49.9 (40%)   5.04 (42%)
    1,518               12.10 (16.12)  0.98 (1.31)  1.40 (2.03)  35.8%  51.1 (41%)   4.42 (37%)
-   IMIX                5.87           1.92         1.21         31.8%  49.5 (40%)   5.40 (45%)
-   64, two DUs         4.72 (5.62)    7.02 (8.37)  0.62 (0.86)  21.2%  53.7 (43%)   10.05 (84%)
-   128, two DUs        4.39 (5.62)    3.71 (4.75)  1.06 (1.39)  29.6%  52.4 (42%)   7.47 (63%)
+   IMIX                5.88           1.92         1.21         31.9%  49.6 (40%)   5.40 (45%)
+   64, two DUs         4.73 (5.62)    7.04 (8.37)  0.62 (0.86)  21.2%  53.8 (43%)   10.05 (84%)
+   128, two DUs        4.39 (5.62)    3.71 (4.75)  1.06 (1.39)  29.6%  52.3 (42%)   7.47 (63%)
    256, two DUs        4.48 (5.62)    2.03 (2.55)  1.35 (1.72)  35.4%  53.9 (43%)   5.91 (50%)
    512, two DUs        6.38 (7.72)    1.50 (1.82)  1.51 (1.90)  39.2%  56.8 (45%)   5.04 (42%)
    1,518, two DUs      13.79 (16.12)  1.12 (1.31)  1.63 (2.03)  41.7%  58.6 (47%)   4.42 (37%)
    IMIX, two DUs       6.53           2.14         1.41         37.0%  56.4 (45%)   5.40 (45%)
-   64, loss            4.91 (5.62)    7.30 (8.37)  0.79 (0.86)  25.6%  60.9 (49%)   10.39 (87%)
+   64, loss            4.93 (5.62)    7.34 (8.37)  0.79 (0.86)  25.7%  61.2 (49%)   10.39 (87%)
    1,518, loss         13.20 (16.12)  1.07 (1.31)  1.53 (2.03)  39.2%  55.5 (44%)   4.44 (37%)
    ==================  =============  ===========  ===========  =====  ===========  ==============
 
 The budget has no IMIX line. Of the bearer_ctx operations, reports and their
 credit steps take 4.10 M a second in every run, and reserve with commit and
 new-data dequeues each take twice the packet rate (2.98 M at 64 bytes). The
-loss runs add resends of 0.193 M and range ends of 0.145 M a second at
+loss runs add resends of 0.198 M and range ends of 0.146 M a second at
 64 bytes, and 0.008 M and 0.007 M at 1,518 bytes.
 
-.. table:: Loss under load, 20 ms window (4258fe7)
+.. table:: Loss under load, 20 ms window (0c4b476)
 
    =====  ===============  ======  ========  =============  =============  ======
    Frame  DU frames lost   Bursts  Resends   Stall resends  N3 frames,     Result
           (of N3 frames)           (window)  (DU 1, 2, 3)   dropped
    =====  ===============  ======  ========  =============  =============  ======
-   64     3,527 (10.8%)    443     3,856     423, 412, 396  32,763, 0      pass
+   64     3,531 (10.8%)    443     3,952     469, 419, 413  32,763, 0      pass
    1,518  188 (10.5%)      29      158       62, 73, 53     1,790, 0       pass
    =====  ===============  ======  ========  =============  =============  ======
 
@@ -348,31 +357,33 @@ loss runs add resends of 0.193 M and range ends of 0.145 M a second at
           packet         packet           (M/s, of     (M/s, of 83.3)
           (budget)       (available)      125)
    =====  =============  ===============  ===========  ==============
-   64     4.91 (5.62)    40.9 (82.3)      60.9 (49%)   12.4 (15%)
-   1,518  13.20 (16.12)  683.0 (1,506)    55.5 (44%)   17.5 (21%)
+   64     4.93 (5.62)    41.1 (82.3)      61.2 (49%)   12.5 (15%)
+   1,518  13.20 (16.12)  683.3 (1,506)    55.5 (44%)   17.5 (21%)
    =====  =============  ===============  ===========  ==============
 
 N3 held line rate (99.99% and 99.97% of the wire), and with resends the DU
-ports carried 565.3, 560.1 and 555.3 k frames a second at 64 bytes and
-29.9, 29.6 and 29.8 k at 1,518 bytes. Each DU took 17,864 to 18,187 valid
+ports carried 567.9, 561.5 and 556.1 k frames a second at 64 bytes and
+29.9, 29.6 and 29.8 k at 1,518 bytes. Each DU took 17,864 to 17,982 valid
 reports, none was dropped at a MAC, no reserve was refused, and every SDU was
-delivered. The resends in the window came to 13.0% of its N3 packets at
-64 bytes (3,856 of 29,760) and 9.7% at 1,518 bytes (158 of 1,624). Every
+delivered. The resends in the window came to 13.3% of its N3 packets at
+64 bytes (3,952 of 29,760) and 9.7% at 1,518 bytes (158 of 1,624). Every
 slice and the window stayed within the capacity, which these two cases
 check. At 1,518 bytes the run-history writes (1.098 per packet) still carry
-the first-frame records that ``sdram_budget.rst`` explains.
+the first-frame records that ``sdram_budget.rst`` explains. The stall
+resends at 64 bytes rose from 423, 412 and 396 on 4258fe7 to 469, 419 and
+413, and the log does not show why.
 
-``host_races_line_rate`` passed. It ran 418 rounds in 15.0 ms at 64-byte
-line rate (100.00% of the wire): 2,926 inserts, 418 of them with 32
-displacements, 418 refusals, 2,508 deletes, 1,672 key writes and 104 key
-changes, 508 k commands a second. Every command gave its expected result,
-none of the 25,347 N3 frames was dropped or unknown, and each DU took 11,736
-to 11,751 valid reports with none dropped. The ports carried 501.3, 501.2 and
-485.6 k frames a second, together the N3 rate. SDRAM took 4.22 accesses per
-packet (5.62), 6.27 M a second (8.37) and 50.3 M clocks a second, and
+``host_races_line_rate`` passed. It ran 417 rounds in 15.0 ms at 64-byte
+line rate (99.99% of the wire): 2,919 inserts, 417 of them with 32
+displacements, 417 refusals, 2,502 deletes, 1,668 key writes and 104 key
+changes, 507 k commands a second. Every command gave its expected result,
+none of the 25,332 N3 frames was dropped or unknown, and each DU took 11,729
+to 11,743 valid reports with none dropped. The ports carried 501.4, 501.0 and
+485.5 k frames a second, together the N3 rate. SDRAM took 4.22 accesses per
+packet (5.62), 6.28 M a second (8.37) and 50.3 M clocks a second, and
 bearer_ctx 10.05 M operations a second (84%).
 
-.. table:: One bearer at 1,518 bytes (4258fe7)
+.. table:: One bearer at 1,518 bytes (0c4b476)
 
    ============================  ======  ========  ========  =========  ======
    Case                          Window  N3 (k/s)  DU (k/s)  Port busy  Result
@@ -387,15 +398,16 @@ bearer_ctx 10.05 M operations a second (84%).
 No N3 frame was dropped. The full-size one-bearer cases took 14.14 to 14.16
 SDRAM accesses per packet (16.12) and 67.3 to 67.4 M clocks a second, more
 than ``line_rate_1518`` because the port is never idle and no PDU goes on the
-bypass. In the window-cap run the bearer came to exactly 2,048 PDUs past the
-last reported h, and 823 of its 3,839 new frames went within 8 of that.
+bypass. In the window-cap run the bearer came to 2,048 PDUs past the last
+reported h at most, and 823 of its 3,839 new frames went within 8 of the
+cap.
 
-.. table:: Latency of a 1,500-byte packet (4258fe7)
+.. table:: Latency of a 1,500-byte packet (0c4b476)
 
    =====================================  ======  ========  =========  ========
    Case and probes                        Probes  Min (µs)  Mean (µs)  Max (µs)
    =====================================  ======  ========  =========  ========
-   unloaded                               200     6.45      6.54       6.69
+   unloaded                               200     6.46      6.55       6.63
    worst, all                             651     6.45      6.57       6.73
    worst, DU 2 and 3 idle                 407     6.45      6.57       6.69
    worst, DU 2 and 3 backlogged and busy  244     6.45      6.57       6.73
@@ -406,64 +418,63 @@ and then sent 80.8 k frames a second, with SDRAM busy 73.5% of the cycles.
 No probe found DU 1 busy. The backlog on the other ports makes no
 difference to the probes.
 
-``latency_1500_adversarial`` passed with 600 probes, none over 20 µs and
+``latency_1500_adversarial`` passed with 600 probes, none over 7.4 µs and
 none finding DU 1 busy. Over its window N3 was on the wire 99.97% of the time
 with 5,054 REFRESH commands. DU 2 and DU 3 each sent 73.6 k new frames a
 second, with 257 and 240 resends over 2,328 grants, lost 245 and 226 frames,
 owed 212 to 777 PDUs at every grant, and broke no frame. The grants were
 timed from a last byte at most 11 ns from the real one.
 
-.. table:: Latency under the adversarial load (4258fe7)
+.. table:: Latency under the adversarial load (0c4b476)
 
    =================================  ======  ========  =========  ========
    Probes                             Probes  Min (µs)  Mean (µs)  Max (µs)
    =================================  ======  ========  =========  ========
    all                                600     6.45      6.57       6.75
-   mixed-size phase                   300     6.45      6.57       6.75
-   1,518-byte phase                   300     6.45      6.57       6.73
-   DU 2 and 3 both started a frame    158     6.45      6.57       6.75
-   a resend went out meanwhile        103     6.45      6.57       6.68
-   DU 2 grant at −12 µs               50      6.45      6.57       6.68
-   DU 2 grant at −10 µs               50      6.46      6.57       6.70
-   DU 2 grant at −8 µs                50      6.46      6.55       6.68
-   DU 2 grant at −6 µs                50      6.45      6.57       6.75
-   DU 2 grant at −4 µs                50      6.45      6.56       6.70
-   DU 2 grant at −2 µs                50      6.46      6.57       6.73
-   DU 2 grant at 0 µs                 50      6.45      6.57       6.68
-   DU 2 grant at +2 µs                50      6.45      6.57       6.68
-   DU 2 grant at +4 µs                50      6.45      6.56       6.68
-   DU 2 grant at +6 µs                50      6.45      6.57       6.68
-   DU 2 grant at +8 µs                50      6.46      6.58       6.69
-   DU 2 grant at +10 µs               50      6.47      6.59       6.68
-   DU 3 grant 0 µs after DU 2         204     6.45      6.57       6.70
-   DU 3 grant 1.5 µs after DU 2       204     6.45      6.57       6.75
-   DU 3 grant 3 µs after DU 2         192     6.45      6.57       6.73
-   1 bearer granted per DU            216     6.45      6.57       6.73
-   2 bearers granted per DU           204     6.45      6.57       6.70
-   3 bearers granted per DU           180     6.45      6.57       6.75
-   REFRESH 0 to 0.96 µs before        81      6.45      6.58       6.75
-   REFRESH 0.96 to 1.92 µs before     71      6.45      6.56       6.68
-   REFRESH 1.92 to 2.88 µs before     76      6.45      6.57       6.73
-   REFRESH 2.88 to 3.84 µs before     71      6.45      6.57       6.68
-   REFRESH 3.84 to 4.80 µs before     87      6.45      6.57       6.69
-   REFRESH 4.80 to 5.76 µs before     72      6.45      6.57       6.71
-   REFRESH 5.76 to 6.72 µs before     72      6.45      6.56       6.68
-   REFRESH 6.72 to 7.68 µs before     70      6.45      6.58       6.70
+   mixed-size phase                   300     6.45      6.58       6.71
+   1,518-byte phase                   300     6.45      6.57       6.75
+   DU 2 and 3 both started a frame    159     6.45      6.58       6.71
+   a resend went out meanwhile        101     6.45      6.58       6.70
+   DU 2 grant at −12 µs               50      6.46      6.58       6.69
+   DU 2 grant at −10 µs               50      6.47      6.57       6.69
+   DU 2 grant at −8 µs                50      6.46      6.57       6.71
+   DU 2 grant at −6 µs                50      6.46      6.56       6.69
+   DU 2 grant at −4 µs                50      6.45      6.56       6.72
+   DU 2 grant at −2 µs                50      6.47      6.59       6.75
+   DU 2 grant at 0 µs                 50      6.45      6.57       6.69
+   DU 2 grant at +2 µs                50      6.46      6.58       6.69
+   DU 2 grant at +4 µs                50      6.45      6.56       6.69
+   DU 2 grant at +6 µs                50      6.45      6.57       6.69
+   DU 2 grant at +8 µs                50      6.45      6.57       6.69
+   DU 2 grant at +10 µs               50      6.45      6.60       6.68
+   DU 3 grant 0 µs after DU 2         204     6.45      6.58       6.72
+   DU 3 grant 1.5 µs after DU 2       204     6.45      6.57       6.70
+   DU 3 grant 3 µs after DU 2         192     6.45      6.57       6.75
+   1 bearer granted per DU            216     6.45      6.57       6.75
+   2 bearers granted per DU           204     6.45      6.57       6.72
+   3 bearers granted per DU           180     6.45      6.58       6.70
+   REFRESH 0 to 0.96 µs before        81      6.45      6.58       6.70
+   REFRESH 0.96 to 1.92 µs before     72      6.45      6.57       6.69
+   REFRESH 1.92 to 2.88 µs before     76      6.45      6.56       6.75
+   REFRESH 2.88 to 3.84 µs before     71      6.46      6.58       6.71
+   REFRESH 3.84 to 4.80 µs before     86      6.45      6.57       6.71
+   REFRESH 4.80 to 5.76 µs before     73      6.45      6.57       6.69
+   REFRESH 5.76 to 6.72 µs before     72      6.45      6.58       6.69
+   REFRESH 6.72 to 7.68 µs before     69      6.45      6.59       6.72
    =================================  ======  ========  =========  ========
 
 No grant offset, stagger, grant size or refresh phase moves the probes by
 more than 0.07 µs, as the specification expects with no SDRAM grant on the
 probe's path (``specification.rst``, section Latency).
 
-``latency_1500_restart`` passed with 600 probes, none over 20 µs, none over
-9.7 µs and none finding DU 1 busy. Every probe saw both DU 2 and DU 3
-restart inside its window, and all 1,200 grants found their port idle. Over
-its window N3 was on the wire 100.00% of the time with 6,288 REFRESH
-commands. DU 2 and DU 3 each sent 91.6 k new frames a second, with 304 and
-273 resends, lost 304 and 273 frames, and sent no broken frame and none with
-TX_ER.
+``latency_1500_restart`` passed with 600 probes, none over 7.4 µs and none
+finding DU 1 busy. Every probe saw both DU 2 and DU 3 restart inside its
+window, and all 1,200 grants found their port idle. Over its window N3 was
+on the wire 100.01% of the time with 6,252 REFRESH commands. DU 2 and DU 3
+each sent 91.6 k new frames a second, with 302 and 271 resends, lost 302 and
+271 frames, and sent no broken frame and none with TX_ER.
 
-.. table:: Latency with both other ports restarting in every window (4258fe7)
+.. table:: Latency with both other ports restarting in every window (0c4b476)
 
    ==================================  ======  ========  =========  ========
    Probes or interval                  Probes  Min (µs)  Mean (µs)  Max (µs)
@@ -471,93 +482,154 @@ TX_ER.
    all                                 600     6.45      6.57       6.69
    grants of one PDU                   300     6.45      6.57       6.69
    grants of 1,000 bytes               300     6.45      6.57       6.69
-   a resend went out meanwhile         43      6.46      6.57       6.68
-   DU 2 report at −0.5 µs              75      6.45      6.57       6.69
-   DU 2 report at 0 µs                 75      6.46      6.58       6.68
-   DU 2 report at +0.5 µs              75      6.45      6.56       6.68
-   DU 2 report at +1.0 µs              75      6.45      6.57       6.69
-   DU 2 report at +1.5 µs              75      6.45      6.57       6.68
+   a resend went out meanwhile         40      6.46      6.54       6.67
+   DU 2 report at −0.5 µs              75      6.45      6.55       6.69
+   DU 2 report at 0 µs                 75      6.45      6.57       6.69
+   DU 2 report at +0.5 µs              75      6.46      6.57       6.69
+   DU 2 report at +1.0 µs              75      6.46      6.56       6.69
+   DU 2 report at +1.5 µs              75      6.47      6.59       6.69
    DU 2 report at +2.0 µs              75      6.45      6.57       6.69
-   DU 2 report at +2.5 µs              75      6.45      6.56       6.69
-   DU 2 report at +3.0 µs              75      6.45      6.56       6.68
+   DU 2 report at +2.5 µs              75      6.45      6.58       6.69
+   DU 2 report at +3.0 µs              75      6.46      6.57       6.69
    DU 3 report 0 µs after DU 2         200     6.45      6.57       6.69
    DU 3 report 0.4 µs after DU 2       200     6.45      6.57       6.69
    DU 3 report 0.8 µs after DU 2       200     6.45      6.57       6.69
-   REFRESH 0 to 0.96 µs before         68      6.45      6.57       6.68
-   REFRESH 0.96 to 1.92 µs before      76      6.45      6.57       6.69
-   REFRESH 1.92 to 2.88 µs before      63      6.45      6.57       6.67
-   REFRESH 2.88 to 3.84 µs before      70      6.45      6.57       6.68
-   REFRESH 3.84 to 4.80 µs before      90      6.45      6.57       6.69
-   REFRESH 4.80 to 5.76 µs before      79      6.45      6.57       6.69
-   REFRESH 5.76 to 6.72 µs before      65      6.46      6.57       6.68
-   REFRESH 6.72 to 7.68 µs before      89      6.45      6.56       6.68
-   DU 2 report to its first slot read  600     2.11      3.54       6.35
-   DU 3 report to its first slot read  600     2.13      4.62       8.31
-   DU 2 first slot read after last in  600     2.10      4.78       9.33
-   DU 3 first slot read after last in  600     2.14      6.27       11.11
+   REFRESH 0 to 0.96 µs before         61      6.46      6.57       6.69
+   REFRESH 0.96 to 1.92 µs before      61      6.46      6.57       6.69
+   REFRESH 1.92 to 2.88 µs before      71      6.46      6.57       6.68
+   REFRESH 2.88 to 3.84 µs before      72      6.45      6.56       6.68
+   REFRESH 3.84 to 4.80 µs before      88      6.46      6.57       6.69
+   REFRESH 4.80 to 5.76 µs before      78      6.46      6.57       6.69
+   REFRESH 5.76 to 6.72 µs before      85      6.45      6.57       6.69
+   REFRESH 6.72 to 7.68 µs before      84      6.46      6.58       6.69
+   DU 2 report to its first slot read  600     2.12      3.59       6.34
+   DU 3 report to its first slot read  600     2.15      4.62       10.17
+   DU 2 first slot read after last in  600     2.11      4.83       9.33
+   DU 3 first slot read after last in  600     2.16      6.26       11.16
    ==================================  ======  ========  =========  ========
 
-.. table:: Report header waits at bearer_ctx, 10 ms window (4258fe7)
+Against 4258fe7 the longest wait from DU 3's report to its first slot read
+grew from 8.31 to 10.17 µs, a refresh phase gained or lost up to 20 probes
+and 40 probes saw a resend instead of 43, which the log does not explain. No
+probe latency moved by more than 0.03 µs.
+
+.. table:: Report header waits at bearer_ctx, 10 ms window (0c4b476)
 
    ====  =======  ===============  =========================  ===============
    DU    Headers  Mean wait        Longest wait               Over 133 cycles
                   (cycles)         (cycles, µs)
    ====  =======  ===============  =========================  ===============
-   1     6,853    68.6             104, 1.25                  0
-   2     6,854    68.3             188, 2.26                  3
-   3     6,852    69.0             118, 1.42                  0
+   1     6,851    68.9             111, 1.33                  0
+   2     6,852    68.2             139, 1.67                  1
+   3     6,850    69.5             109, 1.31                  0
    ====  =======  ===============  =========================  ===============
 
 ``report_bursts_line_rate_64`` passed, with 143 bursts of 48 reports per DU
-in the window and every header within the 825 cycles it checks. Three
-headers of DU 2 waited over 133 cycles. N3 ran at 1,488.0 k frames a second
-(99.99% of the wire), the ports carried 496.5, 497.0 and 494.6 k, and each
-DU took 8,362 or 8,363 valid reports with none dropped, malformed or out of
-range. SDRAM took 4.34 accesses per packet (5.62) and 50.9 M clocks a
+in the window and every header within the 825 cycles it checks. One header
+of DU 2 waited over 133 cycles, where three did on 4258fe7, and the longest
+waits moved from 104, 188 and 118 cycles to 111, 139 and 109, which the log
+does not explain. N3 ran at 1,488.0 k frames a
+second (99.99% of the wire), the ports carried 496.4, 497.1 and 494.6 k, and
+each DU took 8,362 or 8,363 valid reports with none dropped, malformed or out
+of range. SDRAM took 4.35 accesses per packet (5.62) and 51.0 M clocks a
 second, and bearer_ctx 10.07 M operations a second (85%).
 
-A wall-clock second gave 132 to 197 µs of card time, and the 30 cases took
-8,327 s, 31 minutes from the first start to the last end. The full-size
-install takes 112 to 152 s of each run.
+A wall-clock second gave 198 to 377 µs of card time, and the 48 cases took
+6,917 s, 33 minutes from the first start to the last end. The full-size
+install takes 66 to 73 s of each run. The runs of 4258fe7 went slower (132
+to 197 µs a second, installs of 112 to 152 s), and the logs do not show
+why.
 
 Latency bound
 ~~~~~~~~~~~~~
 
-The four latency cases were run again, seed 1, once the 7.4 µs bound of
-the specification's section Latency had been added to their checks. All
-four passed with the figures of the release runs above.
+Every latency case of this run fails a probe over the 7.4 µs bound of the
+specification's section Latency as well as over the required 20 µs. No
+probe exceeded either.
 
-.. table:: Latency cases with the bound check
+.. table:: Latency cases with the bound check (0c4b476)
 
    ============================  ======  ========  ========  ===========
    Case                          Probes  Max (µs)  Over the  Wall (s)
                                                    bound
    ============================  ======  ========  ========  ===========
-   ``latency_1500_unloaded``     200     6.69      0         59
-   ``latency_1500_worst``        651     6.73      0         200
-   ``latency_1500_adversarial``  600     6.75      0         250
-   ``latency_1500_restart``      600     6.69      0         391
+   ``latency_1500_unloaded``     200     6.63      0         29
+   ``latency_1500_worst``        651     6.73      0         92
+   ``latency_1500_adversarial``  600     6.75      0         127
+   ``latency_1500_restart``      600     6.69      0         175
    ============================  ======  ========  ========  ===========
 
 The bypass cases count their PDUs against the same bound and fail a
-1,456-byte one over it. ``bypass_idle_port_resend``,
-``bypass_two_bearers_back_to_back`` and ``bypass_busy_port_in_order``
-passed with at most 6.59, 6.68 and 6.62 µs.
+1,456-byte one over it. They are not rate cases, and on 75e557b
+``bypass_idle_port_resend``, ``bypass_two_bearers_back_to_back`` and
+``bypass_busy_port_in_order`` passed with at most 6.59, 6.68 and 6.62 µs.
+
+Discard timer runs
+~~~~~~~~~~~~~~~~~~
+
+The 17 cases at a 100 ms timer passed. Each printed exactly the figures of
+its case above, whose timers are at infinity, slice by slice and with the
+same SDRAM and bearer_ctx loads, and counters 79 to 90 added up to 0 after
+the drain. The
+cases compare against the figures of release 1.0 (4258fe7) typed into them,
+and the table gives the figure of each that came closest to its slack. No
+other size of the two rate groups came closer.
+
+.. table:: 100 ms discard timer against release 1.0 (0c4b476)
+
+   =======================================  ============================  ========  ======
+   Cases                                    Closest figure, this run      Slack     Result
+                                            against release 1.0
+   =======================================  ============================  ========  ======
+   ``full_rate_<size>_timer100``            DU 2 at 256 bytes, 151.05     0.15 k/s  pass
+                                            against 151.1 k/s
+   ``two_du_rate_<size>_timer100``          DU 2 at 128 bytes, 421.75     0.15 k/s  pass
+                                            against 421.8 k/s
+   ``one_bearer_95_timer100``               N3, 81.26 against 81.3 k/s    0.09 k/s  pass
+   ``latency_1500_unloaded_timer100``       min, 6.461 against 6.45 µs    0.089 µs  pass
+   ``latency_1500_worst_timer100``          backlogged mean, 6.572        0.089 µs  pass
+                                            against 6.57 µs
+   ``latency_1500_adversarial_timer100``    1,518-byte phase max, 6.750   0.089 µs  pass
+                                            against 6.73 µs
+   ``latency_1500_restart_timer100``        one-PDU grants mean, 6.573    0.089 µs  pass
+                                            against 6.57 µs
+   =======================================  ============================  ========  ======
+
+``discard_product_mixed`` failed on DU 3's frame counters after the drain
+(What failed or was not checked).
 
 What failed or was not checked
 ------------------------------
 
+* ``discard_product_mixed`` failed, a listed miss in
+  ``tests/known_misses.txt`` that has not been analysed. After the drain
+  DU 3 had counted 1,442 DL USER DATA frames (CNT45) against the model's
+  1,383, and its MAC 1,355 frames sent (CNT15) against 1,356, the same
+  counts as listed there. The case reported no other failure. The figure
+  lines of its log::
+
+      figures   N3 1488.0 k frames/s, 99.99% of the wire; DU 1 497.5 k/s (36.1%), DU 2 496.8 k/s (36.1%), DU 3 0.0 k/s (0.0%)
+      SDRAM     4.27 accesses per packet (budget 5.62), 6.36 M accesses/s (budget 8.37), 0.77 Gb/s (budget 0.86)
+      capacity  55.6 M clocks/s of 125.0 M (44.5%), 37.4 clocks per packet; read words 12.6 M/s of 83.3 M
+      bearer_ctx 9.06 M operations/s of 11.9 M (76%): reserve and commit 2.98 M, dequeue 1.99 M new and 0.000 M resend, report and credit 4.10 M, range ends 0.000 M
+      DU 3      9909 SDUs in and 9839 expired unsent in the window; at most 10623 held, quota 14000
+      drops     N3 sent 83372, accepted 83372, committed 83372, MAC drops 0, parser FIFO drops 0, reserve refused 0, unknown TEID 0, no bearer 0
+    FAIL discard_product_mixed (76695.2 us simulated, 387.9 s)
+        76599.360 us: model: read 0x10f CNT15: register 0x10f read 0x0000054b, counter expected 1356
+        76619.460 us: model: read 0x12d CNT45: register 0x12d read 0x000005a2, counter expected 1383
+
 * Only seed 1 was run, once per case, and no coverage run is part of these
   results.
-* The release runs above checked the required 20 µs only, and
-  ``latency_1500_restart`` counted probes over an earlier bound of 9.7 µs.
-  The 7.4 µs bound was added to every latency case after them (Latency
-  bound, above).
-* Three report headers of DU 2 waited over the 133 cycles of the
-  specification's section Report intake, the longest 188 cycles. A report
-  whose bearer has a bypassed PDU not yet committed may wait for the commit,
-  and the case allows for it with 825 cycles. The pins do not show whether
-  these three waited on a commit, so that was not established.
+* Every case ran with the reference model of 0c4b476, which checks no DL
+  Flush on a flushed bearer that never had a finite timer. Only the three
+  cases that may flush such a bearer were run again with that of eee7bbc,
+  and the logs of those three lack the source line that ``make rates``
+  writes.
+* One report header of DU 2 waited 139 cycles, over the 133 cycles of the
+  specification's section Report intake. A report whose bearer has a
+  bypassed PDU not yet committed may wait for the commit, and the case
+  allows for it with 825 cycles. The pins do not show whether this header
+  waited on a commit, so that was not established.
 * Only the two loss cases check their SDRAM load, against the capacity in
   clocks and read words. No case checks the access and bit budget, though
   every run stayed under it. The clocks are the budget's charges per access
@@ -582,6 +654,8 @@ What failed or was not checked
 * In ``one_bearer_95_window_cap`` the bearer reached its cap, yet the port
   stayed at 99.93%, where a lag of about 2,070 PDUs should cost about 1%.
   We did not find out why.
+* ``latency_1500_restart`` gives N3 on the wire 100.01% of the time, more
+  than the wire can carry, and this was not looked into.
 
 These checks were seen to fail on earlier trees, in builds with a bad input
 that are not kept, or on earlier RTL:
