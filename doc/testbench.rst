@@ -667,6 +667,24 @@ bytes.
      - "CNT19 up by 0 for the four over-long T-PDUs, expected 4", "PDU
        matches no packet that could hold COUNT 1" (model)
 
+Three cases of the full set then failed on faults of their own or of the
+model, and the RTL was left as it is:
+
+* ``flush_long_queue_keeps_count`` sent its three packets 300 µs after the
+  flush, while the walk of 4,096 entries still refused them (CNT24 3). It now
+  reads the bearer until its positions are level, which took 387 µs, and
+  fails if they are not level within 10 ms (seen with a limit of 100 µs).
+* The PDU trace of ``cases_bypass.cpp`` took every PDU from byte 62, so in
+  ``sdram_abort_alone_traffic`` a DL Flush frame after an abort gave bearer
+  2 the COUNT 4,294,770,688. It now takes the PDU from behind the DL discard
+  SN and passes over frames without a PDU.
+* In ``bypass_sdram_abort_mid_cipher`` the model refused a frame without a
+  PDU that skipped the NR-U SNs of results the abort dropped. It also
+  refused the DL Flush SN, which names the last of those results, because a
+  cut frame dequeued before the abort and checked after it had lowered the
+  highest COUNT that SN could name. And it counted the DU's next h, which
+  that DL Flush had moved, as out of range.
+
 Full set only
 ~~~~~~~~~~~~~
 
@@ -711,8 +729,10 @@ Full set only
      - delivered plus ring-full refusals of B equal 32
    * - ``flush_long_queue_keeps_count``
      - 12-bit bearer, 4,096-entry ring, COUNT 0 to 99 delivered, 4,096
-       packets queued without credit, flushed
-     - no ring-full refusal, the next packet carries PDCP SN 100
+       packets queued without credit, flushed and read until its positions
+       are level; then three more
+     - no ring-full refusal, the walk over within 10 ms, the next packet
+       carries PDCP SN 100
    * - ``loss_ranges_two_dus_together``
      - one bearer on DU 2 and one on DU 3 each lose NR-U SN 2; both DUs send
        the report naming it in the same microsecond

@@ -662,6 +662,11 @@ void Card::State::report(Time t, int du, const Bytes& frame, bool certain)
         const Segment& open = b.segments.back();
         if (open.skipped)
             in_range |= h <= open.base_high - 1;
+
+        // Frames that an abort or a transmitter reset dropped after their
+        // dequeue can put the card's next new past the model's as well, and
+        // the DL Flush after an abort names the last of them.
+        in_range |= h <= b.next_new - 1 + b.vanish_slack;
     }
     if (has && !in_range && !p.post_flush) {
         counters.add(kReportRange + du - 1, t, late, certain);
@@ -812,15 +817,9 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
 
     // NR-U SN, the bearer's next unless frames were lost in a transmitter reset
     uint32_t nru = parsed.nru_sn;
-    int64_t expected = b.nru_next & (kNruModulo - 1);
-    int64_t vanished = 0;
-    if (nru != expected) {
-        int64_t gap = modulo(int64_t(nru) - expected, kNruModulo);
-        if (b.gap_allowed && t > b.gap_after && gap < kNruModulo / 2)
-            vanished = gap;
-        else
-            return fail(who + text("NR-U SN %lld, expected %lld", nru, expected));
-    }
+    int64_t vanished = vanished_before(b, nru, t);
+    if (vanished < 0)
+        return fail(who + text("NR-U SN %lld, expected %lld", nru, b.nru_next & (kNruModulo - 1)));
 
     // COUNT from the PDCP SN. With a discard timer new data may skip far
     // past next new, but every COUNT sent lies within half the SN space of
@@ -969,21 +968,7 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
     }
 
     // UPDATE
-    if (vanished) {
-        for (int64_t i = 0; i < vanished; ++i) {
-            counters.add(kDuFrames + du - 1, b.gap_after - timing.egress, b.gap_after + timing.command, false);
-            counters.add(kDuRetx + du - 1, b.gap_after - timing.egress, b.gap_after + timing.command, false);
-        }
-        b.holes.push_back({b.nru_next, b.nru_next + vanished - 1});
-        b.nru_next += vanished;
-        b.vanish_slack += vanished;
-        b.record_next = true;
-    }
-    // Whole frames dequeued before the abort can still leave from the TX
-    // FIFO, and a frame cut short by the abort is one of them, so the gap
-    // stays allowed until a whole frame shows it or the egress time is over.
-    if ((vanished || t > b.gap_after + timing.egress + timing.command) && !cut)
-        b.gap_allowed = false;
+    take_vanished(b, du, vanished, t, cut);
     if (count != b.last_sent + 1 || b.record_next) {
         b.history.push_back({b.nru_next, count});
         if (b.history.size() > size_t(kHistoryRecords))
@@ -1009,7 +994,13 @@ Verdict Card::State::check_frame(Time t, int du, const Bytes& frame, bool cut)
                 mark.early = std::max(mark.early, b.sent_marks.back().early),
                 mark.late = std::max(mark.late, b.sent_marks.back().late);
             b.sent_marks.push_back(mark);
-            b.flush_guess_high = std::min(b.flush_guess_high, c - 1);
+
+            // A frame dequeued before the flush shows the flush's COUNT at or
+            // above its own, a frame of the new segment shows it below.
+            if (from_closed && b.flush_guess_low != kNone)
+                b.flush_guess_low = std::max(b.flush_guess_low, c);
+            else
+                b.flush_guess_high = std::min(b.flush_guess_high, c - 1);
             if (b.flush_guess_high < b.flush_guess_low)
                 b.flush_guess_low = b.flush_guess_high = kNone;
         };
@@ -1196,6 +1187,38 @@ Verdict Card::State::check_flush(const Bearer& b, Time t, Time dequeue_early, co
                               fields.flush_sn, surely == kNone ? -1 : surely, h_min)};
 }
 
+// Results dropped at the egress by an abort or a transmitter reset took
+// NR-U SNs with no frame, so the next frame of the bearer, with or without a
+// PDU, may skip them. Returns how many it skips, or -1 for a gap that no such
+// drop explains.
+int64_t Card::State::vanished_before(const Bearer& b, uint32_t nru, Time t) const
+{
+    int64_t expected = b.nru_next & (kNruModulo - 1);
+    if (nru == expected)
+        return 0;
+    int64_t gap = modulo(int64_t(nru) - expected, kNruModulo);
+    return b.gap_allowed && t > b.gap_after && gap < kNruModulo / 2 ? gap : -1;
+}
+
+void Card::State::take_vanished(Bearer& b, int du, int64_t vanished, Time t, bool cut)
+{
+    if (vanished) {
+        for (int64_t i = 0; i < vanished; ++i) {
+            counters.add(kDuFrames + du - 1, b.gap_after - timing.egress, b.gap_after + timing.command, false);
+            counters.add(kDuRetx + du - 1, b.gap_after - timing.egress, b.gap_after + timing.command, false);
+        }
+        b.holes.push_back({b.nru_next, b.nru_next + vanished - 1});
+        b.nru_next += vanished;
+        b.vanish_slack += vanished;
+        b.record_next = true;
+    }
+    // Whole frames dequeued before the abort can still leave from the TX
+    // FIFO, and a frame cut short by the abort is one of them, so the gap
+    // stays allowed until a whole frame shows it or the egress time is over.
+    if ((vanished || t > b.gap_after + timing.egress + timing.command) && !cut)
+        b.gap_allowed = false;
+}
+
 // A DL USER DATA frame without a PDU carries a pending DL Flush. It takes
 // an NR-U SN and needs no credit, and a loss of it names no COUNT.
 Verdict Card::State::check_empty_frame(Time t, int du, int index, const DlUserDataFrame& parsed, const Bytes& frame)
@@ -1216,9 +1239,9 @@ Verdict Card::State::check_empty_frame(Time t, int du, int index, const DlUserDa
         return fail("User data existence flag on a frame without a PDU is not as specified");
 
     uint32_t nru = parsed.nru_sn;
-    int64_t expected = b.nru_next & (kNruModulo - 1);
-    if (nru != expected)
-        return fail(text("NR-U SN %lld on a frame without a PDU, expected %lld", nru, expected));
+    int64_t vanished = vanished_before(b, nru, t);
+    if (vanished < 0)
+        return fail(text("NR-U SN %lld on a frame without a PDU, expected %lld", nru, b.nru_next & (kNruModulo - 1)));
     Bytes expect = build_du_frame(du_header(du, parsed.teid), parsed.fields, nru, {});
     if (expect != frame)
         return fail("frame without a PDU differs from its expected bytes");
@@ -1228,6 +1251,8 @@ Verdict Card::State::check_empty_frame(Time t, int du, int index, const DlUserDa
     Verdict flush = check_flush(b, t, dequeued, parsed.fields, who);
     if (!flush)
         return flush;
+
+    take_vanished(b, du, vanished, t, false);
 
     // The run history takes the frame as one of the COUNT it names, which
     // lies below window low, so a loss of it maps to nothing that is resent.

@@ -587,6 +587,8 @@ struct Card::State {
     Verdict check_flush(const Bearer& bearer, Time t, Time dequeued, const DlUserData& fields, const std::string& who);
     Time earliest_dequeue(const DuState& du, Time t) const;
     Verdict check_empty_frame(Time t, int du, int index, const DlUserDataFrame& parsed, const Bytes& frame);
+    int64_t vanished_before(const Bearer& bearer, uint32_t nru, Time t) const;
+    void take_vanished(Bearer& bearer, int du, int64_t vanished, Time t, bool cut);
     bool may_be_discarded(const Bearer& bearer, int64_t count, Time t) const;
     int64_t discard_reach(const Bearer& bearer, Time t) const;
     int64_t flush_count_of(const Bearer& bearer, uint32_t sn) const;

@@ -42,11 +42,12 @@ std::string at(uint64_t ps)
 // SDUs queued through the trace are numbered per bearer in the order they
 // go out on the N3 PHY, and the PHY gives each one's last byte in. Every DU
 // frame is kept with its first preamble byte and its end on TXD, its COUNT
-// taken from the PDCP SN as the latest COUNT the bearer can have used.
+// taken from the PDCP SN as the latest COUNT the bearer can have used. A
+// frame without a PDU carries DL Flush alone and has no COUNT.
 struct Seen {
   int du = 0, bearer = -1;
   uint32_t count = 0, nru_sn = 0;
-  bool retx = false, cut = false;
+  bool retx = false, cut = false, has_pdu = true;
   uint64_t start = 0, end = 0;
   Bytes pdu;
 };
@@ -107,20 +108,20 @@ class Trace {
   const Seen* first(int bearer, uint32_t count) const
   {
     for (const Seen& s : frames_)
-      if (s.bearer == bearer && s.count == count && !s.retx && !s.cut) return &s;
+      if (s.bearer == bearer && s.has_pdu && s.count == count && !s.retx && !s.cut) return &s;
     return nullptr;
   }
   const Seen* resend(int bearer, uint32_t count, uint64_t after = 0) const
   {
     for (const Seen& s : frames_)
-      if (s.bearer == bearer && s.count == count && s.retx && !s.cut && s.end > after) return &s;
+      if (s.bearer == bearer && s.has_pdu && s.count == count && s.retx && !s.cut && s.end > after) return &s;
     return nullptr;
   }
   const std::vector<Seen>& frames() const { return frames_; }
   size_t frames_of(int bearer, uint64_t since = 0) const
   {
     return size_t(std::count_if(frames_.begin(), frames_.end(),
-                                [&](const Seen& s) { return s.bearer == bearer && s.end > since; }));
+                                [&](const Seen& s) { return s.bearer == bearer && s.has_pdu && s.end > since; }));
   }
   bool every_bearer_since(uint64_t since) const
   {
@@ -139,7 +140,7 @@ class Trace {
     s.du = du;
     s.start = start_[du];
     s.end = bench_.now();
-    if (frame.size() < 64) {
+    if (frame.size() < wire::kDuHeaderBytes) {
       frames_.push_back(s);
       return;
     }
@@ -149,11 +150,16 @@ class Trace {
       if (flow.du_teid == teid && flow.du == du) s.bearer = index;
     s.retx = frame[56] & 1;
     s.nru_sn = get24(&frame[57]);
-    s.pdu.assign(frame.begin() + 62, frame.end());
+
+    // the PDU follows the DL discard SN when DL Flush is set
+    wire::DlUserDataFrame parsed = wire::parse_du_frame(frame);
+    size_t at = parsed.ok ? parsed.pdu_at : wire::kDuHeaderBytes;
+    s.has_pdu = frame.size() > at;
+    s.pdu.assign(frame.begin() + long(std::min(at, frame.size())), frame.end());
     auto flow = bench_.flows.find(s.bearer);
-    if (flow != bench_.flows.end()) {
+    if (flow != bench_.flows.end() && s.pdu.size() >= (flow->second.sn18 ? 3u : 2u)) {
       const proto::Flow& f = flow->second;
-      uint32_t sn = f.sn18 ? ((frame[62] & 3u) << 16 | get16(&frame[63])) : ((frame[62] & 15u) << 8 | frame[63]);
+      uint32_t sn = f.sn18 ? ((s.pdu[0] & 3u) << 16 | get16(&s.pdu[1])) : ((s.pdu[0] & 15u) << 8 | s.pdu[1]);
       uint32_t modulus = f.sn18 ? 1u << 18 : 1u << 12;
       uint32_t top = f.first_count + uint32_t(sent_[s.bearer]) - 1;
       s.count = top - ((top - sn) & (modulus - 1));
@@ -568,7 +574,7 @@ HIRTA_CASE(bypass_sdram_abort_mid_cipher, "SDRAM abort while a bypassed PDU is c
       const Seen& s = trace.frames()[i];
       if (s.end <= begin) continue;
       cut[s.du] += s.cut;
-      if (s.du == du) probe = int(i);
+      if (s.du == du && s.has_pdu) probe = int(i);
     }
     Outcome& o = outcomes[int(trial / 3)];
     if (probe < 0) ++o.none;
@@ -665,7 +671,7 @@ HIRTA_CASE(sdram_abort_alone_traffic, "SDRAM abort alone in line-rate traffic: f
     std::map<int, int64_t> highest;
     for (auto& [index, f] : bench.flows) highest[index] = int64_t(f.first_count) - 1;
     for (const Seen& s : trace.frames())
-      if (s.bearer > 0) highest[s.bearer] = std::max<int64_t>(highest[s.bearer], s.count);
+      if (s.bearer > 0 && s.has_pdu) highest[s.bearer] = std::max<int64_t>(highest[s.bearer], s.count);
 
     clear_sdram_down(bench, result);
     optional = false;
@@ -681,7 +687,7 @@ HIRTA_CASE(sdram_abort_alone_traffic, "SDRAM abort alone in line-rate traffic: f
     for (auto& [index, f] : bench.flows) {
       const Seen* next = nullptr;
       for (const Seen& s : trace.frames())
-        if (s.bearer == index && s.end > ready && !s.retx) {
+        if (s.bearer == index && s.has_pdu && s.end > ready && !s.retx) {
           next = &s;
           break;
         }

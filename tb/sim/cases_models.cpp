@@ -5,6 +5,10 @@ namespace hirta {
 namespace {
 
 constexpr uint16_t kSoftReset = 0x002;
+constexpr uint16_t kTblCmd = 0x080;
+constexpr uint16_t kTblStatus = 0x081;
+constexpr uint16_t kTblAddr = 0x082;
+constexpr uint16_t kTblData = 0x088;
 constexpr int kRingFull = 22;
 constexpr int kQuota = 23;
 constexpr int kStallResend = 49;
@@ -29,6 +33,26 @@ uint32_t first_pdcp_after(TopBench& bench, int bearer, size_t from)
 {
   const std::vector<DuFrame>& frames = bench.history(bearer);
   return from < frames.size() ? frames[from].pdcp_sn : 0xFFFFFFFF;
+}
+
+// The model ends a flush at once, so the bearer is read past it (table 3
+// op 5) until next to assign, window low and next new are level, which
+// marks the end of the walk. Returns the time taken, or 0 past the limit.
+uint64_t wait_flush_end(TopBench& bench, int bearer, uint64_t limit)
+{
+  Harness& harness = bench.harness_;
+  uint64_t start = bench.now();
+  while (bench.now() - start <= limit) {
+    harness.write(kTblAddr, uint32_t(bearer));
+    harness.write(kTblCmd, 0x35);
+    QspiHost::Result status = harness.read_raw(kTblStatus);
+    while (status.data & 1) status = harness.read_raw(kTblStatus);
+    if ((status.data >> 1 & 7) != 0) continue;
+    uint32_t next_to_assign = harness.read(kTblData + 2);
+    if (harness.read(kTblData + 3) == next_to_assign && harness.read(kTblData + 4) == next_to_assign)
+      return bench.now() - start;
+  }
+  return 0;
 }
 
 }  // namespace
@@ -395,8 +419,14 @@ HIRTA_CASE(flush_long_queue_keeps_count, "12-bit bearer, 4,096-entry ring, COUNT
   if (!bench.host(h)) return;
   bench.restart_bearer(1);
   set_credit(bench, 1, 64 * 1024);
-  // the walk of 4,096 entries may outlast the command, and reserves wait for it
-  bench.run(300 * kUs);
+
+  // reserves are refused until the walk of 4,096 entries has ended
+  uint64_t walk = wait_flush_end(bench, 1, 10000 * kUs);
+  if (!walk) {
+    bench.fail("the flush of COUNT 100 to 4,195 had not ended 10 ms after its command");
+    return;
+  }
+  printf("  flush     ended %.1f us after the command\n", double(walk) / double(kUs));
   for (int i = 0; i < 3; ++i) bench.send(1, 300);
   bench.finish(3000 * kUs);
   result.expect(first_pdcp_after(bench, 1, 100) == 100, "the first PDU after the flush carries PDCP SN " + std::to_string(first_pdcp_after(bench, 1, 100)) + ", not 100");
