@@ -14,7 +14,8 @@ part in it, and O1 to O5 from a reading of the RTL for the ordering tables of
 discard timer (release 1.1) by a reader with no part in it, M9 and M10
 from the discard rules of the Murphi models, DR1 to DR7 from a reading of
 the discard timer specification, again by a reader with no part in it, and
-DRR1 to DRR4 from a reading of its RTL by another such reader.
+DRR1 to DRR4 from a reading of its RTL by another such reader. T1 to T4 were
+found in release 1.1 with directed cases at the top level.
 
 A row is covered when the test or run that checks it is named, and open when
 something is still missing. The README records which of them pass. A lower-case
@@ -729,7 +730,8 @@ message.
      - The end of a remove clears its DU's drop flag; a later drop of another
        bearer of the DU sets it again.
      - ``discard_vs_remove``
-     - open: ``discard_remove_reinstall`` is a listed miss on another fault
+     - open: ``discard_remove_reinstall`` passes in the coverage run of
+       eee7bbc but does not check that the DU stays unfrozen
    * - DRR4
      - The remedy for a refused timer change, a flush, does not lift the
        refusal when next new stands at the cap, because the flush leaves next
@@ -740,6 +742,46 @@ message.
      - ``d2_timer_change_far_ahead``
      - open: the case passes in the coverage run of 835bc29 but does not yet
        try the flush
+   * - T1
+     - A flush of a bearer with 250 committed PDUs and no credit on a DU quota
+       of 300 released 128 slots and ended. The trim walker hands a job back
+       while the DU's release queue holds more than 64 entries, and the
+       engine read the handed-back job as the end of the walk. DU 1 kept 122
+       slots, and 102 of the next 280 packets were refused.
+     - high
+     - A handed-back job leaves the flush walking, and the timer scan offers
+       the walk again once release room is back.
+     - ``flush_long_queue_slots``, ``remove_long_queue_slots``
+     - covered, both pass in the smoke set of eee7bbc
+   * - T2
+     - An RLC AM bearer with an infinite timer was flushed after the frame of
+       one of its sent COUNTs was lost on F1-U. No DL Flush was sent, so the
+       DU's h stayed below window low, the credit ran out after one desired
+       buffer size and only stall resends went.
+     - high
+     - Every flush, remove or abort that drops a sent COUNT leaves DL Flush
+       pending with next new − 1, whatever the timer.
+     - ``flush_lost_frame_infinite_timer``,
+       ``freeze_lost_frame_infinite_timer``
+     - covered, both pass in the smoke set of eee7bbc
+   * - T3
+     - T-PDUs of 1,457 to 1,460 bytes in N3 frames of up to 1,522 bytes were
+       accepted and sent in DU frames longer than 1,530 bytes.
+     - medium
+     - The parser's SDU limit is 1,456 bytes (counter 19).
+     - ``n3_tpdu_over_limit``
+     - covered, the case passes in the smoke set of eee7bbc
+   * - T4
+     - The transmitter's busy level was a decode of its state into
+       ``cdc_tx_state``. Two state bits change at once from data or pad to
+       FCS, so the decode could pulse idle and let a bypassed PDU wait behind
+       the FCS and gap.
+     - low
+     - ``busy`` is a register of ``mac_tx``; ``check_crossings.py`` fails on
+       logic before a synchronizer's first flop.
+     - routed crossing check of every seed
+     - covered, the check fails on the four busy nets of release 1.1 (seed 1)
+       and passes on run 19
 
 The first reading also recomputed these budgets and found them to hold: the
 56-cycle budget per 64-byte frame in every unit on the path, the ring sizes
