@@ -650,7 +650,9 @@ module bearer_engine (
             // verilator lint_off WIDTHTRUNC
             quota <= pick({51'd0, cfg_du_slot_quota}, 15, c_du);
             // verilator lint_on WIDTHTRUNC
-            held_now <= held[c_du];
+            // verilator lint_off WIDTHTRUNC
+            held_now <= pick({51'd0, held[3], held[2], held[1]}, 15, c_du);
+            // verilator lint_on WIDTHTRUNC
             stall_age <= now_stamp - timer_q[13:0];
             key_addr <= c_key;
             walk_low <= c_low - c_walked;
@@ -897,6 +899,7 @@ module bearer_engine (
     // Phase 5 works out the operation itself, phase 6 the window, the walk
     // and the end of a flush from what phase 5 left.
     reg         w_ok;
+    wire        held_take = phase == 3'd7 && op == OP_RESERVE && w_ok;   // a reserve takes a DU slot
     reg         w_bypass;
     reg         w_send;                 // a frame goes out
     reg  [31:0] w_count;
@@ -1505,10 +1508,11 @@ module bearer_engine (
                                      (busy_old && busy_old_du == i[1:0] ? 12'd1 : 12'd0);
             end
 
-            // quotas
+            // quotas: a slot freed by the map and a reserve accepted at the
+            // write-back may meet in one cycle, so both land in one assignment
             for (i = 1; i <= 3; i = i + 1)
-                if (slot_freed[i] && held[i] != 15'd0)
-                    held[i] <= held[i] - 15'd1;
+                held[i] <= held[i] + (held_take && c_du == i[1:0] ? 15'd1 : 15'd0) -
+                           (slot_freed[i] && held[i] != 15'd0 ? 15'd1 : 15'd0);
 
             // second meta push of a dequeue
             if (mq_second) begin
@@ -1652,8 +1656,6 @@ module bearer_engine (
                                 mq_tag <= {6'd0, w_count, c_nru_sn};
                             end
                         end
-                        if (w_ok)
-                            held[c_du] <= held[c_du] + 15'd1;
                         ev_ring_full <= w_event[3];
                         ev_quota <= w_event[2];
                         ev_not_installed <= w_event[1];
@@ -1870,29 +1872,37 @@ module bearer_engine (
     reg  [1:0]  add_du;
     reg  [3:0]  add_unsent, add_sent;
 
-    // The counts to add are copied a cycle ahead, so that the RAM address
-    // and the adder start from registers. Adds come only in every other
-    // cycle, so the copy is never stale when one is made.
-    reg  [3:0]  copy_unsent, copy_sent, copy_step;
-    reg  [2:0]  copy_index;
+    // The counts to add are copied a cycle ahead, and the RAM address and
+    // the step are chosen a cycle ahead as well, so that the RAM read and
+    // the adder start from registers: half is known a cycle before, the
+    // cursor moves only after a half cycle and the copy only after an add
+    // cycle. Adds come only in every other cycle, so the copy is never stale
+    // when one is made. A count steps down only when it is not zero, which
+    // the write enable decides, so the adder waits for no compare.
+    reg  [3:0]  copy_unsent, copy_sent;
+    reg  [2:0]  count_index;
+    reg  [15:0] waiting_step;
     always @(posedge clk) begin
         copy_unsent <= add_unsent;
         copy_sent <= add_sent;
-        copy_step <= add_unsent != 4'd0 ? add_unsent : add_sent;
-        copy_index <= {add_du, 1'b0} - 3'd2 + {2'd0, add_unsent == 4'd0};
+        if (half || rst) begin
+            count_index <= {add_du, 1'b0} - 3'd2 + {2'd0, add_unsent == 4'd0};
+            waiting_step <= {12'd0, add_unsent != 4'd0 ? add_unsent : add_sent};
+        end else begin
+            count_index <= cursor;
+            waiting_step <= 16'hffff;
+        end
     end
 
     wire        adding = !half && (copy_unsent != 4'd0 || copy_sent != 4'd0);
-    wire [2:0]  count_index = half ? cursor : copy_index;
     wire [15:0] waiting_now = waiting[count_index];
     wire        waiting_some = waiting_now != 16'd0;
-    wire [15:0] waiting_step = half ? {16{waiting_some}} : {12'd0, copy_step};
 
     // The counts are cleared with the contexts after a reset.
     always @(posedge clk)
         if (initializing)
             waiting[init_addr[2:0]] <= 16'd0;
-        else if (half || adding)
+        else if (half ? waiting_some : adding)
             waiting[count_index] <= waiting_now + waiting_step;
 
     always @(posedge clk) begin
