@@ -800,9 +800,11 @@ module report_parser #(
 
     // EVENTS
     // A frame refused on arrival can end in the cycle the walk refuses
-    // another, so one of the two is counted a cycle late.
+    // another, so one of the two is counted a cycle late. A foreign header
+    // is counted a cycle after it is answered, as a refusal of the walk is,
+    // because the walk keeps the two apart only in the cycle of the answer.
     reg         bad_pending, gtp_pending;
-    wire        walk_foreign = header_taken && rp_foreign;
+    reg         walk_foreign;
     wire        arrive_bad = frame_end & (refuse_ip | refuse_udp | refuse_gtp);
     wire        arrive_gtp = frame_end & refuse_gtp;
     wire [1:0]  bad_sources = {1'b0, arrive_bad} + {1'b0, decode_bad | walk_foreign} + {1'b0, bad_pending};
@@ -818,7 +820,9 @@ module report_parser #(
             ev_punt <= 1'b0;
             bad_pending <= 1'b0;
             gtp_pending <= 1'b0;
+            walk_foreign <= 1'b0;
         end else begin
+            walk_foreign <= header_taken && rp_foreign;
             ev_report_bad <= bad_sources != 2'd0;
             bad_pending <= bad_sources[1];
             ev_bad_ip <= frame_end & refuse_ip;
