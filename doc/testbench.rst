@@ -510,6 +510,14 @@ Smoke set
      - as ``flush_long_queue_slots`` with a remove (op 7), read until it
        answers 1, and a fresh install
      - as ``flush_long_queue_slots``
+   * - ``quota_full_after_traffic``
+     - six RLC AM bearers of DU 1 (rings of 1,024, no timer), the DU
+       reporting every 20 µs with 1 MB; 2 ms of N3 frames with SDUs of 1 to
+       200 bytes spread over the six at 90% of the line rate; once every
+       bearer reads level, reports stopped, a slot quota Q of 20 to 59 set
+       by the seed, and Q + 10 packets of 30 bytes
+     - CNT23 up by exactly 10, the first Q packets taken and sent as new
+       PDUs (bearer reads and DU frames)
    * - ``flush_lost_frame_infinite_timer``
      - one RLC AM bearer without a timer, reports every 30 µs with 5,000
        bytes; COUNTs 0 to 3 confirmed, then reports stopped and COUNTs 4 to
@@ -640,12 +648,12 @@ second, 19 ms. With a quota of 64 the same rate uses up a DU's slots in
 43 µs, so the 500 µs hold is more than ten times that, as a 190 ms hold
 would be at full size.
 
-The five cases of ``cases_flush_faults.cpp`` were run on the release 1.1 RTL,
-with the reference model of the rule that a flush, remove or abort leaves
-DL Flush pending for sent COUNTs that no report confirmed, whatever the
-timer. Each failed as below and passes on the RTL with the flush walk kept
-going, DL Flush after a flush for every timer and the SDU limit at 1,456
-bytes.
+The cases of ``cases_flush_faults.cpp`` in the table below were run on the
+release 1.1 RTL, with the reference model of the rule that a flush, remove
+or abort leaves DL Flush pending for sent COUNTs that no report confirmed,
+whatever the timer. Each failed as below and passes on the RTL with the
+flush walk kept going, DL Flush after a flush for every timer and the SDU
+limit at 1,456 bytes.
 
 .. list-table:: Failures on the release 1.1 RTL
    :header-rows: 1
@@ -1376,6 +1384,10 @@ of 4258fe7 as on that of b79ba6f, with every timer at infinity too:
   packets on a quota of six with every window of DU 3 empty (bearer read,
   op 5). With the two merged into one update in a scratch copy, every DU
   took six.
+  ``quota_full_after_traffic`` meets the same fault with traffic alone. On
+  the release 1.2 RTL, after about 1,230 packets, seeds 1 to 3 (quotas 33,
+  46 and 59) took 24, 37 and 48 packets, with CNT23 up by 19, 19 and 21.
+  With the two updates merged it takes the whole quota on each seed.
 * A host flush or remove of a bearer with more than 128 PDUs queued returns
   only 128 of their slots. In a scratch case that was not kept, a bearer
   with 300 and with 1,200 queued PDUs and nothing else on its DU, flushed,

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdio>
+#include <random>
 #include <string>
 
 #include "bench_top.h"
@@ -189,6 +190,57 @@ void after_flush_checks(TopBench& bench, CaseResult& result, uint64_t flushed_at
                 text("DU 1 flushed up to COUNT %lld, expected 7", (long long)bench.dus[1]->flushed_upto(1)));
 }
 
+// Six RLC AM bearers of DU 1 without a timer, reports every 20 us with
+// 1 MB, so every PDU is confirmed soon after it goes and slots are released
+// while reserves of the same DU keep coming.
+struct MixedLoad {
+  static constexpr int kBearers = 6;
+  static constexpr uint64_t kTime = 2000 * kUs;
+  static constexpr size_t kLargest = 200;
+  static constexpr int kOver = 10;      // packets past the quota
+  static constexpr size_t kProbe = 30;  // SDU bytes of the quota probe
+};
+
+// N3 frames of 1 to 200 bytes at 90% of the line rate, spread at random
+// over the bearers.
+int mixed_traffic(TopBench& bench, std::mt19937& random)
+{
+  std::uniform_int_distribution<int> pick_bearer(1, MixedLoad::kBearers);
+  std::uniform_int_distribution<size_t> pick_size(1, MixedLoad::kLargest);
+  size_t overhead = 1000 - bench.core.sdu_for_frame(1000);
+  uint64_t start = bench.now(), due = start;
+  int packets = 0;
+  while (due - start < MixedLoad::kTime) {
+    size_t sdu = pick_size(random);
+    bench.send(pick_bearer(random), sdu);
+    ++packets;
+    size_t wire = std::max<size_t>(sdu + overhead, 64) + 20;  // preamble and gap
+    due += wire * 8000 * 10 / 9;
+    if (due > bench.now()) bench.run(due - bench.now());
+  }
+  return packets;
+}
+
+bool all_level(TopBench& bench, CaseResult& result, uint64_t limit)
+{
+  uint64_t start = bench.now();
+  for (;;) {
+    bool level = true;
+    Positions p;
+    for (int bearer = 1; bearer <= MixedLoad::kBearers && level; ++bearer) {
+      p = read_bearer(bench.harness_, bearer);
+      level = p.result == 0 && p.level();
+    }
+    if (level) return true;
+    if (bench.now() - start > limit) {
+      result.fail(text("DU 1's windows not empty %.0f us after the traffic (%s)", double(limit) / double(kUs),
+                       describe(p).c_str()));
+      return false;
+    }
+    bench.run(10 * kUs);
+  }
+}
+
 }  // namespace
 
 // FLUSH AND REMOVE OF A LONG QUEUE
@@ -259,6 +311,89 @@ HIRTA_CASE(remove_long_queue_slots, "remove of a bearer with 250 committed PDUs 
   bench.stop_reports(1, true);
 
   quota_takes_all(bench, result, refused_before);
+  bench.finish(3000 * kUs);
+}
+
+// SLOT COUNT AFTER TRAFFIC
+// Once every window of DU 1 is empty the DU holds no slot, so a quota of Q
+// takes exactly the first Q packets and refuses the rest. The seed sets Q,
+// from 20 to 59.
+
+HIRTA_CASE(quota_full_after_traffic, "six bearers of DU 1 at 90% of line rate with fast reports, then with every window empty a quota of 20 to 59 takes exactly that many packets", true) {
+  TopOptions options;
+  options.report_interval_us = 20;
+  options.desired_buffer = 1 << 20;
+  options.timing.ingress = 5 * kUs;  // reserves classified before any report can confirm them
+  TopBench bench(harness, result, options);
+  for (int bearer = 1; bearer <= MixedLoad::kBearers; ++bearer) bench.add_flow(TopBench::flow(bearer, 1, bearer - 1));
+  if (!bench.configure()) return;
+  bench.run(100 * kUs);
+
+  // TRAFFIC
+  std::mt19937 random(harness.options().seed);
+  uint32_t accepted_before = bench.counter(kN3Accepted);
+  int packets = mixed_traffic(bench, random);
+  if (!bench.run_until([&] { return bench.n3_idle(); }, 200 * kUs, "traffic in")) return;
+  uint64_t ended = bench.now();
+  if (!all_level(bench, result, 2000 * kUs)) return;
+  printf("  traffic   %d packets in %.0f us, CNT16 up by %u, windows empty %.1f us after the last\n", packets,
+         double(MixedLoad::kTime) / double(kUs), bench.counter(kN3Accepted) - accepted_before,
+         double(bench.now() - ended) / double(kUs));
+  bench.run(200 * kUs);
+
+  // QUOTA PROBE
+  uint32_t quota = 20 + harness.options().seed * 13 % 40;
+  uint32_t probes = quota + MixedLoad::kOver;
+  for (int bearer = 1; bearer <= MixedLoad::kBearers; ++bearer) bench.stop_reports(bearer, true);
+  bench.run(30 * kUs);
+  uint32_t assigned[MixedLoad::kBearers + 1] = {};
+  uint64_t frames_before[MixedLoad::kBearers + 1] = {};
+  for (int bearer = 1; bearer <= MixedLoad::kBearers; ++bearer) {
+    assigned[bearer] = read_bearer(harness, bearer).next_to_assign;
+    frames_before[bearer] = bench.new_frames_of(bearer);
+  }
+  uint32_t refused_before = bench.counter(kQuotaRefused);
+  bench.write(kDu1SlotQuota, quota);
+
+  uint32_t owed[MixedLoad::kBearers + 1] = {};
+  for (uint32_t i = 0; i < probes; ++i) {
+    int bearer = 1 + int(i % MixedLoad::kBearers);
+    if (i < quota) {
+      bench.send(bearer, MixedLoad::kProbe);
+      ++owed[bearer];
+    } else {
+      bench.send_sdu(bearer, proto::Core::payload(MixedLoad::kProbe, uint64_t(0xC0) << 32 | i), false);
+    }
+  }
+  if (!bench.run_until([&] { return bench.n3_idle(); }, 200 * kUs, "probe packets in")) return;
+  bench.run(100 * kUs);
+
+  uint32_t refused = bench.counter(kQuotaRefused) - refused_before;
+  uint32_t taken = 0;
+  uint64_t sent = 0;
+  for (int bearer = 1; bearer <= MixedLoad::kBearers; ++bearer) {
+    Positions p = read_bearer(harness, bearer);
+    uint32_t took = p.next_to_assign - assigned[bearer];
+    uint64_t frames = bench.new_frames_of(bearer) - frames_before[bearer];
+    taken += took;
+    sent += frames;
+    result.expect(p.result == 0 && took == owed[bearer] && frames == owed[bearer],
+                  text("bearer %d took %u COUNTs and sent %llu new PDUs of the probe, expected %u (%s)", bearer, took,
+                       (unsigned long long)frames, owed[bearer], describe(p).c_str()));
+  }
+  printf("  quota     a quota of %u took %u of %u packets, CNT23 up by %u, DU 1 got %llu new PDUs\n", quota, taken, probes,
+         refused, (unsigned long long)sent);
+  result.expect(refused == uint32_t(MixedLoad::kOver),
+                text("CNT23 counted %u of the %u packets on a quota of %u with every window of DU 1 empty, expected %d, so "
+                     "DU 1 kept %d slots after the traffic",
+                     refused, probes, quota, MixedLoad::kOver, int(refused) - MixedLoad::kOver));
+  result.expect(taken == quota, text("DU 1 took %u COUNTs on a quota of %u, expected all %u", taken, quota, quota));
+
+  bench.write(kDu1SlotQuota, options.slot_quota);
+  for (int bearer = 1; bearer <= MixedLoad::kBearers; ++bearer) {
+    bench.stop_reports(bearer, false);
+    bench.dus[1]->report_now(bearer);
+  }
   bench.finish(3000 * kUs);
 }
 
