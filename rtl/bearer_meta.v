@@ -192,6 +192,14 @@ module bearer_meta (
     wire [80:0] head_tag = tag[retire[3:0]];
     wire        head_data = head_kind == K_RING || head_kind == K_TRIM || head_kind == K_HREAD;
 
+    // A word read in the abort cycle or the one after still sees its entry
+    // unmarked, while the tickets and the trim walker have been cleared
+    // already, so its releases and credit are dropped too.
+    reg         abort_q;
+    always @(posedge clk)
+        abort_q <= abort;
+    wire        retire_void = retire_dropped_q || abort || abort_q;
+
     // A dropped entry that never reached the port has no data to wait for.
     always @(posedge clk) begin
         retire_kind <= head_kind;
@@ -301,7 +309,7 @@ module bearer_meta (
                     entry_len <= meta_rd_data[16:6];
                     stamp_high <= meta_rd_data[5:0];
                 end
-                if (retire_kind == K_TRIM && !word[0] && !job_discard && !retire_dropped_q) begin
+                if (retire_kind == K_TRIM && !word[0] && !job_discard && !retire_void) begin
                     rel_valid <= 1'b1;
                     rel_du <= du;
                     rel_slot <= meta_rd_data[31:17];
@@ -317,11 +325,11 @@ module bearer_meta (
                 if (retire_kind == K_TRIM && word[0]) begin
                     job_index <= job_index + 4'd1;
                     if (job_discard && !(entry_tested && entry_expired)) begin
-                        unreserve_valid <= !retire_dropped_q;
+                        unreserve_valid <= !retire_void;
                         unreserve_du <= du;
                     end
                     if (entry_tested && entry_expired) begin
-                        rel_valid <= !retire_dropped_q;
+                        rel_valid <= !retire_void;
                         rel_du <= du;
                         rel_slot <= entry_slot;
                         if (entry_sent)
@@ -333,7 +341,7 @@ module bearer_meta (
                         stop_deadline <= stop_sum[12:1];
                     end
                 end
-                if (retire_kind == K_HREAD && !retire_dropped_q) begin
+                if (retire_kind == K_HREAD && !retire_void) begin
                     hist_valid <= 1'b1;
                     hist_index <= word[4:0];
                     hist_data <= meta_rd_data;
@@ -397,7 +405,7 @@ module bearer_meta (
                     res_fifo[res_put[2:0]] <= {bearer, entry_len, retire_tag[61:46]};
                     res_put <= res_put + 4'd1;
                 end
-                if (retire_kind == K_TRIM && retire_tag[18] && !retire_dropped_q) begin
+                if (retire_kind == K_TRIM && retire_tag[18] && !retire_void) begin
                     cr_valid <= 1'b1;
                     cr_bearer <= bearer;
                     cr_entries <= job_discard ? {11'd0, {1'b0, discarded_sent} + {1'b0, discarded_unsent}} : retire_tag[34:19];
