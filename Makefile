@@ -164,7 +164,7 @@ model:
 # CHECKS
 LINT_FLAGS := --lint-only -Wall --timing -Wno-TIMESCALEMOD --top-module hirta_top -y rtl -y rtl/cdc -y tb/cells
 
-.PHONY: lint pins refmodel-test pack planted planted-check test
+.PHONY: lint pins refmodel-test units pack planted planted-check test
 
 lint:
 	verilator $(LINT_FLAGS) rtl/hirta_top.v
@@ -183,6 +183,17 @@ pins:
 
 refmodel-test:
 	$(MAKE) -C refmodel BUILD=$(abspath $(BUILD))/refmodel test nea2-corrupt
+
+# REPORT_PARSER runs the unit testbench on another copy of the parser.
+REPORT_PARSER ?= rtl/report_parser.v
+UNITS_LOG := $(BUILD)/units/report_parser_counts.log
+
+units:
+	mkdir -p $(BUILD)/units
+	iverilog -g2012 -Wall -Wno-timescale -s tb_report_parser_counts -o $(BUILD)/units/report_parser_counts.vvp \
+		tb/units/tb_report_parser_counts.v $(REPORT_PARSER) rtl/punt_tap.v
+	vvp -n $(BUILD)/units/report_parser_counts.vvp > $(UNITS_LOG) 2>&1; status=$$?; cat $(UNITS_LOG); \
+		[ $$status -eq 0 ] && grep -q "^report_parser_counts: PASS" $(UNITS_LOG)
 
 pack: $(BUILD)/full/hirta.json $(BUILD)/full/lpf.stamp
 	! grep -E "Driver-driver conflict|conflicting drivers|Latch inferred" $(BUILD)/full/synth.log

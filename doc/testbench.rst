@@ -51,6 +51,12 @@ Structure
        flag
    * - ``tests/cases/nea2_eea2_test_sets.txt``
      - the 128-EEA2 test data that ``r10_nea2_annex_c_through_top`` reads
+   * - ``tb/units/tb_report_parser_counts.v``
+     - report_parser alone in Icarus (``make units``, in CI): a foreign
+       header answered 0 to 60 cycles after a report that the walk refuses,
+       and a report refused on arrival swept across a long walk's refusal.
+       Every refused report must count once in ``ev_report_bad`` and once
+       in its group, and nothing else may count
 
 The glue, ``TopBench``, feeds every event to the model at the moment the
 card's ports show it:
@@ -298,6 +304,8 @@ Running it
    build/tb/Vhirta_top --case smoke_path --seed 3
    make TRACE=1 tb && build/tb/Vhirta_top --case smoke_path --trace smoke.fst
    build/tb/Vhirta_top --case smoke_path --inject flip_du_byte
+   make units                                # the unit testbench in Icarus
+   make units REPORT_PARSER=old_parser.v     # the same on another copy of the parser
 
 The program is run from the repository root, because
 ``r10_nea2_annex_c_through_top`` reads its test data from ``tests/cases``.

@@ -25,6 +25,7 @@ step() {
 step lint make --no-print-directory lint
 step pins make --no-print-directory pins
 step refmodel make --no-print-directory refmodel-test
+step units make --no-print-directory units
 step testbench make --no-print-directory smoke
 step synth-pack make --no-print-directory pack
 step planted-bugs make --no-print-directory planted
