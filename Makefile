@@ -184,16 +184,24 @@ pins:
 refmodel-test:
 	$(MAKE) -C refmodel BUILD=$(abspath $(BUILD))/refmodel test nea2-corrupt
 
-# REPORT_PARSER runs the unit testbench on another copy of the parser.
+# UNIT TESTBENCHES
+# REPORT_PARSER and BEARER_META run a testbench on another copy of the unit.
 REPORT_PARSER ?= rtl/report_parser.v
-UNITS_LOG := $(BUILD)/units/report_parser_counts.log
+BEARER_META ?= rtl/bearer_meta.v
+UNIT_FLAGS := -g2012 -Wall -Wno-timescale
 
 units:
 	mkdir -p $(BUILD)/units
-	iverilog -g2012 -Wall -Wno-timescale -s tb_report_parser_counts -o $(BUILD)/units/report_parser_counts.vvp \
+	iverilog $(UNIT_FLAGS) -s tb_report_parser_counts -o $(BUILD)/units/report_parser_counts.vvp \
 		tb/units/tb_report_parser_counts.v $(REPORT_PARSER) rtl/punt_tap.v
-	vvp -n $(BUILD)/units/report_parser_counts.vvp > $(UNITS_LOG) 2>&1; status=$$?; cat $(UNITS_LOG); \
-		[ $$status -eq 0 ] && grep -q "^report_parser_counts: PASS" $(UNITS_LOG)
+	vvp -n $(BUILD)/units/report_parser_counts.vvp > $(BUILD)/units/report_parser_counts.log 2>&1; status=$$?; \
+		cat $(BUILD)/units/report_parser_counts.log; \
+		[ $$status -eq 0 ] && grep -q "^report_parser_counts: PASS" $(BUILD)/units/report_parser_counts.log
+	iverilog $(UNIT_FLAGS) -s tb_meta_abort -o $(BUILD)/units/meta_abort.vvp \
+		tb/units/tb_meta_abort.v $(BEARER_META) rtl/bearer_trim.v rtl/bearer_tickets.v rtl/bearer_freemap.v
+	vvp -n $(BUILD)/units/meta_abort.vvp > $(BUILD)/units/meta_abort.log 2>&1; status=$$?; \
+		tail -20 $(BUILD)/units/meta_abort.log; \
+		[ $$status -eq 0 ] && grep -q "^meta_abort: PASS" $(BUILD)/units/meta_abort.log
 
 pack: $(BUILD)/full/hirta.json $(BUILD)/full/lpf.stamp
 	! grep -E "Driver-driver conflict|conflicting drivers|Latch inferred" $(BUILD)/full/synth.log

@@ -57,6 +57,14 @@ Structure
        and a report refused on arrival swept across a long walk's refusal.
        Every refused report must count once in ``ev_report_bad`` and once
        in its group, and nothing else may count
+   * - ``tb/units/tb_meta_abort.v``
+     - bearer_meta, bearer_trim, bearer_tickets and bearer_freemap in Icarus
+       (``make units``, in CI): an SDRAM abort at every cycle from 8 before
+       the first word of a 16-word trim read to 4 after its last, for a trim
+       job, an expired discard job and a discard job that stops. No release,
+       unreserve or credit of the old read may follow the abort, the tickets
+       and the walker must be empty after it, and a new job must walk and
+       free exactly its own slots
 
 The glue, ``TopBench``, feeds every event to the model at the moment the
 card's ports show it:
@@ -305,7 +313,8 @@ Running it
    make TRACE=1 tb && build/tb/Vhirta_top --case smoke_path --trace smoke.fst
    build/tb/Vhirta_top --case smoke_path --inject flip_du_byte
    make units                                # the unit testbench in Icarus
-   make units REPORT_PARSER=old_parser.v     # the same on another copy of the parser
+   make units REPORT_PARSER=old_parser.v     # the same on another copy of a unit
+   make units BEARER_META=old_meta.v
 
 The program is run from the repository root, because
 ``r10_nea2_annex_c_through_top`` reads its test data from ``tests/cases``.

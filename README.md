@@ -33,8 +33,9 @@ The test command, which CI runs through `.ci/run`, is
 It lints the RTL, checks the LPF against the bank plan and its generator,
 checks the configuration settings that the packer writes (`pins.rst`),
 runs the reference model's tests (128-EEA2 test sets of TS 33.401 Annex C,
-the protocol self-test, the model's bounds), runs the unit testbench of
-the parser's refusal counts in Icarus (`make units`), runs the smoke set of the
+the protocol self-test, the model's bounds), runs the unit testbenches of
+the report parser's refusal counts and of trim reads at an SDRAM abort in
+Icarus (`make units`), runs the smoke set of the
 top-level testbench in Verilator, synthesizes the whole card with
 `yosys synth_ecp5` and packs it with `nextpnr-ecp5` for the LFE5U-85F
 CABGA381, and plants the bugs of `tests/planted_bugs.tsv` in copies of the
