@@ -53,19 +53,19 @@ module bearer_meta (
     output wire [15:0]  res_count,
 
     // TRIM READS
-    output reg          rel_valid,
+    output wire         rel_valid,
     output reg  [1:0]   rel_du,
     output reg  [14:0]  rel_slot,
-    output reg          unreserve_valid,    // a discard entry kept, its place given back
+    output wire         unreserve_valid,    // a discard entry kept, its place given back
     output reg  [1:0]   unreserve_du,
-    output reg          cr_valid,
+    output wire         cr_valid,
     output reg  [10:0]  cr_bearer,
     output reg  [15:0]  cr_entries,
     output reg  [25:0]  cr_bytes,
     output reg  [21:0]  cr_discard,     // discard job, sent, unsent, stopped, deadline of the stop
 
     // RUN HISTORY
-    output reg          hist_valid,
+    output wire         hist_valid,
     output reg  [4:0]   hist_index,
     output reg  [31:0]  hist_data
 );
@@ -192,13 +192,19 @@ module bearer_meta (
     wire [80:0] head_tag = tag[retire[3:0]];
     wire        head_data = head_kind == K_RING || head_kind == K_TRIM || head_kind == K_HREAD;
 
-    // A word read in the abort cycle or the one after still sees its entry
-    // unmarked, while the tickets and the trim walker have been cleared
-    // already, so its releases and credit are dropped too.
-    reg         abort_q;
+    // A word read in the abort cycle gives its release a cycle later, and a
+    // read that ends then gives its credit up to two cycles later, after the
+    // tickets and the trim walker have been cleared but before its entry
+    // shows the mark. Results of those two cycles are dropped at the ports.
+    reg         rel_pulse, unreserve_pulse, cr_pulse, hist_pulse;
+    reg  [1:0]  abort_after;
     always @(posedge clk)
-        abort_q <= abort;
-    wire        retire_void = retire_dropped_q || abort || abort_q;
+        abort_after <= rst ? 2'd0 : {abort_after[0], abort};
+    wire        results_void = abort_after != 2'd0;
+    assign rel_valid = rel_pulse && !results_void;
+    assign unreserve_valid = unreserve_pulse && !results_void;
+    assign cr_valid = cr_pulse && !results_void;
+    assign hist_valid = hist_pulse && !results_void;
 
     // A dropped entry that never reached the port has no data to wait for.
     always @(posedge clk) begin
@@ -238,8 +244,13 @@ module bearer_meta (
     reg  [11:0] stop_deadline;          // stamp + limit + 1 of the entry that stopped the test
     reg  [3:0]  discarded_sent;
     reg  [3:0]  discarded_unsent;
+    // The tick is taken a cycle late from its far register. An entry is
+    // read back from SDRAM long after its stamp, so its age never sees it.
+    reg  [11:0] tick_q;
+    always @(posedge clk)
+        tick_q <= tick;
     wire [11:0] entry_stamp = {stamp_high, meta_rd_data[5:0]};
-    wire [11:0] entry_age = tick - entry_stamp;
+    wire [11:0] entry_age = tick_q - entry_stamp;
     wire        entry_expired = entry_age > {1'b0, job_limit};
     wire        entry_sent = job_index < job_sent;
     wire        entry_tested = job_discard && !stopped;
@@ -282,10 +293,10 @@ module bearer_meta (
     integer k;
 
     always @(posedge clk) begin
-        rel_valid <= 1'b0;
-        unreserve_valid <= 1'b0;
-        cr_valid <= 1'b0;
-        hist_valid <= 1'b0;
+        rel_pulse <= 1'b0;
+        unreserve_pulse <= 1'b0;
+        cr_pulse <= 1'b0;
+        hist_pulse <= 1'b0;
         for (k = 1; k <= 3; k = k + 1)
             if (eg_ready[k])
                 eg_valid[k] <= 1'b0;
@@ -309,8 +320,8 @@ module bearer_meta (
                     entry_len <= meta_rd_data[16:6];
                     stamp_high <= meta_rd_data[5:0];
                 end
-                if (retire_kind == K_TRIM && !word[0] && !job_discard && !retire_void) begin
-                    rel_valid <= 1'b1;
+                if (retire_kind == K_TRIM && !word[0] && !job_discard && !retire_dropped_q) begin
+                    rel_pulse <= 1'b1;
                     rel_du <= du;
                     rel_slot <= meta_rd_data[31:17];
                 end
@@ -325,11 +336,11 @@ module bearer_meta (
                 if (retire_kind == K_TRIM && word[0]) begin
                     job_index <= job_index + 4'd1;
                     if (job_discard && !(entry_tested && entry_expired)) begin
-                        unreserve_valid <= !retire_void;
+                        unreserve_pulse <= !retire_dropped_q;
                         unreserve_du <= du;
                     end
                     if (entry_tested && entry_expired) begin
-                        rel_valid <= !retire_void;
+                        rel_pulse <= !retire_dropped_q;
                         rel_du <= du;
                         rel_slot <= entry_slot;
                         if (entry_sent)
@@ -341,8 +352,8 @@ module bearer_meta (
                         stop_deadline <= stop_sum[12:1];
                     end
                 end
-                if (retire_kind == K_HREAD && !retire_void) begin
-                    hist_valid <= 1'b1;
+                if (retire_kind == K_HREAD && !retire_dropped_q) begin
+                    hist_pulse <= 1'b1;
                     hist_index <= word[4:0];
                     hist_data <= meta_rd_data;
                 end
@@ -405,8 +416,8 @@ module bearer_meta (
                     res_fifo[res_put[2:0]] <= {bearer, entry_len, retire_tag[61:46]};
                     res_put <= res_put + 4'd1;
                 end
-                if (retire_kind == K_TRIM && retire_tag[18] && !retire_void) begin
-                    cr_valid <= 1'b1;
+                if (retire_kind == K_TRIM && retire_tag[18] && !retire_dropped_q) begin
+                    cr_pulse <= 1'b1;
                     cr_bearer <= bearer;
                     cr_entries <= job_discard ? {11'd0, {1'b0, discarded_sent} + {1'b0, discarded_unsent}} : retire_tag[34:19];
                     cr_bytes <= trim_bytes;
