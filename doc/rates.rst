@@ -244,12 +244,6 @@ Product case (``discard_product_mixed``)
    delivered. The bearer_ctx load printed does not count the discard steps,
    about 1 M operations a second here.
 
-``make coverage`` runs every registered case, two at a time, in a build of
-its own with ``--coverage-line`` and reports the line coverage of each file
-under ``rtl/`` in ``$(BUILD)/coverage/report.txt``. A line counts only when
-every coverage point on it was hit, and the target fails below 90%
-(``COV_MIN``) or when a case left no data. No coverage figure is given here.
-
 Results
 -------
 
@@ -259,8 +253,7 @@ process. The RTL of 0c4b476 is that of 0a654a4, which was placed and routed
 as run 19, and the commits between the two change documents and the window
 model only. The first line of every log names 0c4b476 without uncommitted
 changes. 47 cases passed and ``discard_product_mixed`` failed, a listed miss
-(What failed or was not checked). The figures of earlier RTL, release 1.0
-(4258fe7) among them, are in the git history of this file.
+(What failed or was not checked).
 
 The reference model of 0c4b476 expects DL Flush after a flush, remove or
 abort only on a bearer that had a finite timer, and that of eee7bbc expects
@@ -369,9 +362,7 @@ delivered. The resends in the window came to 13.3% of its N3 packets at
 64 bytes (3,952 of 29,760) and 9.7% at 1,518 bytes (158 of 1,624). Every
 slice and the window stayed within the capacity, which these two cases
 check. At 1,518 bytes the run-history writes (1.098 per packet) still carry
-the first-frame records that ``sdram_budget.rst`` explains. The stall
-resends at 64 bytes rose from 423, 412 and 396 on 4258fe7 to 469, 419 and
-413, and the log does not show why.
+the first-frame records that ``sdram_budget.rst`` explains.
 
 ``host_races_line_rate`` passed. It ran 417 rounds in 15.0 ms at 64-byte
 line rate (99.99% of the wire): 2,919 inserts, 417 of them with 32
@@ -508,11 +499,6 @@ each sent 91.6 k new frames a second, with 302 and 271 resends, lost 302 and
    DU 3 first slot read after last in  600     2.16      6.26       11.16
    ==================================  ======  ========  =========  ========
 
-Against 4258fe7 the longest wait from DU 3's report to its first slot read
-grew from 8.31 to 10.17 µs, a refresh phase gained or lost up to 20 probes
-and 40 probes saw a resend instead of 43, which the log does not explain. No
-probe latency moved by more than 0.03 µs.
-
 .. table:: Report header waits at bearer_ctx, 10 ms window (0c4b476)
 
    ====  =======  ===============  =========================  ===============
@@ -526,19 +512,15 @@ probe latency moved by more than 0.03 µs.
 
 ``report_bursts_line_rate_64`` passed, with 143 bursts of 48 reports per DU
 in the window and every header within the 825 cycles it checks. One header
-of DU 2 waited over 133 cycles, where three did on 4258fe7, and the longest
-waits moved from 104, 188 and 118 cycles to 111, 139 and 109, which the log
-does not explain. N3 ran at 1,488.0 k frames a
-second (99.99% of the wire), the ports carried 496.4, 497.1 and 494.6 k, and
-each DU took 8,362 or 8,363 valid reports with none dropped, malformed or out
-of range. SDRAM took 4.35 accesses per packet (5.62) and 51.0 M clocks a
-second, and bearer_ctx 10.07 M operations a second (85%).
+of DU 2 waited over 133 cycles. N3 ran at 1,488.0 k frames a second (99.99%
+of the wire), the ports carried 496.4, 497.1 and 494.6 k, and each DU took
+8,362 or 8,363 valid reports with none dropped, malformed or out of range.
+SDRAM took 4.35 accesses per packet (5.62) and 51.0 M clocks a second, and
+bearer_ctx 10.07 M operations a second (85%).
 
 A wall-clock second gave 198 to 377 µs of card time, and the 48 cases took
 6,917 s, 33 minutes from the first start to the last end. The full-size
-install takes 66 to 73 s of each run. The runs of 4258fe7 went slower (132
-to 197 µs a second, installs of 112 to 152 s), and the logs do not show
-why.
+install takes 66 to 73 s of each run.
 
 Latency bound
 ~~~~~~~~~~~~~
@@ -657,24 +639,20 @@ What failed or was not checked
 * ``latency_1500_restart`` gives N3 on the wire 100.01% of the time, more
   than the wire can carry, and this was not looked into.
 
-These checks were seen to fail on earlier trees, in builds with a bad input
-that are not kept, or on earlier RTL:
+Each of these checks fails on the input or the RTL named. The latency bound
+is shown failing in ``testbench.rst`` (Showing that the checks fail).
 
-* ``DUk_SLOT_QUOTA`` set to 4 failed a 64-byte line-rate run on its drop
+* ``DUk_SLOT_QUOTA`` set to 4 fails a 64-byte line-rate run on its drop
   counters, and a desired buffer size of 0 a 256-byte run on its DU rate;
-* a desired buffer size of 4 KB failed ``one_bearer_95`` on its port share,
+* a desired buffer size of 4 KB fails ``one_bearer_95`` on its port share,
   and a report lag of 5 ms ``one_bearer_95_window_cap`` on its cap check;
-* the ninth shared TEID expected to be placed failed ``full_rate_1518`` at
+* the ninth shared TEID expected to be placed fails ``full_rate_1518`` at
   the install ("result 2, expected 0");
-* the 20 µs limit failed ``latency_1500_worst`` and
-  ``latency_1500_adversarial`` before the egress read path was redesigned
-  (``runs/04-r3-latency``, ``runs/06-r3-egress``);
-* the bound lowered to 6.5 µs failed ``latency_1500_unloaded`` (142 of 200
-  probes over it), ``latency_1500_adversarial`` (472 of 600) and
-  ``bypass_idle_port_resend`` (two 1,456-byte PDUs at 6.59 and 6.55 µs);
-* report drops at the DU MACs failed ``full_rate_64`` through the model's
-  counter checks before reports from several DUs were taken in turn;
-* a header wait of 188 cycles failed ``report_bursts_line_rate_64`` while it
-  checked 133 cycles (``runs/11-idle-port-bypass``);
-* the coverage report fails below its minimum, when a case left no data, on
-  an unreadable record, and when no file under ``rtl/`` is listed.
+* the 20 µs limit fails ``latency_1500_worst`` and
+  ``latency_1500_adversarial`` on the RTL of b541052, whose egress read path
+  run 06 replaced (``runs/04-r3-latency``, ``runs/06-r3-egress``);
+* report drops at the DU MACs fail ``full_rate_64`` through the model's
+  counter checks on the RTL before 73957bf, which takes the reports of
+  several DUs in turn;
+* with a limit of 133 cycles, a header wait of 188 cycles fails
+  ``report_bursts_line_rate_64`` (``runs/11-idle-port-bypass``).

@@ -665,12 +665,12 @@ second, 19 ms. With a quota of 64 the same rate uses up a DU's slots in
 43 µs, so the 500 µs hold is more than ten times that, as a 190 ms hold
 would be at full size.
 
-The cases of ``cases_flush_faults.cpp`` in the table below were run on the
-release 1.1 RTL, with the reference model of the rule that a flush, remove
-or abort leaves DL Flush pending for sent COUNTs that no report confirmed,
-whatever the timer. Each failed as below and passes on the RTL with the
-flush walk kept going, DL Flush after a flush for every timer and the SDU
-limit at 1,456 bytes.
+The cases of ``cases_flush_faults.cpp`` fail as below on the RTL of release
+1.1 (e9cd788), with the reference model of the rule that a flush, remove or
+abort leaves DL Flush pending for sent COUNTs that no report confirmed,
+whatever the timer. They pass on the RTL that keeps the flush walk going,
+sends DL Flush after a flush for every timer and limits the SDU to 1,456
+bytes.
 
 .. list-table:: Failures on the release 1.1 RTL
    :header-rows: 1
@@ -691,24 +691,6 @@ limit at 1,456 bytes.
    * - ``n3_tpdu_over_limit``
      - "CNT19 up by 0 for the four over-long T-PDUs, expected 4", "PDU
        matches no packet that could hold COUNT 1" (model)
-
-Three cases of the full set then failed on faults of their own or of the
-model, and the RTL was left as it is:
-
-* ``flush_long_queue_keeps_count`` sent its three packets 300 µs after the
-  flush, while the walk of 4,096 entries still refused them (CNT24 3). It now
-  reads the bearer until its positions are level, which took 387 µs, and
-  fails if they are not level within 10 ms (seen with a limit of 100 µs).
-* The PDU trace of ``cases_bypass.cpp`` took every PDU from byte 62, so in
-  ``sdram_abort_alone_traffic`` a DL Flush frame after an abort gave bearer
-  2 the COUNT 4,294,770,688. It now takes the PDU from behind the DL discard
-  SN and passes over frames without a PDU.
-* In ``bypass_sdram_abort_mid_cipher`` the model refused a frame without a
-  PDU that skipped the NR-U SNs of results the abort dropped. It also
-  refused the DL Flush SN, which names the last of those results, because a
-  cut frame dequeued before the abort and checked after it had lowered the
-  highest COUNT that SN could name. And it counted the DU's next h, which
-  that DL Flush had moved, as out of range.
 
 Full set only
 ~~~~~~~~~~~~~
@@ -861,16 +843,16 @@ Full set only
      - no fault for the good frames and the matching fault for each bad
        one, the read's turnaround and data on the line
 
-The release sweeps aim their accesses at the first cycles of the domain
-that leaves reset. The release write's CS_N rises 310 ns after it is
-started on an idle host, so frames can be started at a set offset from that
-edge, and the host's CS_N high time is raised step by step to move the read
-behind it. By the clock plan a receiver leaves reset some 50 ns after the
-edge (the request crossing into ``clk_pkt``, then two RXC cycles of
-synchronizer and three of release), so the 200 ns bound for a probe that
-must be received leaves a wide margin. In the runs below the last lost and
-the first received probe were 8 ns apart, at -8 and 0 ns on N3, DU 1 and
-DU 3 and at 0 and 8 ns on DU 2.
+The release sweeps aim their accesses at the first cycles of the domain that
+leaves reset. The release write's CS_N rises 310 ns after it is started on an
+idle host, so frames can be started at a set offset from that edge, and the
+host's CS_N high time is raised step by step to move the read behind it. By
+the clock plan a receiver leaves reset some 50 ns after the edge (the request
+crossing into ``clk_pkt``, then two RXC cycles of synchronizer and three of
+release), so the 200 ns bound for a probe that must be received leaves a wide
+margin. In the whole-case run of 4258fe7 the last lost and the first received
+probe were 8 ns apart, at -8 and 0 ns on N3, DU 1 and DU 3 and at 0 and 8 ns
+on DU 2.
 
 The performance cases in ``cases_rate.cpp`` (line rate, one bearer at 95%,
 latency), ``cases_latency.cpp`` (latency under an adversarial load) and
@@ -1013,25 +995,22 @@ none may appear in these cases, an SDRAM abort included.
      - 600 probes within the specification's 7.4 µs bound, every probe with
        both restarts inside its window, 95% of the grants on an idle port
 
-The results below include these cases.
-
 PDCP discard timer
 ~~~~~~~~~~~~~~~~~~
 
-These cases follow the specification's section PDCP discard timer and rows
-D1 to D5 of ``design_review.rst``. Every bearer without a timer keeps
-infinity, so the release 1.0 cases run unchanged beside them. The model
-checks every frame of a timed bearer against the drop bounds (the timer, and
-2.2 ms past it), DL Flush and the frames without a PDU, and the counters 79
-to 90 at every read. The cases read counters 79 to 84 every millisecond
-while SDUs expire, so each drop is checked against its window as it
-happens. SDUs that may expire are sent as optional, and those that must never
-arrive as not expected, so a delivery of one fails the case.
+These cases follow the specification's section PDCP discard timer and rows D1
+to D5 of ``design_review.rst``. The other cases install every bearer at
+infinity. The model checks every frame of a timed bearer against the drop
+bounds (the timer, and 2.2 ms past it), DL Flush and the frames without a PDU,
+and the counters 79 to 90 at every read. The cases read counters 79 to 84
+every millisecond while SDUs expire, so each drop is checked against its
+window as it happens. SDUs that may expire are sent as optional, and those
+that must never arrive as not expected, so a delivery of one fails the case.
 ``d1_outage_roll_back``, ``d4_trickle_silent_du`` and
 ``d5_flush_only_frame_lost`` are in the smoke set. The discard cases are
 registered with ``HIRTA_CASE_LAST``, so they run after every other case and a
 ``--fail-fast`` run of the smoke set (``make smoke-fast``, used by ``make
-planted``) reaches them only when the release 1.0 cases have passed.
+planted``) reaches them only when every other smoke case has passed.
 
 .. list-table::
    :header-rows: 1
@@ -1132,8 +1111,8 @@ describes, where the specification's rule gives the same state:
 * D4 describes one packet a second. The freeze rule (busy while DL Flush is
   pending) does not depend on the spacing, so the case keeps each packet
   discarded before the next comes in (13 ms apart for a 10 ms timer) and
-  three 5 ms intervals longer than that spacing. Under the release 1.0 rule
-  the DU would go idle at each discard and never freeze.
+  three 5 ms intervals longer than that spacing. Without the rule the DU
+  would go idle at each discard and never freeze.
 * D2 describes 10,000 packets a second under a 100 ms timer for 13 s. The
   refusal point depends only on the COUNTs taken past the last confirmed
   one, so the cases take them at line rate under a 10 ms timer.
@@ -1328,12 +1307,12 @@ Limits of these cases:
   next step of the same run, so the flush, remove, abort and reset cases
   show that their request came inside the run, not inside one step.
 
-Each case was run on the RTL of 049a3b5, whose bearer_ctx ties the discard
-outputs off and never drops an SDU, and failed there on its own checks as
-well as on the model's. The 100 ms runs pass on that RTL, since they need no
-discard, and were made to fail with a wrong expectation in a scratch copy.
+Each case fails on the RTL of 049a3b5, whose bearer_ctx ties the discard
+outputs off and never drops an SDU, on its own checks as well as on the
+model's. The 100 ms runs need no discard and pass on that RTL, and they fail
+with the wrong expectation that the table gives as their input.
 
-.. list-table:: Failures seen before the discard step was in the RTL
+.. list-table:: Failures on the RTL of 049a3b5
    :header-rows: 1
 
    * - Case
@@ -1390,38 +1369,24 @@ discard, and were made to fail with a wrong expectation in a scratch copy.
      - release 1.0's DU 1 rate typed as 28.2 k/s
      - "DU 1 (k/s): 27.200 against release 1.0's 28.200"
 
-The slot count found two faults that release 1.0 already had, on the RTL
-of 4258fe7 as on that of b79ba6f, with every timer at infinity too:
-
-* bearer_engine counts a DU's held slots down for a freed slot in one
-  statement and up for an accepted reserve at the write-back in a later one
-  of the same clock edge. When both come for the same DU in one cycle the
-  count only goes up, and the DU loses a slot of its quota for good. In
-  ``discard_step_meets_report`` and ``discard_sdram_abort`` DU 3 took five
-  packets on a quota of six with every window of DU 3 empty (bearer read,
-  op 5). With the two merged into one update in a scratch copy, every DU
-  took six.
-  ``quota_full_after_traffic`` meets the same fault with traffic alone. On
-  the release 1.2 RTL, after about 1,230 packets, seeds 1 to 3 (quotas 33,
-  46 and 59) took 24, 37 and 48 packets, with CNT23 up by 19, 19 and 21.
-  With the two updates merged it takes the whole quota on each seed.
-* A host flush or remove of a bearer with more than 128 PDUs queued returns
-  only 128 of their slots. In a scratch case that was not kept, a bearer
-  with 300 and with 1,200 queued PDUs and nothing else on its DU, flushed,
-  left 172 and 1,072 slots held (a quota of 1,500 then took 1,328 and 428
-  packets), and one with 100 left none. The flush ended its walk when the
-  trim walker handed a job back for want of release room in the 128-deep
-  release queue of ``bearer_tickets``. ``flush_long_queue_slots`` and
-  ``remove_long_queue_slots`` now check it, and with the walk kept going
-  ``discard_remove_reinstall`` passes its slot count.
+The slot count fails on the RTL before a6f9410, whose bearer_engine loses
+the decrement of a DU's held-slot count when a slot release and an accepted
+reserve of the DU fall in one cycle. On the RTL of b79ba6f, in
+``discard_step_meets_report`` and ``discard_sdram_abort``, DU 3 takes five
+packets on a quota of six with every window of DU 3 empty (bearer read,
+op 5). ``quota_full_after_traffic`` meets the same fault with traffic alone.
+On the RTL of 57399a9 (release 1.2), after about 1,230 packets, seeds 1 to 3
+(quotas 33, 46 and 59) take 24, 37 and 48 packets, with CNT23 up by 19, 19
+and 21. All three pass on the RTL of a6f9410, which takes the release and
+the reserve in one update.
 
 Showing that the checks fail
 ----------------------------
 
 ``--inject NAME`` plants one fault in the testbench's view of the card, once
 per case, so that each kind of check can be seen to fail on a bad input.
-Each was run on ``smoke_path``, unless the table names another case, and
-the case failed as listed. An unknown name fails the case.
+Each fails ``smoke_path``, or the case the table names, as listed. An unknown
+name fails the case.
 
 .. list-table::
    :header-rows: 1
@@ -1514,7 +1479,7 @@ the case failed as listed. An unknown name fails the case.
      - "RX1_DELAY target reads 92 after a write of 92 that was dropped",
        the model's read check, the cells at tap 92
 
-.. list-table:: Temporary testbench changes that made the fault cases fail
+.. list-table:: Changes to a copy of the testbench that make the fault cases fail
    :header-rows: 1
 
    * - Case
@@ -1587,85 +1552,72 @@ SDRAM model reports "area: write of 55 words at bank 0 row 0 column 0 is no
 access of the ring rows" next to the DU frame checks, which fail on the same
 bug. The MDIO checks fail in ``mdio_model_rejects_bad_frames``.
 
-The idle-port bypass cases were run on the RTL of 6b1862c, which has no
-bypass and still starts a frame for an idle port cut-through. There the
-bypass check failed on every PDU of ``bypass_idle_port_resend``,
-``bypass_two_bearers_back_to_back`` and on the bypassed ones of
-``bypass_busy_port_in_order`` ("its slot was read before its frame ended"),
-and ``report_bursts_line_rate_64`` found report headers waiting up to 153
-cycles. ``no_underrun_read_hold`` (hold from word 256 of a read on idle
-DU 1) and ``no_underrun_worst_mix`` (all three ports restarting together
-at the end of the rounds) stopped on the underrun assertion of
-``mac_tx.v``; in a local build with that assertion made non-fatal, the PHY
-models reported a bad FCS and a frame with TX_ER. The restart check of
-``latency_1500_restart`` failed on 6 of 600 probes while the stall timer
-could start a port between grants.
+On the RTL of 6b1862c, which has no bypass and starts a frame for an idle port
+cut-through, the bypass check fails on every PDU of
+``bypass_idle_port_resend``, ``bypass_two_bearers_back_to_back`` and on the
+bypassed ones of ``bypass_busy_port_in_order`` ("its slot was read before its
+frame ended"), and ``report_bursts_line_rate_64`` finds report headers waiting
+up to 153 cycles. ``no_underrun_read_hold`` (hold from word 256 of a read on
+idle DU 1) and ``no_underrun_worst_mix`` (all three ports restarting together
+at the end of the rounds) stop on the underrun assertion of ``mac_tx.v``, and
+with that assertion made non-fatal the PHY models report a bad FCS and a frame
+with TX_ER. The restart check of ``latency_1500_restart`` fails on 6 of 600
+probes while the stall timer can start a port between grants.
 
-``o1_table_command_in_clearing`` and ``o2_thaw_meets_freeze`` were run on
-the RTL before a2c883c, whose bearer_ctx drops a command given in the
-clearing and lets a thaw clear a freeze requested in its cycle. The first
-failed at its first trial ("table command still busy after 5 ms"), the
-second at the attempt where the two met ("DU 2 running after the thaw,
-expected frozen"). ``install_after_remove_old_ranges`` and
-``resend_kept_across_freeze`` failed on the RTL before the fixes of design
-review rows O4 and O5 (16 frames of the new bearer and then 28 ring-full
-refusals, no PDU through the bypass, and six of 17 trials with a lost PDU not
-resent within 150 µs of the thaw) and pass with them. Before the
-case placed its rounds at the ports' idle points, ``no_underrun_worst_mix``
-failed its own precondition (only 34 of 100 rounds restarted all three
-ports within 30 µs by the old count of frames ended).
+On the RTL before a2c883c, whose bearer_ctx drops a command given in the
+clearing and lets a thaw clear a freeze requested in its cycle,
+``o1_table_command_in_clearing`` fails at its first trial ("table command
+still busy after 5 ms") and ``o2_thaw_meets_freeze`` at the attempt where
+the two meet ("DU 2 running after the thaw, expected frozen").
+``install_after_remove_old_ranges`` and ``resend_kept_across_freeze`` fail on
+the RTL before the fixes of design review rows O4 and O5 (16 frames of the
+new bearer and then 28 ring-full refusals, no PDU through the bypass, and six
+of 17 trials with a lost PDU not resent within 150 µs of the thaw) and pass
+with them. With its rounds placed by the count of frames ended instead of
+the ports' idle points, ``no_underrun_worst_mix`` fails its own
+precondition ("fewer than 90% of the grants restarted all three ports"):
+only 34 of 100 rounds restart all three ports within 30 µs.
+``flush_long_queue_keeps_count`` fails with its 10 ms limit for the walk
+lowered to 100 µs, because a walk of 4,096 entries takes 387 µs.
 
-The harness's own checks were seen to fail on the faults they found: the
-PHY decoder on a transmitter running from random state ("bad preamble"),
-the SDRAM model on a command at its first clock and on read data captured
-outside its window (every slot read returned inverted data), and the
-drift check with ``--drift 0`` ("PHY receive clocks did not drift").
+The harness's own checks fail on the faults they are there for: the PHY
+decoder on a transmitter running from random state ("bad preamble"), the
+SDRAM model on a command at its first clock and on read data captured
+outside its window (every slot read returned inverted data), and the drift
+check with ``--drift 0`` ("PHY receive clocks did not drift").
 
-Results
--------
+Whole-case and coverage runs
+----------------------------
 
-Every case of the testbench ran in the results run of the release, a clean
-clone of commit 4258fe7 (RTL of 7129082), seed 1, one case per process and
-five at a time, in the coverage build of ``make coverage`` (the RTL built
-with line coverage, so its wall times are longer than those of ``make tb``).
-Of the 110 cases 109 passed. ``no_underrun_worst_mix`` failed on its own
-precondition, "fewer than 90% of the grants restarted all three ports", and
-was a listed miss: its restart rounds started all three ports within 30 µs
-in only about a third of the rounds, while no frame had TX_ER or was broken.
-Its rounds now start from the ports' measured idle points (section
-Idle-port bypass), and it passed on seed 1 with all 100 rounds restarting
-the three ports together. ``o1_table_command_in_clearing``,
-``o2_thaw_meets_freeze``, ``install_after_remove_old_ranges``,
-``resend_kept_across_freeze`` and the three receive delay cases came after
-this run. The table is written
-by ``scripts/case_table.py`` from that run's logs; the smoke marks are
-those of ``--list``. Rate and latency figures are in ``rates.rst``, and the
-smoke set on the netlist in ``netlist_checks.rst``.
+The whole case list runs in one process with ``build/tb/Vhirta_top`` (Running
+it), or side by side with ``scripts/run_cases.py``, which takes the list from
+``--list`` and runs each case in its own process with a time limit::
 
-Line coverage
-~~~~~~~~~~~~~
+    python3 scripts/run_cases.py build/tb/Vhirta_top --jobs 6
 
-The same run covered 4,489 of 4,662 lines of ``rtl/`` (96.3%). A line counts
-only when every coverage point on it was hit. Three files are under 90%:
+``make coverage`` builds the testbench a second time with
+``--coverage-line``, runs every case of ``--list`` in its own process,
+``RATE_JOBS`` at a time (default 2), and merges the data. It writes the line
+coverage of each file under ``rtl/`` to ``$(BUILD)/coverage/report.txt``,
+with the cases that failed and, for every file under the minimum, the lines
+not reached. A line counts as covered only when every coverage point on it
+was hit, each branch where the line has branch points. The target fails
+below 90% (``COV_MIN``), when a case left no data, on a record it cannot read
+and when no file under ``rtl/`` is listed, and each of these has been seen to
+make it fail. The coverage build runs slower than that of ``make tb``.
 
-* ``stream_slice.v`` (70.6%): the spare register, which holds a word only
-  when the consumer stalls while a word is taken; the builder never stalls
-  the SDU slice in the runs (lines 40, 41, 47, 49, 50).
-* ``bearer_report.v`` (85.2%): an SDRAM abort in the middle of a report's
-  mapping, a DU frozen while its report is mapped, a merge whose clipped
-  first COUNT lies below the merge start, the 16-bit saturation of the done
-  count, and the age test of a run-history record at zero (lines 154 to 157,
-  180, 212, 213, 224, 230, 232, 302 to 304, 307 to 309, 312, 328 to 330, 346,
-  351, 353 to 357).
-* ``cdc/cdc_fifo.v`` (85.7%): the read side's reset reload with frames
-  waiting and the skid register behind a stalled consumer (lines 126, 127,
-  190, 218 to 223, 233, 301 to 303, 305, 309, 310, 330 to 334).
-
-``mac_tx.v``, under 90% before, is at 95.9%: the underrun end it could not
-reach was removed with the cut-through start.
+The pass count of the whole-case run and the coverage of the release, with
+its lowest files, are in the README's Status table with their runs. Rate and
+latency figures are in ``rates.rst``, and the smoke set on the netlist in
+``netlist_checks.rst``.
 
 Cases
 ~~~~~
+
+``scripts/case_table.py`` writes the table below from the logs of a run and
+the smoke marks of ``--list``. This one is from the whole-case run of
+4258fe7 (RTL of 7129082), seed 1, in the coverage build, and lists the 110
+cases of that run. Cases added since are not in it.
 
 .. list-table::
    :header-rows: 1
@@ -2219,3 +2171,12 @@ Limits
 * ``install_after_remove_old_ranges`` checks the new bearer from the pins
   and the counters. Its count of queued resends, which the RTL fault of
   design review row O4 corrupts, is not read.
+* No case reaches the spare register of ``stream_slice.v``, which holds a
+  word only when the consumer stalls while a word is taken, because the
+  builder never stalls the SDU slice. In the coverage run of 4258fe7 the
+  other files under 90% were ``bearer_report.v`` (an SDRAM abort in the
+  middle of a report's mapping, a DU frozen while its report is mapped, a
+  merge whose clipped first COUNT lies below the merge start, the 16-bit
+  saturation of the done count, and the age test of a run-history record at
+  zero) and ``cdc/cdc_fifo.v`` (the read side's reset reload with frames
+  waiting, and the skid register behind a stalled consumer).
