@@ -26,8 +26,7 @@ history and lost-range queue. The DU side detects lost frames from gaps in the
 NR-U SN and reports. Both links are FIFOs that can lose and repeat a message.
 Packets have unit length, so credit and desired buffer size are counted in
 PDUs. The model has a start state for each RLC mode and for each kind of
-discard timer (infinite as in release 1.0, or finite), and every run explores
-all four:
+discard timer (infinite or finite), and every run explores all four:
 
 * RLC UM: h is the highest COUNT the DU has received.
 * RLC AM: h is the highest COUNT the UE holds in sequence. The DU keeps the
@@ -183,18 +182,20 @@ cannot recover either case.
 
 The model leaves out the poll flag, PDUs of different lengths, the DU asking
 for a zero buffer, more than one bearer and DU, and ring size (the pipeline
-model covers the ring). A host flush and an SDRAM-down abort are one event
-here, which may happen at any time, frozen or not, but only in the RLC UM
-runs. An RLC AM DU would need to resynchronize its in-sequence count after a
-flush, which the model does not have, so the AM runs leave out flush and abort
-and with them the stale-h, COUNT-reassignment and cap-after-flush rules. The
-card's RLC UM hold is coarser than the model's: the card keeps window low
-where it is until no resend of the bearer is queued, while the model lets each
-COUNT leave the hold as its resend goes. A packet is committed the moment it
-arrives, so the idle-port bypass and the report wait for a bypassed commit are
-not in this model (the pipeline model has them). A periodic
-report is offered only when the card is waiting for credit, after a flush, and
-once at start, because a DU that could always report would hide a deadlock.
+model covers the ring). With a DU that asks for a zero buffer, the model
+before the discard timer had 13,689,357 states and took 282 s, too close to
+the limit. A host flush and an SDRAM-down abort are one event here, which may
+happen at any time, frozen or not, but only in the RLC UM runs. An RLC AM DU
+would need to resynchronize its in-sequence count after a flush, which the
+model does not have, so the AM runs leave out flush and abort and with them
+the stale-h, COUNT-reassignment and cap-after-flush rules. The card's RLC UM
+hold is coarser than the model's: the card keeps window low where it is until
+no resend of the bearer is queued, while the model lets each COUNT leave the
+hold as its resend goes. A packet is committed the moment it arrives, so the
+idle-port bypass and the report wait for a bypassed commit are not in this
+model (the pipeline model has them). A periodic report is offered only when
+the card is waiting for credit, after a flush, and once at start, because a DU
+that could always report would hide a deadlock.
 
 For the discard timer the model has no time, so any leading run may expire
 whenever a step is left in the budget, and it has no ageing scan, stamps or
@@ -202,16 +203,18 @@ accuracy bound. With a 2-bit SN the refusal lets one COUNT past the last
 confirmed one, so the model cannot reach the cases that need a longer run past
 it: a data frame sent after a skip, which would need the rule that every frame
 carries DL Flush, and an h more than one below window low that is not after a
-flush. Both rules are in the model, and their switches were taken out because
-turning them off changed nothing at this size. The testbench cases of rows D2
-and D5 of ``design_review.rst`` cover them. DL Flush after a flush of a bearer
-with an infinite timer is in the model too. Without it the RLC UM runs find
-nothing, and an RLC AM run with flush, outside the limit (54,260,643 states,
-685 s on five threads), ends in stall resends of window low that the DU already
-has. The testbench cases of the flush faults cover it. Supervision with DL Flush pending
-(D4) is in the freeze rule but not checked, because the model's freeze is a
-free choice. The finite-timer runs repeat no frame or report, which keeps the
-model inside its time.
+flush. Both rules are in the model without a switch, because turning them off
+changes nothing at this size. The testbench cases of rows D2 and D5 of
+``design_review.rst`` cover them. DL Flush after a flush of a bearer with an
+infinite timer is in the model too. Without it the RLC UM runs find nothing,
+and an RLC AM run with flush, outside the limit (54,260,643 states, 685 s on
+five threads), ends in stall resends of window low that the DU already has.
+The testbench cases of the flush faults cover it. Supervision with DL Flush
+pending (D4) is in the freeze rule but not checked, because the model's freeze
+is a free choice. The finite-timer runs have one discard step, repeat no frame
+or report and have a budget of 14 NR-U SNs, which keeps the model inside its
+time. With two steps, repeats and a budget of 12 they ran out of NR-U SNs
+after 26 million states (107 s).
 
 Pipeline model
 --------------
@@ -328,27 +331,30 @@ The checks are:
 
 The model leaves out credit, the window cap, the run history and report
 contents, which the window model covers. It does not combine two special
-events in one run, nor a flush with a lost COUNT queued. The walker reads one
-entry per access instead of eight. For the bypass it leaves out the DU
-freeze, the ticket limit other than the model's own sizes, the bypass FIFO
-and its words, and the builder stopping a bypass stream when SDRAM goes down
-(the abort drops the egress packet in one step). The run-history write that
-a bypass puts into the meta queue is left out with the run history. It
-touches neither a ring entry nor egress, so the order on the meta port does
-not depend on it. A waiting report is a report whose rule is not enabled yet.
-The model does not show the report being put back at the head of its DU's
-queue, the reports behind it, or what the wait costs in the engine's picks.
-A step reads one entry, as the walker does here, so a step of the card that
-drops a run of entries is several steps of the model. The run with discards
-has one step, because two made the model twice as large (26,738,784 states,
-336 s on four threads). The model has no stamps, the frame without a PDU or DL Flush, which the
-window model covers, and no credit, so the bytes the step takes off the
-outstanding count are not checked. Its step ends at the read completion,
-where the card's ends at the credit operation, so the operations between the
-two are not modelled. The run with discards has no host flush, no stall
-time-out and no transmitter reset, so the rows of ``interface.rst`` for a
-flush, a stall resend or held release room against a step rest on testbench
-cases alone.
+events in one run, nor a flush with a lost COUNT queued. Before the bypass and
+the discard timer, the model with three packets and two ring entries for each
+bearer and every special event in one run did not finish in 300 s (19 million
+states explored), nor with two packets for bearer 2 and the NR-U SN modulo 2
+(14 million). The walker reads one entry per access instead of eight. For the
+bypass it leaves out the DU freeze, the ticket limit other than the model's
+own sizes, the bypass FIFO and its words, and the builder stopping a bypass
+stream when SDRAM goes down (the abort drops the egress packet in one step).
+The run-history write that a bypass puts into the meta queue is left out with
+the run history. It touches neither a ring entry nor egress, so the order on
+the meta port does not depend on it. A waiting report is a report whose rule
+is not enabled yet. The model does not show the report being put back at the
+head of its DU's queue, the reports behind it, or what the wait costs in the
+engine's picks. A step reads one entry, as the walker does here, so a step of
+the card that drops a run of entries is several steps of the model. The run
+with discards has one step, because two made the model twice as large
+(26,738,784 states, 336 s on four threads). The model has no stamps, the frame
+without a PDU or DL Flush, which the window model covers, and no credit, so
+the bytes the step takes off the outstanding count are not checked. Its step
+ends at the read completion, where the card's ends at the credit operation, so
+the operations between the two are not modelled. The run with discards has no
+host flush, no stall time-out and no transmitter reset, so the rows of
+``interface.rst`` for a flush, a stall resend or held release room against a
+step rest on testbench cases alone.
 
 The window model has no step under way, so the rules that block new data
 during a step and let frames without a PDU go then are not checked there. It
@@ -371,86 +377,12 @@ report parser (design review F2) are outside it.
 Results
 -------
 
-These are the runs of ``make -C murphi`` and ``make -C murphi bad`` with rumur
-v2025.02.02-1, four verifier threads for the models and two for the planted
-faults (``BAD_THREADS``). Other runs shared the machine with them, so the
-times are upper figures. The release 1.1 rows are the models with the discard
-timer, run on a machine with a load of about 20 on 15 cores.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - States
-     - Rules fired
-     - Time
-   * - ``window``
-     - no error
-     - 5,330,331
-     - 14,624,627
-     - 150 s
-   * - ``pipeline``
-     - no error
-     - 5,125,307
-     - 20,572,680
-     - 100 s
-   * - ``window``, release 1.1
-     - no error
-     - 9,502,698
-     - 24,671,211
-     - 152 s
-   * - ``pipeline``, release 1.1
-     - no error
-     - 13,862,652
-     - 53,572,346
-     - 223 s (three threads)
-
-The first full window model, with a DU that could also ask for a zero buffer,
-found no error in 13,689,357 states but took 282 s, too close to the limit, so
-that DU choice was taken out. With RLC UM alone the model had 3,643,678
-states and ran in 60 s. The RLC AM start state, added for the rule on queued
-resends, brought it to 5,264,153 states in 102 s on two threads. The first pipeline model, with
-three packets and two ring entries for each bearer and all special events in one run, did not
-finish in 300 s (19 million states explored). With two packets for bearer 2
-and the NR-U SN modulo 2 it still did not finish (14 million states). Picking
-one special event per run and allowing one lost COUNT per run brought it to
-3.9 million states, and the one-entry ring of bearer 2 (see below) to
-1,756,004 states in 35 s on two threads.
-
-The first form of the idle-port bypass, with the trim walk cut at committed
-and the bypass result passed through the meta port, made the pipeline model
-six times larger (10,909,179 states, 251 s on four threads). On two threads
-it did not finish in 300 s, so both models moved to four threads. The report
-wait and the result that goes straight to egress halved it. With the stall
-time-out taken out and ``FIX_RESEND_COMMITTED`` off, the model finds no error
-in 4,231,192 states, so no report reaches that drop.
-
-Queueing a report's lost COUNTs piece by piece instead of as one set changed
-the window model from 5,264,153 to 5,330,331 states. The double resend
-is reached in it (the ``cover`` property was hit 1,080 times), and no check
-fails on it.
-
-The discard timer's start states (finite timer, both RLC modes) took the window
-model from 5.3 to 9.5 million states. A first form with two discard steps, a
-12-SN budget and repeated frames ran out of NR-U SNs after 26 million states
-in 107 s, so the finite-timer runs got one step and no repeats, and the SN
-budget rose to 14. The pipeline model's run with discards, with two steps,
-took 26,738,784 states and 336 s. One step brought it to 13,858,557 states
-in 166 s on four threads. Letting resends of COUNTs other than the one the
-step reads go during a step gave 13,862,652 states in 223 s on three
-threads, and on two threads it did not finish within the 300 s limit
-(12.5 million states).
-
-Every planted fault fails as expected. The two bypass faults fail after 746
-and 519 states, each in under a second. The six discard faults fail after
-188 to 122,751 states, in at most 2 s. The eight pipeline faults were run
-again after the last change of the resend rule, and all fail as before.
-``FIX_STALE_H`` takes longest
-(4,770,318 states, 131 s on one thread, found in the liveness pass), then
-``FIX_TICKETS_PER_DU`` (552,276 states, 18 s). With the discard timer in
-the window model ``FIX_STALE_H`` takes 8,657,677 states and 174 s on two
-threads.
+``make -C murphi`` runs both models and ``make -C murphi bad`` every planted
+fault, with rumur v2025.02.02-1, four verifier threads for the models and two
+for the planted faults (``BAD_THREADS``). On two threads the pipeline model
+does not finish within 300 s (12.5 million states). The states, times and
+verdicts of the release are in the README's Status table with their commit.
+Times depend on the load of the machine, so they are upper figures.
 
 Counterexamples
 ---------------
@@ -518,10 +450,10 @@ carry.
      - ring pointers in order failed
      - Bearer 1 reserves COUNT 0 and sends it at once. A flush that does not
        wait for the pending reserve sets next to assign back to committed
-       (0), below next new (1), so COUNT 0 would be given again. Before the
-       bypass the shortest trace was ``abort_frees_reserved_slot``: a reserve
-       followed at once by SDRAM down, whose abort clears the free map while
-       the packet is still in the builder.
+       (0), below next new (1), so COUNT 0 would be given again. The same
+       switch guards the abort of ``abort_frees_reserved_slot`` (design
+       review M8): a reserve followed at once by SDRAM down, whose abort
+       clears the free map while the packet is still in the builder.
    * - ``report_before_bypassed_commit``
      - ``FIX_REPORT_WAITS_FOR_COMMIT``
      - trim walker read an unwritten ring entry
@@ -577,7 +509,7 @@ carry.
        into entry 0, and the resend's ring read finds COUNT 1.
 
 With ``FIX_RING_FROM_WALKED`` off and a ring as large as the quota (two
-entries, two slots) the pipeline model found nothing, because a DU cannot hold
+entries, two slots) the pipeline model finds nothing, because a DU cannot hold
 more unwalked entries than slots. That is why bearer 2 has a ring of one
 entry. In the card the quota is per DU and rings are per bearer, so the ring
 check is what prevents the overwrite.
@@ -625,7 +557,9 @@ These points were open in the architecture and are fixed by the models.
   counterexamples).
 * A resend at or above committed is dropped at the dequeue like one below
   window low. With the report wait no report can ask for one, and in the
-  model only the untimed stall time-out reaches this drop. In the card the
+  model only the untimed stall time-out reaches this drop. With the stall
+  time-out taken out and ``FIX_RESEND_COMMITTED`` off, the pipeline model
+  finds no error (4,231,192 states). In the card the
   time-out cannot reach it either, so the drop is a second guard there.
 * Queued pieces of one report are not merged in the window model either. A
   COUNT named by two frames of one report is sent twice, which the model's
@@ -639,10 +573,10 @@ These points were open in the architecture and are fixed by the models.
 * A discard step stops at committed, and its slots are released through the
   tickets.
 * A bearer's resends of COUNTs that its step under way may drop are refused.
-  The architecture left the meeting open, and the pipeline model found the
-  overwritten ring entry. The model's step reads one entry, so it refuses
-  only a resend of that entry, and the card refuses those below window low +
-  8.
+  The architecture leaves the meeting open, and the pipeline model finds the
+  overwritten ring entry (``resend_during_discard_step``). The model's step
+  reads one entry, so it refuses only a resend of that entry, and the card
+  refuses those below window low + 8.
 
 Open points
 -----------
@@ -657,5 +591,5 @@ Open points
   commit rests on the time-out being far longer than the commit bound. The
   models have no time and do not check it. If it did fire, the resend would
   be dropped at the dequeue.
-* With ``FIX_RESERVES_FIRST`` off the run now stops at the flush trace. The
-  abort trace that the same switch gave before the bypass was not run again.
+* With ``FIX_RESERVES_FIRST`` off the run stops at the flush trace, so the
+  models do not show the abort trace of ``abort_frees_reserved_slot``.

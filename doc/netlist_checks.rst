@@ -68,14 +68,13 @@ it too.
 
 A copy of an RTL file can be tried without touching ``rtl/``: place it in a
 directory under ``build/`` and put that directory first, for example
-``make fourstate FOURSTATE_DIRS="build/try rtl rtl/cdc tb/cells"``. We
-checked the check this way with a copy of ``host_port.v`` whose
-``phy_reset`` register had lost its reset. The run reported
-``phy_reset_left_n`` and ``phy_reset_right_n`` unknown from the start of the
-check and failed with two problems. A copy of ``mac_rx_delay.v`` whose
-applied count had lost its reset left every sequencer idle with LOADN and
-MOVE known, and the run failed at its end with 20 problems, one for each
-delay cell at 0 taps instead of 66.
+``make fourstate FOURSTATE_DIRS="build/try rtl rtl/cdc tb/cells"``. With a
+copy of ``host_port.v`` whose ``phy_reset`` register has lost its reset, the
+run reports ``phy_reset_left_n`` and ``phy_reset_right_n`` unknown from the
+start of the check and fails with two problems. With a copy of
+``mac_rx_delay.v`` whose applied count has lost its reset, every sequencer
+stays idle with LOADN and MOVE known, and the run fails at its end with 20
+problems, one for each delay cell at 0 taps instead of 66.
 
 Netlist smoke test
 ------------------
@@ -126,10 +125,10 @@ names inside the design are gone after flattening. The netlist build defines
 ``HIRTA_NETLIST`` for the C++ sources, and code that reads an RTL signal must
 have a port-level branch under it.
 
-To check the flow, a copy of the RTL whose ``ID`` register reads
-0x48435551 was synthesized, converted and built the same way. On that netlist
-``register_id`` failed with "ID register reads wrong" and ``host_registers``
-reported the wrong value at address 0x000. The other 28 cases that both
+A copy of the RTL whose ``ID`` register reads 0x48435551, synthesized,
+converted and built the same way, shows the flow failing. On that netlist
+``register_id`` fails with "ID register reads wrong" and ``host_registers``
+reports the wrong value at address 0x000. The other 28 cases that both
 binaries had gave the same verdicts as the unchanged RTL built from the same
 copy, and 23 of them ended at the same simulated time. The two binaries were
 built an hour apart while the testbench itself was changing, so this
@@ -209,19 +208,16 @@ A card netlist edited to use ``WRITETHROUGH`` on one block made
 Results
 ~~~~~~~
 
-On the release RTL (the netlist of 7129082, the one that run 12 placed and
-routed, with the testbench of 4258fe7, in the results run of the release)
-``make netlist-rams`` passed, ``bram_modes.py`` found every DP16KD setting of
-the card among those the RAM check uses, and every one of the 44 smoke cases
-passed on the netlist.
+The result of the release, with the commits of its netlist and testbench, is
+in the README's Status table.
 
 Run time
 ~~~~~~~~
 
-The release netlist holds 26,170 LUT4, 4,197 CCU2C, 25,751 TRELLIS_FF, 154
+The netlist of 7129082 holds 26,170 LUT4, 4,197 CCU2C, 25,751 TRELLIS_FF, 154
 DP16KD and 562 TRELLIS_DPR16X4. Its Verilator build took 26 minutes on eight
 compiler jobs on a machine running the rate and coverage runs at the same
 time, most of it in the C++ compiler. The netlist simulates about 15 times
 slower than the RTL (``n3_errors``, 565.3 µs simulated, took 37.5 s). The 44
-smoke cases ran six at a time in 10 minutes, the longest at 151 s. From a clean build
-folder ``netlist-smoke`` takes about an hour with synthesis.
+smoke cases ran six at a time in 10 minutes, the longest at 151 s. From a
+clean build folder ``netlist-smoke`` takes about an hour with synthesis.
