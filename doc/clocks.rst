@@ -205,11 +205,9 @@ Packet-domain reset tree
 ``rst_pkt`` drives nothing but registered copies of itself, and every unit of
 ``clk_pkt`` takes its reset from a copy of its own. No reset net then reaches
 from the reset block into every unit. nextpnr places each copy somewhere
-between ``rst_pkt`` and its unit, and both hops get a whole cycle. With a
-single net into every unit, that net was the worst ``clk_pkt`` path of run 12
-on seed 2 (``floorplan.rst``, Worst paths). In run 16 the worst path from a
-copy ranks 978th of the ``clk_pkt`` endpoints on seed 1 and 2,976th on
-seed 2.
+between ``rst_pkt`` and its unit, and both hops get a whole cycle. A single
+net into every unit crosses the die, and in run 12 it is the worst
+``clk_pkt`` path of seed 2 (``floorplan.rst``, Worst paths).
 
 .. list-table:: Copies of ``rst_pkt``
    :header-rows: 1

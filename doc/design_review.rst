@@ -5,17 +5,16 @@ Every fault in the table below was shown on a concrete case. R1 to R11 come
 from a reading of the plan against the requirements, and S1 to S6 from a
 second reading of the plan. M1 to M8 are the counterexamples that the Murphi
 models found with one fix switched off (``models.rst``). U1 to U3 were found
-while the units were built. C1 records a later change of the architecture
-with the case it must survive. F1 and F2 were found by the full-size rate
-runs. V1 to V14 come from a reading of the idle-port bypass (the third
-latency design) against the specification alone, by a reader who took no
-part in it, and O1 to O5 from a reading of the RTL for the ordering tables of
-``interface.rst``. D1 to D5 come from a reading of the plan for the PDCP
-discard timer (release 1.1) by a reader with no part in it, M9 and M10
-from the discard rules of the Murphi models, DR1 to DR7 from a reading of
+while the units were built. C1 records a later change of the architecture with
+the case it must survive. F1 and F2 were found by the full-size rate runs. V1
+to V14 come from a reading of the idle-port bypass against the specification
+alone, by a reader who took no part in it, and O1 to O5 from a reading of the
+RTL for the ordering tables of ``interface.rst``. D1 to D5 come from a reading
+of the plan for the PDCP discard timer by a reader with no part in it, M9 and
+M10 from the discard rules of the Murphi models, DR1 to DR7 from a reading of
 the discard timer specification, again by a reader with no part in it, and
-DRR1 to DRR4 from a reading of its RTL by another such reader. T1 to T4 were
-found in release 1.1 with directed cases at the top level.
+DRR1 to DRR4 from a reading of its RTL by another such reader. T1 to T4 come
+from directed cases at the top level.
 
 A row is covered when the test or run that checks it is named, and open when
 something is still missing. The README records which of them pass. A lower-case
@@ -67,12 +66,10 @@ message.
        before its slot read, and left 21 to 24 µs after arrival.
      - high
      - No grant is longer than 64 words, port 0 goes first and each egress
-       port has its own request crossing. Two designs that kept the SDRAM on
-       the probe's path missed 20 µs by their own bound (per-frame urgency,
-       22.9 µs measured; cut-through with urgent grants, bound 23.7 µs). The
-       third takes the SDRAM off the path: a PDU for an idle port is sent
-       from the builder while it is written (idle-port bypass), and its bound
-       of 7.4 µs depends on no other port (specification, section Latency).
+       port has its own request crossing. The SDRAM is off the probe's path:
+       a PDU for an idle port is sent from the builder while it is written
+       (idle-port bypass), and its bound of 7.4 µs depends on no other port
+       (specification, section Latency).
      - ``latency_1500_unloaded``, ``latency_1500_worst``,
        ``latency_1500_adversarial`` and ``latency_1500_restart``, in which
        both other ports restart on idle ports inside every probe's window
@@ -329,9 +326,9 @@ message.
        with three cut-through frames at once the third grant's bound was
        0.9 µs short, so a frame could go out broken with TX_ER.
      - high
-     - The idle-port bypass removes the slot read from the latency path, so
-       cut-through and the urgent grants are removed. Every frame starts only
-       when its last word is in the TX FIFO and can no longer underrun. An
+     - The idle-port bypass keeps the slot read off the latency path, so the
+       card has no cut-through start and no urgent grants. Every frame starts
+       only when its last word is in the TX FIFO and cannot underrun. An
        over-subscribed SDRAM only lengthens the gaps between frames
        (``sdram_budget.rst``, Three ports draining at once).
      - the TX FIFO's check that no frame is read before its last word is in,
@@ -620,10 +617,10 @@ message.
      - Not fixed in the card. A hold of the lowest dropped COUNT for a
        host-set time would cost about 31 context bits and stall a discarding
        bearer for t-Reordering after every discard. The specification
-       (Positions) now states what the refusal protects and gives the host
+       (Positions) states what the refusal protects and gives the host
        rule: 18-bit SNs for a bearer with a finite timer whose rate times
-       (t-Reordering + F1 delay) can reach 2,047 PDUs. Release 1.0 has the same
-       exposure for RLC UM PDUs lost on the air.
+       (t-Reordering + F1 delay) can reach 2,047 PDUs. A bearer with an
+       infinite timer has the same exposure for RLC UM PDUs lost on the air.
      - ``dr1_ue_hole_12bit`` (needs a DU model with a TS 38.323 section 5.2.2.1
        receiver and t-Reordering; it is expected to fail and goes in
        ``tests/known_misses.txt``), ``dr1_ue_hole_18bit`` (within the host
@@ -658,8 +655,8 @@ message.
        11.9 M operations, and overrides ``DUk_POLL_SHIFT`` = 0.
      - medium
      - A frame without a PDU carries no report polling. The DU's periodic
-       reports clear the flush. The budget now has 0.596 M such frames (the
-       port at 76 and 70 bytes), 11.41 M in all.
+       reports clear the flush. The budget has 0.596 M such frames (the port
+       at 76 and 70 bytes), 11.41 M in all.
      - ``d5_flush_only_frame_lost``, ``nopdu_frame_meets_report`` (check the
        poll bit is 0); the worst-mix Verilator run was not made
      - covered
@@ -670,10 +667,10 @@ message.
        flushed + 1. A loss of SN 502 maps to COUNT 105, below window low, and
        106 is never resent.
      - low
-     - The text was wrong, the RTL and the window model were not: a frame
-       without a PDU sets the last frame's COUNT to the COUNT it is recorded
-       as, and every frame writes a record when its COUNT is not that + 1
-       (specification, DL Flush and frames without a PDU).
+     - Text corrected, as the RTL and the window model already had it: a
+       frame without a PDU sets the last frame's COUNT to the COUNT it is
+       recorded as, and every frame writes a record when its COUNT is not
+       that + 1 (specification, DL Flush and frames without a PDU).
      - ``nopdu_then_report_then_loss``
      - covered
    * - DR6
@@ -681,9 +678,9 @@ message.
        release queue fills, steps wait, and after 4.19 s the stamps wrap, so
        SDUs about 5 s old look young and are sent after the reset.
      - low
-     - The specification now limits such a reset to 4.19 s − T − 2.2 ms and
+     - The specification limits such a reset to 4.19 s − T − 2.2 ms and
        asks the host to flush the DU's bearers for a longer one. Retiring the
-       tickets of a DU in reset was not built.
+       tickets of a DU in reset is not built.
      - none at the top level (5 s is too long for Verilator); a unit test
        with a tick hook is not written
      - open
@@ -785,5 +782,5 @@ message.
 
 The first reading also recomputed these budgets and found them to hold: the
 56-cycle budget per 64-byte frame in every unit on the path, the ring sizes
-for 95% of one port, the pin and bank plan, and the device totals. Its check of
-the bearer_ctx operation rate was later corrected by U3.
+for 95% of one port, the pin and bank plan, and the device totals. U3
+corrects the bearer_ctx operation rate that it also checked.

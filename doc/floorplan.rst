@@ -4,10 +4,11 @@ Floorplan
 The card is placed by nextpnr's static placer without region constraints. The
 LPF fixes the 120 I/O on their balls (``pins.rst``), the oscillator's ball
 selects the upper-left PLL, and the placer puts every other cell. The figures
-below come from the release run of the final RTL, run 12 (7129082, seeds 1
-to 4), placed and routed from a clean clone. The image has 41,016 logic
-cells, 25,627 flip-flops and 154 of 208 EBRs, and it met every clock and hold
-on all four seeds.
+below come from run 12 (7129082, seeds 1 to 4), placed and routed from a
+clean clone. That image has 41,016 logic cells, 25,627 flip-flops and 154 of
+208 EBRs, and it met every clock and hold on all four seeds. The release
+image is that of run 19 (README, Status), whose tables are not given here.
+``make full`` writes them for any routed seed (Scripts, below).
 
 Positions are nextpnr tile coordinates. x runs from 0 (left I/O) to 126
 (right I/O) and y from 0 (top I/O, the SDRAM banks) to 95 (bank 8 at the
@@ -228,26 +229,23 @@ Notes:
 * The SDRAM controller sits under banks 0 and 1, 15 to 21 tiles from its
   pins, and each MAC beside its own PHY bank, 12 to 41 tiles from its pins.
   The N3 parser and the punt buffer stay on the left with MAC 0.
-* bearer_ctx fills the middle of the die, higher than in run 08 (centroid y
-  39 to 45, against 53 on run 08's seed 1). Its engine and meta queue lie
-  between y 27 and 48, the report mapper right of centre at y 53 to 63, and
-  the three schedulers (``choose``) below it at y 75 to 82. The session
-  table's result queue sits beside the engine, which takes a reserve from
-  it.
-* The session table has moved to the left (centroid x 23 to 41, y 60 to 76,
-  against 49, 78 on run 08's seed 1).
+* bearer_ctx fills the middle of the die (centroid y 39 to 45). Its engine
+  and meta queue lie between y 27 and 48, the report mapper right of centre
+  at y 53 to 63, and the three schedulers (``choose``) below it at y 75 to
+  82. The session table's result queue sits beside the engine, which takes a
+  reserve from it.
+* The session table sits on the left (centroid x 23 to 41, y 60 to 76).
 * The builder's control, write buffer and queues sit at the top, left of the
   SDRAM controller and above DU 1's encapsulator. The encapsulators and their
   result slices lie in the upper half (y 23 to 37) under the SDRAM readers.
-* DU 1 is still the exception. Its PHY is on the left and its report feeds
-  the mapper right of centre, so the 80% box of its report parser is 47 to
-  84 columns wide (x 20 to 104 on seed 3), against 22 to 32 for DU 2 and
-  DU 3. Its verdict is now registered (bd1aaf2, 7129082), and no worst path
-  of run 12 runs through it. Placed alone, ``report_parser`` reaches 148.5 MHz
-  (run 13).
+* DU 1 is the exception. Its PHY is on the left and its report feeds the
+  mapper right of centre, so the 80% box of its report parser is 47 to 84
+  columns wide (x 20 to 104 on seed 3), against 22 to 32 for DU 2 and DU 3.
+  Its verdict is registered, and no worst path of run 12 runs through it.
+  Placed alone, ``report_parser`` reaches 148.5 MHz (run 13).
 * The host port sits in the middle, 67 to 77 tiles from bank 8, because its
-  registers and counters reach every unit. ``qspi_sck`` still closes at
-  188.3 MHz or more.
+  registers and counters reach every unit. ``qspi_sck`` closes at 188.3 MHz
+  or more.
 
 Block RAMs
 ----------
@@ -359,9 +357,8 @@ encapsulator) take one EBR each, and their sites were read from each seed's
 
 Notes:
 
-* bearer_ctx's RAMs followed its logic up. 33 to 38 of its 46 EBRs lie in
-  rows 22 and 46, where run 08 had most of them in rows 46 and 70. They still
-  span the die, from column 4 (8 on seed 1, 13 on seed 4) to 120 (116 on
+* 33 to 38 of bearer_ctx's 46 EBRs lie in rows 22 and 46, beside its logic.
+  They span the die, from column 4 (8 on seed 1, 13 on seed 4) to 120 (116 on
   seed 4). Row 46 is full on seeds 2 to 4, row 22 on seed 1 and row 70 on
   seed 2.
 * The session table's EBRs lie in rows 70 and 82 (row 46 for 8 records on
@@ -490,11 +487,9 @@ hops.
      - 11
      - ``memory.engine``
 
-The ``clk_pkt`` paths are 67% to 87% wire (74% to 83% in run 08), but none
-of them is one of run 08's. None runs through DU 1, whose encapsulator now
-registers ``sdram_down`` where it arrives and whose report parser registers
-its verdict (bd1aaf2, 7129082), and the builder's write-buffer path of run
-08's seed 2 is not among them either. The paths are:
+The ``clk_pkt`` paths are 67% to 87% wire. None runs through DU 1, whose
+encapsulator registers ``sdram_down`` where it arrives and whose report
+parser registers its verdict. The paths are:
 
 * Seeds 1 and 4: bearer_ctx's operation pick. The path starts at the turn
   state of the dequeues (``q_dq_open``, seed 1) or of the reports
@@ -520,10 +515,7 @@ The ``clk_125`` paths are the same on all four seeds and stay local (11 to 14
 tiles of wire): the SDRAM engine's column decision, from the steal flag
 (``b_steal``, or ``a_open`` on seed 2) through the activate-to-column and
 read-to-write checks into the reset of the first-word flag ``a_first``. It is
-the path that sets ``sdram_ctrl`` placed alone (run 13). The MAC transmit
-paths that set ``clk_125`` on seeds 1 to 3 of run 08 (the TX FIFO's frame
-count into the transmitter, and MAC 3's transmitter reset) do not appear,
-and the frame count is now registered (bd1aaf2).
+the path that sets ``sdram_ctrl`` placed alone (run 13).
 
 .. list-table:: Margin left, run 12
    :header-rows: 1
@@ -564,10 +556,10 @@ and the frame count is now registered (bd1aaf2).
      - 0.227
      - 3.25
 
-The least margin is 0.50 ns on ``clk_pkt`` (seed 2, 4.4% over 83.33 MHz),
-against 1.13 ns in run 08, and 0.74 ns on ``clk_125`` (seed 2, 10.2% over
-125 MHz). The crossing check found 18 clock pairs and no fault on every
-seed, and the I/O cell check found 169 registers on 105 pads and no fault.
+The least margin is 0.50 ns on ``clk_pkt`` (seed 2, 4.4% over 83.33 MHz)
+and 0.74 ns on ``clk_125`` (seed 2, 10.2% over 125 MHz). The crossing check
+found 18 clock pairs and no fault on every seed, and the I/O cell check found
+169 registers on 105 pads and no fault.
 
 Region constraints
 ------------------
@@ -582,181 +574,38 @@ y1)`` and then ``ctx.constrainCellToRegion(cell, name)`` for each cell.
 passes it to nextpnr and writes to ``build/full-regions/seedn/``. The release
 flow does not use it.
 
-Run 10 tried regions before the idle-port bypass, on 6b1862c, whose RTL and
-constraints are those of 73957bf (run 08). It was argued from run 08's worst
-``clk_pkt`` paths, three of which ran through DU 1: the synchronized
-SDRAM-ready level through DU 1's encapsulator into its SDRAM reader's
-reservation count (seeds 1 and 3), and a path inside DU 1's report parser
-from its tag count to its commit decision, drawn across the die (seed 4).
-The fourth ran from the builder's write-buffer read pointer through the SDU
-slice and back (seed 2). We weighed three regions against them:
+We keep the placement free, for these reasons:
 
-* **bearer_ctx**: none of the four paths touched it. Its 46 EBRs need
-  almost a whole row, and the placer already spread them over two rows end
-  to end, so a region that holds them is no smaller than what the placer
-  does.
-* **Session table**: none of the four paths touched it, and its logic and
-  RAMs already sat together below the middle of the die.
-* **DU ports**: a box for DU 1's report parser could shorten the seed-4
-  path and, with a box for its encapsulator, the seeds 1 and 3 paths.
+* No box fits the worst paths of run 12. The operation pick of seeds 1 and 4
+  is inside bearer_ctx, which fills the middle of the die with 15,724 cells
+  and 46 EBRs. On seed 4 the pick already lies within x 51 to 76 and y 41 to
+  48 and still takes 9.92 ns. On seed 1 it is drawn toward the schedulers,
+  which are left free because they work against bearer_ctx every cycle. The
+  punt-buffer path of seed 3 lies within x 29 to 34 and y 52 to 59.
+* ``rst_pkt`` of seed 2 comes from one flop that reaches every unit, so no
+  place for that flop is near all of them. A copy registered inside each
+  report parser would take the 3.45 ns hop off the path but release the
+  parser one cycle after its neighbours. The reset tree of ``clocks.rst``
+  gives every unit such a copy instead, so all of them release on the same
+  edge.
+* bearer_ctx's 46 EBRs need almost a whole row of 52 sites, so a region that
+  holds them spans the die anyway.
+* A box on one unit moves its neighbours and the other clocks. Run 10
+  (``runs/10-floorplan``, on the RTL of run 08) boxed DU 1's report parser,
+  and in one set its encapsulator too, on seeds 1 and 4. The parser closed
+  up on the left, but bearer_ctx's report mapper and the report parsers of
+  DU 2 and DU 3 followed it, MAC 2 and MAC 3 were drawn 52 to 70 tiles from
+  their pins (35 to 40 without boxes), and their transmit side cost
+  ``clk_125`` 7% to 22%. One set missed ``clk_125`` on seed 1, and a set that
+  also held DU 2 and DU 3 on the right did not finish placement in 58
+  minutes. Boxes that also keep MAC 2 and MAC 3 beside their banks were not
+  tried.
+* Many ``clk_pkt`` paths of the card are near 10 to 11.5 ns with two thirds
+  or more of it wire, so removing one moves the limit to the next.
 
-Run 10 tried three sets of boxes for the DU ports, on seeds 1 and 4. The
-schedulers were always left free, because they work against bearer_ctx
-every cycle.
-
-* A, the boxes in ``constraints/regions.py``: DU 1's report parser in x 2 to
-  60, y 24 to 58, between PHY 1 and the middle of the die, and its
-  encapsulator in x 20 to 62, y 2 to 40, between its SDRAM reader and its
-  transmitter. Full flow with ``make full SEED=n REGIONS=1``.
-* B: DU 1's report parser alone, in the same box. nextpnr with the options of
-  the full flow, then the crossing and hold checks, without a bitstream.
-* C: DU 1's report parser as in A, the report parsers of DU 2 and DU 3 in
-  x 66 to 124, y 24 to 62, and their encapsulators in x 64 to 110, y 2 to 40,
-  to hold both on the right.
-
-.. list-table:: Run 10, seeds 1 and 4 of 6b1862c without boxes and with boxes A and B
-   :header-rows: 1
-
-   * - Figure
-     - Seed 1 none
-     - Seed 1 A
-     - Seed 1 B
-     - Seed 4 none
-     - Seed 4 A
-     - Seed 4 B
-   * - ``clk_pkt`` (MHz, target 83.33)
-     - 99.85
-     - 92.49
-     - 98.34
-     - 92.02
-     - 92.28
-     - 99.66
-   * - worst ``clk_pkt`` path (ns), routing share
-     - 10.02, 75%
-     - 10.81, 81%
-     - 10.17, 84%
-     - 10.87, 74%
-     - 10.84, 80%
-     - 10.03, 83%
-   * - ``clk_125`` (MHz, target 125)
-     - 146.63
-     - 133.55
-     - **114.32**
-     - 143.86
-     - 129.65
-     - 133.55
-   * - slowest RXC (MHz, target 125)
-     - 146.86
-     - 156.25
-     - 164.77
-     - 158.13
-     - 157.68
-     - 160.23
-   * - ``qspi_sck`` (MHz, target 50)
-     - 202.10
-     - 183.59
-     - 189.21
-     - 212.63
-     - 158.13
-     - 193.69
-   * - least hold slack (ns)
-     - 0.227
-     - 0.227
-     - 0.227
-     - 0.227
-     - 0.307
-     - 0.227
-   * - worst crossing (ns, bound 6.40)
-     - 3.60
-     - 3.31
-     - 5.22
-     - 3.91
-     - 3.20
-     - 3.86
-   * - ``du_port[1].reports``: centroid; 80% box x
-     - 54, 40; 25-92
-     - 21, 41; 12-39
-     - 25, 43; 12-40
-     - 56, 40; 21-98
-     - 21, 42; 10-41
-     - 28, 46; 9-51
-   * - ``bearers.mapper`` centroid
-     - 85, 60
-     - 55, 64
-     - 74, 61
-     - 87, 60
-     - 54, 65
-     - 76, 60
-   * - report parser centroid x, DU 2 / DU 3
-     - 97 / 101
-     - 40 / 43
-     - 42 / 50
-     - 99 / 93
-     - 31 / 43
-     - 41 / 49
-   * - distance to own pins, MAC 2 / MAC 3 (tiles)
-     - 40 / 38
-     - 62 / 52
-     - 56 / 56
-     - 35 / 38
-     - 56 / 56
-     - 65 / 70
-
-The runs without boxes gave run 08's bitstreams. Runs A packed their
-bitstreams and, like the runs without boxes, met every clock and hold with 18
-clock pairs and no fault in the crossing check. Run B on seed 1 missed
-``clk_125`` by 0.75 ns, which the release flow, run without an allow-fail
-option, rejects.
-
-The boxes did what they asked of DU 1: its report parser closed up on the
-left, and the seed-4 path inside it was no longer the worst. The placer then
-rearranged the rest of the die on every run:
-
-* bearer_ctx's report mapper followed DU 1's report parser from x 85 to 87
-  toward the middle (x 54 to 76), and the report parsers of DU 2 and DU 3
-  followed the mapper to the left half (x 31 to 50).
-* MAC 2 and MAC 3 were drawn 52 to 70 tiles from their pins, against 35 to 40
-  without boxes, and their transmit side set ``clk_125``: a TX FIFO EBR at
-  x 44 to 46 read by its transmitter at x 88 to 96, or the transmitter's reset
-  flop at x 52 or 53. ``clk_125`` lost 7% to 22%.
-* ``clk_pkt`` moved both ways. A lowered seed 1 to 92.49 MHz (the worst path
-  again started at the SDRAM-ready level, then through DU 1's scheduler and
-  encapsulator) and left seed 4 where it was (a path of the same length from
-  DU 1's result slice to ``bearers.meta``). B raised seed 4 to 99.66 MHz,
-  where the builder's write-buffer path of seed 2 took over, and lowered
-  seed 1 a little.
-
-Boxes C were meant to stop that drift by holding DU 2 and DU 3 on the right.
-On both seeds the static placer's strict legalisation had not finished after
-58 minutes, where the other runs here took 17 to 41 minutes end to end, and
-both runs were stopped. C gave no result.
-
-B was the only set that raised ``clk_pkt`` on the worse of the two seeds
-(92.02 to 98.34 MHz), and it missed ``clk_125`` on seed 1. Boxes that would
-also keep MAC 2 and MAC 3 beside their banks were not tried.
-
-Run 12 removes the case for boxes on DU 1. None of its worst paths runs
-through DU 1, although DU 1's report parser is still drawn across the die.
-No box fits the paths it has instead:
-
-* The operation pick of seeds 1 and 4 is inside bearer_ctx, which fills the
-  middle of the die with 15,724 cells and 46 EBRs. On seed 4 the pick
-  already lies within x 51 to 76 and y 41 to 48 and still takes 9.92 ns. On
-  seed 1 it is drawn toward the schedulers, which are left free for the
-  reason above.
-* The punt-buffer path of seed 3 lies within x 29 to 34 and y 52 to 59.
-* ``rst_pkt`` comes from one flop and reaches every unit on ``clk_pkt``, so
-  no place for that flop is near all of them. A copy of the reset registered
-  inside each report parser would take the 3.45 ns hop off the seed-2 path,
-  and would release the parser one cycle after its neighbours. The reset
-  tree of ``clocks.rst`` gives every unit such a copy instead, so all of them
-  release on the same edge.
-
-We therefore keep the placement free. Many ``clk_pkt`` paths of the card are
-near 10 to 11.5 ns with two thirds or more of it wire, so removing one moves the
-limit to the next, and run 10 showed that a box on one unit moves its
-neighbours and the other clocks. ``constraints/regions.py`` keeps run 10's
-boxes A and was not run on 7129082.
+``constraints/regions.py`` holds boxes A of run 10: DU 1's report parser in
+x 2 to 60, y 24 to 58, and its encapsulator in x 20 to 62, y 2 to 40. It has
+been run only on 6b1862c, whose RTL and constraints are those of run 08.
 
 Scripts
 -------

@@ -635,8 +635,8 @@ the NEA2 BEARER value, the discard timer and the first COUNT take any value of
 their fields.
 
 The discard timer field holds the ``discardTimer`` of the bearer (TS 38.331,
-``PDCP-Config``). Code 0 is infinity and gives the release 1.0 behaviour, so
-an install that leaves ``DATA0[31:24]`` at 0 is unchanged:
+``PDCP-Config``). Code 0 is infinity, so an install that leaves
+``DATA0[31:24]`` at 0 gives a bearer whose SDUs never expire:
 
 .. list-table:: Discard timer codes
    :header-rows: 1

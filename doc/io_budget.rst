@@ -18,8 +18,8 @@ Each figure names its source:
 
 * nextpnr: a routed delay of the seed-1 image of run 08 (73957bf), read with
   ``scripts/io_delays.py`` (below) or taken from that run's timing report.
-  The receive figures were read again on the seed-1 image of run 15, which
-  added the delay cells, and are the same;
+  The receive figures are the same on the seed-1 image of run 15, which has
+  the delay cells;
 * assumed, database: the Trellis timing database for speed grade 8, from which
   nextpnr builds its timing model, given as minimum to maximum. These are the
   tools' figures, not measurements, and must be checked against the family
@@ -52,8 +52,7 @@ cell. Its cell timings cover the input and output register modes of the I/O
 logic and nothing else, and nextpnr gives the delay no time. We take 25 ps a
 tap, the figure of the vendor's simulation model of DELAYF, which the family
 data sheet must confirm (assumed). The 128 taps then reach 3.175 ns. The cell
-at tap 0 is taken to add nothing to the path of release 1.0, whose I/O cells
-had the same ``DEL_VALUE`` of 0 (assumed).
+at tap 0 is taken to add nothing to the data path (assumed).
 
 No clock samples the controls of the cell. Yosys's cell library gives DELAYF
 no clock pin, the timing database has no setup, hold or path for them, and
@@ -89,11 +88,11 @@ and a MOVE at the end of the range is lost. Its flags are read back in
 of the sequencer is right.
 
 A DELAYG with one of its named modes would need no sequencer. nextpnr gives
-``SCLK_ALIGNED``, ``SCLK_CENTERED`` and ``SCLK_ZEROHOLD`` the fixed tap
-counts 50, 39 and 59. Any fixed count leaves the margin resting on the
-assumed G, as in release 1.0, and gives the host nothing to move at
-bring-up, and the data sheet's interface figures for those modes were not
-available to us. The card therefore uses DELAYF.
+``SCLK_ALIGNED``, ``SCLK_CENTERED`` and ``SCLK_ZEROHOLD`` the fixed tap counts
+50, 39 and 59. Any fixed count leaves the margin resting on the assumed G and
+gives the host nothing to move at bring-up, and the data sheet's interface
+figures for those modes were not available to us. The card therefore uses
+DELAYF.
 
 Budget
 ~~~~~~
@@ -223,13 +222,12 @@ inside 1.347 to 1.945 ns. After the bring-up sweep (``interface.rst``,
 Receive delay sweep) the port sits at the centre of its own window, with
 about 0.8 ns on either side less the drift of G and of the step with voltage
 and temperature, for which we have no figure. With the delay on, some tap
-works for any G from 0 to 3.8 ns, so the gap of release 1.0, where neither
-PHY setting worked for G between 0.65 and 0.76 ns, is gone.
+works for any G from 0 to 3.8 ns.
 
 With the delay off the data already arrives late for a small G, and a delay
-can only make it later. Tap 0 is then best below G = 1.65 ns, the setup
-margin stays 0.245 ns at G = 1.0 ns as in release 1.0, and no tap works below
-G = 0.755 ns. The delay-off setting is therefore not used.
+can only make it later. Tap 0 is then best below G = 1.65 ns, the setup margin
+is 0.245 ns at G = 1.0 ns, and no tap works below G = 0.755 ns. The delay-off
+setting is therefore not used.
 
 The card cannot set the PHY's delays itself. The RX delay and the TX delay
 must both be on (next section), either by the PHY's straps or by the driver
@@ -527,11 +525,8 @@ error.
 
    io cells: 169 registers and 20 delay cells on 105 pads, 0 faults
 
-Runs 08 and 12 found the same registers, without delay cells, on each of
-their four seeds, and ``make full SEED=1`` on the tree of run 08 rebuilt its
-seed-1 image bit for bit. The routed pad delays quoted in this document were
-read on run 08, and the receive ones again on run 15. The QSPI output enables
-and the MDIO pins are fabric paths by design and are not in the list.
+The QSPI output enables and the MDIO pins are fabric paths by design and are
+not in the list.
 
 We saw the check fail on a routed image with one register moved into the
 fabric. The same RTL was synthesized with ``syn_useioff`` taken off

@@ -513,9 +513,9 @@ Power
 
 No power estimate has been made. The tools we use give none, and no board
 has been measured. The board designer sizes the supplies from the family data
-sheet and the resources of the full image, which run 12 gives as 41,016 logic
-cells, 25,627 flip-flops, 154 of 208 EBRs, one PLL and 120 I/O
-(``runs/12-release``). The bank supplies are fixed by the plan:
+sheet and the resources of the full image: the logic cells, flip-flops and
+EBRs that the README's Status table gives for the release run, one PLL and
+120 I/O. The bank supplies are fixed by the plan:
 
 .. list-table::
    :header-rows: 1

@@ -131,14 +131,14 @@ close.
      - 71
 
 The measured column is the spacing of the ACTIVEs with the arbiter and the
-engine alone in a scratch bench, fed one kind of access back to back on
-rotating banks, refresh left out. A write waits two clocks after the write
-before it for its first data word, which the turnaround after a read
+engine alone in a bench outside the repository, fed one kind of access back to
+back on rotating banks, refresh left out. A write waits two clocks after the
+write before it for its first data word, which the turnaround after a read
 overlaps, so a 64-word write takes 67 clocks after a write and 68 after a
-read. Two-word writes on port 0 alone take 10 clocks, because a port 0
-request reaches the head of its crossing only once the data of the write
-before it has gone (section Arbiter order). Other ports' accesses go in
-between, so this is port 0's own rate and not the engine's.
+read. Two-word writes on port 0 alone take 10 clocks, because a port 0 request
+reaches the head of its crossing only once the data of the write before it has
+gone (section Arbiter order). Other ports' accesses go in between, so this is
+port 0's own rate and not the engine's.
 
 Access and bit budget
 ---------------------
@@ -250,11 +250,11 @@ packet are:
      - 57%
      - 54%
 
-At 64-byte frames the load is in accesses (8.4 M a second, 0.86 Gb/s) and
-at 1,518 bytes it is in bits (2.03 Gb/s, 51% of the raw rate). Every size
-stays near 55% of the SDRAM clocks. The measured column comes from the
-development testbench, which issues every stream above at its rate for
-100 µs. Busy counts the clocks in which an access is queued or in the
+At 64-byte frames the load is in accesses (8.4 M a second, 0.86 Gb/s) and at
+1,518 bytes it is in bits (2.03 Gb/s, 51% of the raw rate). Every size stays
+near 55% of the SDRAM clocks. The measured column comes from a development
+testbench outside the repository, which issues every stream above at its rate
+for 100 µs. Busy counts the clocks in which an access is queued or in the
 engine. No stream fell more than 0.15 µs behind its schedule at any size.
 
 The crossings set two more limits. Read data goes to ``clk_pkt`` through
@@ -368,9 +368,10 @@ accesses and 62 clocks at 64 bytes, and 10 accesses and 434 clocks at
 
 The SDRAM therefore carries line rate up to a loss of 42% at 64-byte frames
 and 62% at 1,518 bytes. Stall resends, which repeat a COUNT that a report
-also names, come on top of p / (1 − p). The 64-byte run, whose DU models
-lose about a tenth, resent 13.1% of its packets against 11.1%, and with
-resends a fifth above p / (1 − p) the limit at 64 bytes is 38%.
+also names, come on top of p / (1 − p). The 64-byte loss run, whose DU
+models lose about a tenth, resends about a fifth more than p / (1 − p)
+(``rates.rst``, Loss under load), and with resends a fifth above
+p / (1 − p) the limit at 64 bytes is 38%.
 
 At 64 bytes bearer_ctx reaches its 11.9 M operations a second at about the
 same point. ``loss_rate_64`` used 10.39 M against 10.05 M without loss, about
@@ -379,8 +380,8 @@ same point. ``loss_rate_64`` used 10.39 M against 10.05 M without loss, about
 queue and the report intake are not part of this limit.
 
 The requirements give the SDRAM 2.8 Gb/s against 1 Gb/s written, 1 Gb/s read
-and a tenth more for resends and descriptors. The budget turned that tenth
-into a tenth of the packets resent and counted the descriptors in full. A
+and a tenth more for resends and descriptors. The budget takes that tenth as
+a tenth of the packets resent and counts the descriptors in full. A
 10% loss and the tenth agree in bits but not in accesses:
 
 * at 1,518 bytes the card writes 0.97 Gb/s and reads 0.96 Gb/s. A 10% loss
@@ -394,7 +395,7 @@ into a tenth of the packets resent and counted the descriptors in full. A
   descriptors counted in full the budget's 16.12 accesses per packet at
   1,518 bytes become 16.24.
 
-In the release run (4258fe7) ``loss_rate_1518`` took 13.20 accesses per
+In the loss runs of 4258fe7 ``loss_rate_1518`` took 13.20 accesses per
 packet and 1.07 M a second, against 16.12 and 1.31 M. A PDU that goes out
 through the idle-port bypass needs no ring read and no slot read, so only
 resends and PDUs for busy ports read their slots:
@@ -451,11 +452,12 @@ resends and PDUs for busy ports read their slots:
 The first frame of a bearer after install always starts a run-history record
 (``no run`` in the context, ``units.rst``). The 1,518-byte run sends 1,790
 packets to 2,048 bearers, so every packet is its bearer's first and writes a
-record, one per packet, and each resend writes one more. On the RTL before
-the bypass (73957bf) these records took the run to 16.87 accesses per packet,
-over the budget. We keep the requirements' tenth as the sizing figure. What
-decides whether the card carries a loss is the capacity, and at 10% loss the
-release runs took 49% and 44% of the clocks.
+record, one per packet, and each resend writes one more. Where every PDU
+reads its slot, as on the RTL without the bypass (73957bf), these records
+take the run to 16.87 accesses per packet, over the budget. We keep the
+requirements' tenth as the sizing figure. What decides whether the card
+carries a loss is the capacity, and at 10% loss the loss runs take 49% and
+44% of the clocks (``rates.rst``).
 
 Each loss case charges every access the SDRAM model sees as above, adds 20
 clocks for every REFRESH, and fails when a 5 ms slice or the window needs
@@ -657,7 +659,9 @@ The development testbench checks these windows with the typical figures
 register). It passes from φ = 1.75 ns to 5.50 ns and fails at 1.50 ns
 (command setup at the SDRAM) and 5.75 ns (read setup at the input register),
 as the arithmetic with those figures predicts (1.75 ns to 5.58 ns). The
-routed I/O delays of the full design have not been read yet.
+top-level testbench checks them with the minimum and maximum figures
+(``testbench.rst``, Board figures). The routed I/O delays of the full design
+have not been read yet.
 
 Part limits
 -----------

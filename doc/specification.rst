@@ -246,14 +246,15 @@ round, for at most the 8.3 µs of a commit (section Latency). The meta queue fre
 goes first in the controller. In 133 cycles a DU receives at most two reports
 when the bearers are spread over two or three DUs, and with all of them on
 one DU at most three. That is far below the 34 places, so the buffer needs no
-more depth. A host flush scan (2,048 operations) used to hold the reports
-for 172 µs, which the forced pick now bounds as well.
+more depth. The forced pick also bounds the wait of reports during a host
+flush scan (2,048 operations, 172 µs).
 
-The fixed order that came before took the DUs' reports DU 1 first and every
-report after every dequeue. When traffic starts, every bearer's first report
-gives credit to packets that were held, and the dequeues then took most of
-the operations for about a millisecond. A report of the DU taken last waited
-up to 1,009 cycles (same monitor), and that DU's MAC dropped reports.
+The DUs are taken in turn and reports are forced because a fixed order
+starves the DU taken last. When traffic starts, every bearer's first report
+gives credit to packets that were held, and the dequeues then take most of
+the operations for about a millisecond. With the DUs' reports taken DU 1
+first and after every dequeue, a report of the DU taken last waits up to
+1,009 cycles and that DU's MAC drops reports (design review F2).
 
 SDRAM
 -----
@@ -285,20 +286,19 @@ window cap and is not being flushed, whose DU is not frozen, and whose port
 stays idle until the probe's reserve. A probe that finds its port busy takes
 the SDRAM path, which the requirement does not cover.
 
-Two designs came before this one and both missed the target by their own
-bound. The first made only the first grant of an idle port's slot read urgent
-(27.0 µs measured), and per-frame urgency brought that to 22.9 µs at a cost in
-DU rate. The second sent such a read cut-through with urgent grants. Its bound
-was 18.0 µs with the other ports busy and 23.7 µs when both of them restart on
-idle ports while the probe is written and read, because their cut-through
-reads share the urgent grants and take one before each of the probe's writes.
-Both designs kept the probe's SDRAM write, commit, ring read and slot read on
-its path, and every one of those waits on the other ports.
+A probe whose SDRAM write, commit, ring read and slot read stay on its path
+waits on the other ports at each of them, and urgent grants do not bound
+that wait within 20 µs. With the slot read of an idle port sent cut-through
+on urgent grants, the bound is 23.7 µs when both other ports restart on idle
+ports while the probe is written and read, because their cut-through reads
+share the urgent grants and take one before each of the probe's writes
+(``runs/04-r3-latency``, ``runs/06-r3-egress``,
+``runs/11-idle-port-bypass``).
 
 Idle-port bypass
 ~~~~~~~~~~~~~~~~
 
-The card now takes the SDRAM off the probe's path. A PDU that can go at once
+The card takes the SDRAM off the probe's path. A PDU that can go at once
 is sent from the builder while it is written, and the SDRAM copy serves only
 the window.
 
@@ -341,10 +341,9 @@ the window.
   empties its bypass FIFO and drops the result with its ``eg_free``, so the
   port becomes idle again.
 
-Every frame now starts on the wire only when its last word is in the TX FIFO,
-so no frame can underrun. The cut-through start and the urgent grants of the
-second design are removed, and the controller grants port 0 first, then
-builder writes, then refills in turn between the ports.
+Every frame starts on the wire only when its last word is in the TX FIFO, so
+no frame can underrun. The controller grants port 0 first, then builder
+writes, then refills in turn between the ports.
 
 Write buffer and commit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,14 +679,14 @@ has emptied the window in between, in which case it is dropped at dequeue
 without a frame. A dequeue whose operation reads the frozen flag before the
 freeze goes out as usual.
 
-Two cases stay as they were. A stall time-out that falls while the DU is
-frozen queues no resend and restarts the bearer's stall timer, so the stall
-resend follows within one time-out after the thaw. The merged rest of a report
-(section Reports) waits for a free place in the DU's queue, which cannot drain
-while the DU is frozen, so it is dropped when the DU freezes. It is not kept
-because the range mapper serves all three DUs and would otherwise hold every
-report with lost ranges for the length of the freeze. It is counted in
-counters 37 to 39 when it is formed.
+Two things are not kept across a freeze. A stall time-out that falls while the
+DU is frozen queues no resend and restarts the bearer's stall timer, so the
+stall resend follows within one time-out after the thaw. The merged rest of a
+report (section Reports) waits for a free place in the DU's queue, which
+cannot drain while the DU is frozen, so it is dropped when the DU freezes. It
+is not kept because the range mapper serves all three DUs and would otherwise
+hold every report with lost ranges for the length of the freeze. It is counted
+in counters 37 to 39 when it is formed.
 
 After a flush, until an h inside the accepted range arrives, an older h is
 taken as window low - 1, and its desired buffer size counts only the bytes
@@ -697,7 +696,7 @@ back although its reports still name the COUNTs that were flushed.
 PDCP discard timer
 ------------------
 
-Release 1.1 adds the PDCP discard timer (TS 38.323 section 5.2.1). The host
+The card has the PDCP discard timer (TS 38.323 section 5.2.1). The host
 gives each bearer one timer value at install, every SDU of the bearer ages from
 its reserve, and an SDU whose timer has run out is dropped from the window with
 its slot. The DU is told in DL USER DATA with DL Flush and the highest PDCP SN
@@ -718,8 +717,7 @@ Timer values
 
 The host writes a four-bit code with the install (``interface.rst``, Bearer
 install and read). The codes follow the order of the ``discardTimer`` values
-of TS 38.331 (section 6.3.2, ``PDCP-Config``), with infinity moved to 0 so
-that an install written for release 1.0 gets infinity.
+of TS 38.331 (section 6.3.2, ``PDCP-Config``), with infinity moved to 0.
 
 .. list-table::
    :header-rows: 1
@@ -837,7 +835,7 @@ The last confirmed COUNT is confirmed − 1, which only reports move. With the
 discard timer the positions are ordered
 
 * walked ≤ window low ≤ next new ≤ next to assign, and window low ≤ committed ≤
-  next to assign, as before;
+  next to assign, as in section Retransmit window;
 * confirmed − 1 ≤ flushed < next new, and flushed < window low while DL Flush
   is pending;
 * next to assign < confirmed + 2^(SN length − 1) for a bearer with a finite
@@ -845,9 +843,9 @@ discard timer the positions are ordered
   change that made the timer finite, because table 3 op 8 refuses a finite
   code while next to assign is that far ahead.
 
-Window low can now pass confirmed without a flush. The cap on new data still
-counts from the lower of the two (section Retransmit window), so every h that
-the card accepts names exactly one COUNT.
+With the discard timer, window low can pass confirmed without a flush. The cap
+on new data counts from the lower of the two (section Retransmit window), so
+every h that the card accepts names exactly one COUNT.
 
 The UE does not derive the HFN from the last confirmed COUNT but from its own
 RX_DELIV (TS 38.323 section 5.2.2.1). A discarded COUNT that never reached the
@@ -858,7 +856,8 @@ DU's acknowledgement hides the loss. The card does not see RX_DELIV and does
 not guard against this. The host must give a bearer with a finite timer 18-bit
 SNs whenever its PDU rate times the UE's t-Reordering (plus the F1 delay) can
 reach 2,047 PDUs. For 18-bit SNs the limit is 131,071 PDUs, 1.6 s at 80,000 PDUs
-a second. Release 1.0 has the same exposure for RLC UM PDUs lost on the air.
+a second. A bearer with an infinite timer has the same exposure for RLC UM
+PDUs lost on the air.
 
 Ageing scan
 ~~~~~~~~~~~
@@ -967,8 +966,8 @@ is when next to assign − confirmed ≥ 2^(SN length − 1) − 1. It is counte
 walked and frees ring space while the last confirmed COUNT stays. With
 confirmed at 1,000 and a 12-bit SN, reserves take COUNTs 1,000 to 3,046 and
 the next is refused. Every COUNT assigned can then be sent within the cap. A
-bearer with an infinite timer keeps the release 1.0 rule (ring, quota and
-slots only).
+bearer with an infinite timer has no such refusal, and only its ring, its
+DU's quota and the free slots bound its reserves.
 
 Reports and lost ranges
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -977,20 +976,21 @@ Outside the time after a flush or an abort, a report's h is accepted from the
 lower of window low and confirmed, less one, up to next new − 1. An h below
 window low therefore still sets the last confirmed COUNT and the credit (its
 desired buffer size less the outstanding bytes), and its lost ranges are
-mapped. In release 1.0 window low never passes confirmed outside that time, so
-the range is the release 1.0 range. After a flush or an abort the rules of
-section Supervision, freeze, flush and thaw stay as they are: until an h at or
-above window low − 1 arrives, an older h is taken as window low − 1.
+mapped. For a bearer with an infinite timer window low never passes
+confirmed outside that time, so the range starts at window low − 1 as in
+section Reports. After a flush or an abort the rules of section Supervision,
+freeze, flush and thaw apply: until an h at or above window low − 1 arrives,
+an older h is taken as window low − 1.
 
 An accepted h at or above flushed clears DL Flush pending and sets flushed to
 h. An h below flushed leaves it pending, and so does an h that is taken as
 window low − 1 after a flush, so that a lost flush frame is still repeated.
 
-Lost ranges are mapped through the run history as before and clipped to the
-window, so a piece below window low is dropped. This includes every piece that
-names discarded COUNTs and every lost frame without a PDU. Such pieces are not
-counted on their own, because the clip drops pieces below window low for other
-reasons too (a confirmed COUNT, a flush).
+Lost ranges are mapped through the run history as in section Reports and
+clipped to the window, so a piece below window low is dropped. This includes
+every piece that names discarded COUNTs and every lost frame without a PDU.
+Such pieces are not counted on their own, because the clip drops pieces below
+window low for other reasons too (a confirmed COUNT, a flush).
 
 DL Flush and frames without a PDU (design review D5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1058,16 +1058,16 @@ Supervision (design review D4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A DU is busy while any of its bearers has window low below the higher of
-committed and next new, as before, or has DL Flush pending, that is a sent
-COUNT above the last confirmed one that the DU has not confirmed. A report with
-h at or above flushed ends the busy state of that bearer. A DU is also busy
-from a step that drops any COUNT of its bearers, sent or not, until its next
-report that is not refused (counted in 20 to 22 as accepted). A DU whose data
-is all discarded, even before it is sent, therefore still freezes when its
-reports stop. A removed bearer is not installed and is never busy, whatever
-its DL Flush state, and the end of a remove clears its DU's drop flag, because
-the removed bearer's reports are no longer valid. A later drop of another
-bearer of that DU sets the flag again.
+committed and next new, or has DL Flush pending, that is a sent COUNT above
+the last confirmed one that the DU has not confirmed. A report with h at or
+above flushed ends the busy state of that bearer. A DU is also busy from a
+step that drops any COUNT of its bearers, sent or not, until its next report
+that is not refused (counted in 20 to 22 as accepted). A DU whose data is all
+discarded, even before it is sent, therefore still freezes when its reports
+stop. A removed bearer is not installed and is never busy, whatever its DL
+Flush state, and the end of a remove clears its DU's drop flag, because the
+removed bearer's reports are no longer valid. A later drop of another bearer
+of that DU sets the flag again.
 
 A step starts only while no new-data ring read of its bearer is open, because
 it counts an entry below next new as sent, and the bytes of such an entry join
@@ -1166,15 +1166,12 @@ second with DL Flush, and the total is 2.976 M (reserve, commit) + 2.604 M
 is silent gives no credit and no reports, and its bearers cost 4 operations a
 packet (5.95 M). The spare left at the worst mix is 4%. The report wait (133
 cycles) and the reserve's place in the latency bound do not change, because
-the forced report and the reserve go ahead of the timer kick. The kick is now
-picked after the end of a range mapping and before dequeues and reports,
-where release 1.0 picked it last.
+the forced report and the reserve go ahead of the timer kick.
 
 Rules fixed by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Murphi models of ``models.rst`` were extended before the RTL and settled
-these points:
+The Murphi models of ``models.rst`` settle these points:
 
 * A step stops at committed. With the stop off, the pipeline model reads a
   ring entry that is not written yet (design review D3).
@@ -1199,8 +1196,9 @@ Decisions
 The architecture left these points open. We settled them as follows:
 
 * The timer is a four-bit code in the install word, with 0 for infinity, so
-  that every release 1.0 install keeps its behaviour. It can be changed in
-  place with table 3 op 8, as an RRC reconfiguration of ``PDCP-Config`` may.
+  that an install that leaves the field at 0 gives a bearer without a timer.
+  It can be changed in place with table 3 op 8, as an RRC reconfiguration of
+  ``PDCP-Config`` may.
 * The timer starts when the builder takes the reserve result, whose tick goes
   into the ring entry. The ageing RAM takes the tick of the reserve operation,
   which is never later.
@@ -1256,7 +1254,7 @@ The architecture left these points open. We settled them as follows:
 * A long ``rxc`` or transmitter reset is limited by the host (under Accuracy)
   instead of retiring DU k's tickets during the reset.
 * The cumulative byte count of the ring entry (word 1 ``[31:6]``) is written as
-  zero. No unit has read it since the credit moved to the outstanding byte
+  zero. No unit reads it, because the credit comes from the outstanding byte
   count, and dropping its 26 context bits pays for the new ones.
 
 Resets

@@ -293,10 +293,10 @@ worst case of the 20 µs latency budget cannot absorb.
 ``in_length`` comes with the first beat, so the frame length is compared with
 the IPv4 total length once the first IPv4 word is in, and the UDP and GTP-U
 lengths are compared as their words arrive. All of it is settled before the
-chain ends, so the descriptor goes no later than before. A frame that fails a
-length check gets no descriptor and writes nothing into the SDU FIFO, because
-SDU words are written only after admission. An admitted frame holds its whole
-datagram, so its SDU always ends with the frame.
+chain ends, so the length checks do not delay the descriptor. A frame that
+fails a length check gets no descriptor and writes nothing into the SDU FIFO,
+because SDU words are written only after admission. An admitted frame holds
+its whole datagram, so its SDU always ends with the frame.
 
 Buffers and rate
 ~~~~~~~~~~~~~~~~
@@ -1346,8 +1346,8 @@ dropped.
 
 A result with ``eg_flush`` gets DL Flush in its container and the discard SN
 ``eg_flush_sn`` after its NR-U SN, one header word more (16). The PDU then
-starts two bytes into a word as before, so the payload path is the same for
-every frame.
+starts two bytes into a word as without DL Flush, so the payload path is the
+same for every frame.
 
 Only bearer_ctx knows which DU a bearer belongs to, so every instance stores
 every table 5 write, and only the DU 1 instance answers the host. Operations
@@ -1686,8 +1686,8 @@ a host read, of which at most one falls between two visits, because host reads
 are at least 32 ``qspi_sck`` periods apart. A source that pulses at most once
 every 7 cycles gives at most 6 events in 36 cycles, which the pending count
 holds. The operations of bearer_ctx come at that rate, so a run of commits
-after a burst of reserves is the fastest source. The two-bit count held only
-3 and lost commits in such a run (``r5_window_cap_12bit``). Every unit must
+after a burst of reserves is the fastest source. A two-bit count, which holds
+only 3, loses commits in such a run (``r5_window_cap_12bit``). Every unit must
 keep each ``ev`` bit to one pulse in 7 cycles. Frame events come at most once
 per minimum frame (56 cycles), so they have a wide margin. An event that
 finds its pending count at 7 is lost and sets ``IRQ_STATUS[9]``.
