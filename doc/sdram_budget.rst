@@ -387,7 +387,7 @@ a tenth of the packets resent and counts the descriptors in full. A
 * at 1,518 bytes the card writes 0.97 Gb/s and reads 0.96 Gb/s. A 10% loss
   adds 0.12 Gb/s of resends and the descriptors 0.02 Gb/s, together 0.13 of
   the 0.19 Gb/s that a tenth of the writes and reads allows, and
-  ``loss_rate_1518`` moved 2.03 Gb/s;
+  ``loss_rate_1518`` moved 1.53 of the 2.03 Gb/s (``rates.rst``);
 * in accesses the descriptors alone (ring entry write, ring read, trim) are
   3.1 of the 15.1 accesses per packet at 1,518 bytes and 3.1 of 5.1 at
   64 bytes, before any resend;

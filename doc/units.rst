@@ -227,7 +227,7 @@ The parser takes the ``rx_*`` stream and ``rx_length`` of MAC 0 on its
   chain (TS 29.281 section 5.2) holds exactly one PDU session container (type
   0x85) of PDU type 0, the DL PDU SESSION INFORMATION of TS 38.415 section
   5.5.2.1, which gives QFI and RQI;
-* the lengths agree and the SDU is 1 to 1,500 bytes.
+* the lengths agree and the SDU is 1 to 1,456 bytes.
 
 Other extension headers, before or after the container, are skipped by their
 length field, whatever their type. The SDU is the T-PDU after the chain. The
@@ -259,7 +259,7 @@ The UDP checksum is not checked (see the specification).
      - from the PDU session container
    * - ``desc_len``
      - 11
-     - SDU (inner packet) bytes, 1 to 1,500
+     - SDU (inner packet) bytes, 1 to 1,456
    * - ``sdu_*``
      - stream
      - the SDU, realigned so its first byte is in ``data[31:24]``
@@ -302,7 +302,7 @@ Buffers and rate
 ~~~~~~~~~~~~~~~~
 
 * The SDU FIFO holds 2,048 words (8 KB, four EBRs), enough for five SDUs of
-  1,500 bytes. Each word carries its own ``last`` and ``empty``.
+  1,456 bytes. Each word carries its own ``last`` and ``empty``.
 * The descriptor FIFO holds 32 descriptors in distributed RAM.
 * A frame that would be accepted while the SDU FIFO has fewer free words than
   its SDU needs, or while the descriptor FIFO is full, is dropped and counted by
