@@ -548,6 +548,18 @@ Smoke set
        a thaw; a bearer on DU 2 carries traffic beside it
      - as ``flush_lost_frame_infinite_timer``, and DU 1 running after the
        100 packets
+   * - ``abort_dl_flush_without_reports``
+     - six bearers on three DUs (RLC AM and UM, 12- and 18-bit SN, three
+       with timers of 300 to 1,500 ms), four PDUs each confirmed; then every
+       DU silent, three more PDUs on bearers 1, 2, 3 and 5, and
+       ``SOFT_RESET.SDRAM`` held 400 µs, past the abort sweep; the DUs report
+       again from 300 µs after SDRAM ready, and four packets follow on each
+       bearer
+     - one frame each on bearers 1, 2, 3 and 5 after the abort, without a PDU
+       and with DL Flush of next new − 1, within 100 µs of SDRAM ready (the
+       model's bound from dequeue to frame end); no frame on bearers 4 and 6;
+       CNT85 to 90 up by the bearers owed on each DU; CNT1 to 3 and CNT28 to
+       30 unchanged while the DUs are silent
    * - ``n3_tpdu_over_limit``
      - untagged G-PDUs of 1,519 to 1,522 bytes with FCS (T-PDU of 1,457 to
        1,460 bytes) for an installed bearer, between two with a T-PDU of

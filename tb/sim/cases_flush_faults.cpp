@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdio>
+#include <map>
 #include <random>
 #include <string>
 
@@ -9,6 +10,7 @@ namespace hirta {
 
 namespace {
 
+constexpr uint16_t kSoftReset = 0x002;
 constexpr uint16_t kStatus = 0x003;
 constexpr uint16_t kIrqStatus = 0x004;
 constexpr uint16_t kTblCmd = 0x080;
@@ -17,9 +19,11 @@ constexpr uint16_t kTblAddr = 0x082;
 constexpr uint16_t kTblData = 0x088;
 constexpr uint16_t kDu1SlotQuota = 0x028;
 
+constexpr int kDuFramesIn = 0;   // + k, MAC k good frames received
 constexpr int kN3Accepted = 16;
 constexpr int kN3Malformed = 19;
 constexpr int kQuotaRefused = 23;
+constexpr int kValidReports = 28;
 constexpr int kFlushFrames = 85;
 constexpr int kEmptyFrames = 88;
 
@@ -234,6 +238,52 @@ bool all_level(TopBench& bench, CaseResult& result, uint64_t limit)
     if (level) return true;
     if (bench.now() - start > limit) {
       result.fail(text("DU 1's windows not empty %.0f us after the traffic (%s)", double(limit) / double(kUs),
+                       describe(p).c_str()));
+      return false;
+    }
+    bench.run(10 * kUs);
+  }
+}
+
+// Six bearers on three DUs, reports every 20 us while the first PDUs are
+// confirmed. Bearers 1, 2, 3 and 5 then send three PDUs each to DUs that
+// have fallen silent, so they hold sent COUNTs that no report confirmed when
+// SDRAM goes down. Bearers 4 and 6 hold none.
+struct OwedFlush {
+  static constexpr int kConfirmed = 4;            // PDUs per bearer before the DUs fall silent
+  static constexpr int kUnconfirmed = 3;          // per owing bearer after
+  static constexpr uint64_t kDown = 400 * kUs;    // past the abort sweep of 2,048 operations, 172 us at least
+  static constexpr uint64_t kBound = 100 * kUs;   // SDRAM ready to the end of the DL Flush frame
+  static constexpr uint64_t kWatch = 300 * kUs;   // SDRAM ready to the end of the count
+  static bool owes(int bearer) { return bearer != 4 && bearer != 6; }
+};
+
+TopOptions owed_flush_options()
+{
+  TopOptions options;
+  options.report_interval_us = 20;
+  // A stall time-out repeats a pending DL Flush, so it is set far past the
+  // count to leave the abort as the only cause of the frame.
+  options.stall_timeout_us = 20000;
+  return options;
+}
+
+bool bearers_level(TopBench& bench, CaseResult& result, uint64_t limit)
+{
+  uint64_t start = bench.now();
+  for (;;) {
+    bool level = true;
+    Positions p;
+    int bearer = 0;
+    for (auto& [index, f] : bench.flows) {
+      bearer = index;
+      p = read_bearer(bench.harness_, index);
+      level = p.result == 0 && p.level();
+      if (!level) break;
+    }
+    if (level) return true;
+    if (bench.now() - start > limit) {
+      result.fail(text("bearer %d not confirmed %.0f us after its traffic (%s)", bearer, double(limit) / double(kUs),
                        describe(p).c_str()));
       return false;
     }
@@ -461,6 +511,158 @@ HIRTA_CASE(freeze_lost_frame_infinite_timer, "DU 1 silent with COUNT 5 lost: fro
   bench.run(1000 * kUs);
   after_flush_checks(bench, result, flushed);
   result.expect((bench.read(kStatus) & (1u << 7)) == 0, "DU 1 frozen again after the thaw");
+  bench.finish(3000 * kUs);
+}
+
+// DL FLUSH OWED AFTER AN SDRAM ABORT
+// The abort drops every sent COUNT that no report confirmed, so each bearer
+// that held one owes its DU a DL Flush of next new - 1 as soon as the ports
+// reopen, with no report and no packet to prompt it. Once SDRAM is ready,
+// dequeues wait 256 cycles and the scheduler's map a pass of 64, and a frame
+// without a PDU needs no slot read, so it goes within a few microseconds.
+// The bound is the testbench's 100 us from dequeue to frame end.
+
+HIRTA_CASE(abort_dl_flush_without_reports, "SDRAM down for 400 us with sent COUNTs unconfirmed on four of six bearers and every DU silent: one DL Flush of next new - 1 each within 100 us of SDRAM ready, none for the confirmed bearers", true) {
+  TopBench bench(harness, result, owed_flush_options());
+  bench.add_flow(TopBench::flow(1, 1, 0));
+  proto::Flow flow = TopBench::flow(2, 1, 1, false, true);
+  flow.discard_ms = 500;
+  bench.add_flow(flow);
+  flow = TopBench::flow(3, 2, 2, true, true);
+  flow.discard_ms = 1500;
+  bench.add_flow(flow);
+  bench.add_flow(TopBench::flow(4, 2, 3));
+  bench.add_flow(TopBench::flow(5, 3, 4, false));
+  flow = TopBench::flow(6, 3, 5, true, false, false);
+  flow.discard_ms = 300;
+  bench.add_flow(flow);
+  if (!bench.configure()) return;
+  bench.run(100 * kUs);
+
+  // CONFIRMED TRAFFIC
+  for (int round = 0; round < OwedFlush::kConfirmed; ++round) {
+    for (auto& [index, f] : bench.flows) bench.send(index, 150 + size_t(index * 40 + round * 13));
+    bench.run(10 * kUs);
+  }
+  if (!bench.run_until([&] { return bench.n3_idle(); }, 200 * kUs, "confirmed packets in")) return;
+  if (!bearers_level(bench, result, 500 * kUs)) return;
+
+  // UNCONFIRMED TRAFFIC TO SILENT DUS
+  for (int du = 1; du <= 3; ++du) bench.dus[du]->set_silent(true);
+  bench.run(10 * kUs);
+  uint32_t frames_in[4] = {}, reports[4] = {};
+  for (int du = 1; du <= 3; ++du) {
+    frames_in[du] = bench.counter(kDuFramesIn + du);
+    reports[du] = bench.counter(kValidReports + du - 1);
+  }
+  std::map<int, uint64_t> sent_before;
+  for (auto& [index, f] : bench.flows) sent_before[index] = bench.new_frames_of(index);
+  for (int round = 0; round < OwedFlush::kUnconfirmed; ++round)
+    for (auto& [index, f] : bench.flows)
+      if (OwedFlush::owes(index)) bench.send(index, 300 + size_t(index * 20 + round * 7));
+  auto all_sent = [&] {
+    for (auto& [index, f] : bench.flows)
+      if (OwedFlush::owes(index) && bench.new_frames_of(index) < sent_before[index] + OwedFlush::kUnconfirmed) return false;
+    return true;
+  };
+  if (!bench.run_until(all_sent, 300 * kUs, "unconfirmed PDUs sent")) return;
+  bench.run(30 * kUs);
+
+  std::map<int, uint32_t> flush_sn;
+  for (auto& [index, f] : bench.flows) {
+    Positions p = read_bearer(harness, index);
+    uint32_t unconfirmed = OwedFlush::owes(index) ? OwedFlush::kUnconfirmed : 0;
+    result.expect(p.result == 0 && p.next_new - p.window_low == unconfirmed && p.next_to_assign == p.next_new,
+                  text("bearer %d holds %s before the abort, expected %u sent and unconfirmed", index, describe(p).c_str(),
+                       unconfirmed));
+    uint32_t last = 0;
+    for (const DuFrame& d : bench.history(index))
+      if (d.has_pdu && !d.retx) last = d.pdcp_sn;
+    flush_sn[index] = last;
+  }
+  uint32_t flush_before[4] = {}, empty_before[4] = {};
+  for (int du = 1; du <= 3; ++du) {
+    flush_before[du] = bench.counter(kFlushFrames + du - 1);
+    empty_before[du] = bench.counter(kEmptyFrames + du - 1);
+  }
+
+  // SDRAM DOWN AND BACK
+  bench.write(kSoftReset, 1u << 8);
+  uint64_t aborted = bench.now();
+  for (auto& [index, f] : bench.flows) bench.restart_bearer(index);
+  bench.run(2 * kUs);
+  result.expect(bench.read(kStatus) & (1u << 6), "STATUS does not show SDRAM down during its reset");
+  bench.run(aborted + OwedFlush::kDown - bench.now());
+  bench.write(kSoftReset, 0);
+  uint64_t released = bench.now();
+  if (!bench.run_until([&] { return (bench.read(kStatus) & (1u << 5)) != 0; }, 1000 * kUs, "SDRAM ready after the release"))
+    return;
+  uint64_t ready = bench.now();
+  bench.run(ready + OwedFlush::kWatch - bench.now());
+  printf("  sdram     down for %.1f us, ready %.1f us after the release\n", double(released - aborted) / double(kUs),
+         double(ready - released) / double(kUs));
+
+  // ONE DL FLUSH PER OWING BEARER
+  uint32_t owed[4] = {};
+  for (auto& [index, f] : bench.flows) {
+    int flushes = 0, frames = 0;
+    const DuFrame* first = nullptr;
+    for (const DuFrame& d : bench.history(index)) {
+      if (d.time < aborted) continue;
+      ++frames;
+      if (!d.flush) continue;
+      ++flushes;
+      if (!first) first = &d;
+      result.expect(d.flush_sn == flush_sn[index], text("bearer %d: DL Flush names SN %u, expected %u (next new - 1)", index,
+                                                        d.flush_sn, flush_sn[index]));
+    }
+    if (!OwedFlush::owes(index)) {
+      printf("  bearer %d  DU %d, all confirmed: %d frames after the abort\n", index, f.du, frames);
+      result.expect(frames == 0, text("bearer %d: %d frames after the abort with every sent COUNT confirmed, expected none",
+                                      index, frames));
+      continue;
+    }
+    ++owed[f.du];
+    if (first)
+      printf("  bearer %d  DU %d, owes SN %u: %d frames, %d with DL Flush, the first %+.2f us from SDRAM ready%s\n", index,
+             f.du, flush_sn[index], frames, flushes, (double(first->time) - double(ready)) / double(kUs),
+             first->has_pdu ? " with a PDU" : "");
+    else
+      printf("  bearer %d  DU %d, owes SN %u: %d frames, no DL Flush\n", index, f.du, flush_sn[index], frames);
+    result.expect(flushes == 1 && frames == 1,
+                  text("bearer %d: %d frames, %d with DL Flush, in the %.0f us after SDRAM ready with no report sent, "
+                       "expected exactly one DL Flush of SN %u",
+                       index, frames, flushes, double(OwedFlush::kWatch) / double(kUs), flush_sn[index]));
+    if (first)
+      result.expect(first->time <= ready + OwedFlush::kBound && !first->has_pdu,
+                    text("bearer %d: the DL Flush frame ended %.1f us after SDRAM ready%s, expected a frame without a PDU "
+                         "within %.0f us",
+                         index, (double(first->time) - double(ready)) / double(kUs), first->has_pdu ? " with a PDU" : "",
+                         double(OwedFlush::kBound) / double(kUs)));
+  }
+
+  // COUNTERS AND SILENCE
+  for (int du = 1; du <= 3; ++du) {
+    uint32_t flushes = bench.counter(kFlushFrames + du - 1) - flush_before[du];
+    uint32_t empty = bench.counter(kEmptyFrames + du - 1) - empty_before[du];
+    uint32_t heard = bench.counter(kDuFramesIn + du) - frames_in[du];
+    uint32_t valid = bench.counter(kValidReports + du - 1) - reports[du];
+    printf("  DU %d      CNT%d up by %u, CNT%d up by %u, frames received %u, valid reports %u\n", du, kFlushFrames + du - 1,
+           flushes, kEmptyFrames + du - 1, empty, heard, valid);
+    result.expect(flushes == owed[du] && empty == owed[du],
+                  text("DU %d: CNT%d up by %u and CNT%d up by %u after the abort, expected %u each", du, kFlushFrames + du - 1,
+                       flushes, kEmptyFrames + du - 1, empty, owed[du]));
+    result.expect(heard == 0 && valid == 0, text("DU %d sent %u frames (%u valid reports) while silent", du, heard, valid));
+  }
+  result.expect(bench.read(kIrqStatus) & (1u << 3), "IRQ_STATUS.SDRAM down not set");
+  bench.write(kIrqStatus, 1u << 3);
+
+  // REPORTS AND TRAFFIC AGAIN
+  for (int du = 1; du <= 3; ++du) bench.dus[du]->set_silent(false);
+  for (auto& [index, f] : bench.flows) bench.dus[f.du]->report_now(index);
+  bench.run(50 * kUs);
+  for (int round = 0; round < 4; ++round)
+    for (auto& [index, f] : bench.flows) bench.send(index, 200 + size_t(index * 30 + round * 11));
   bench.finish(3000 * kUs);
 }
 
