@@ -692,6 +692,14 @@ void Card::State::report(Time t, int du, const Bytes& frame, bool certain)
     q.from = t;
     q.lag = timing.report;
     q.dbs = r.dbs;
+
+    // From an SDRAM abort until the engine reopens, a report waits in its
+    // parser. The reopen is taken to come within commit of the STATUS read
+    // that shows the SDRAM ready, so the lag is only set once that read is seen.
+    if (sdram != Sdram::Up)
+        q.lag = kNever;
+    else if (t < sdram_up_at + timing.commit)
+        q.lag = sdram_up_at + timing.commit + timing.report - t;
     if (in_range) {
         q.post_flush = false;
         if (h > p.h)

@@ -699,6 +699,12 @@ Verdict Card::State::check_read(Time t, uint32_t address, uint32_t value)
     if (address == kRegStatus && sdram == Sdram::Starting && (value >> 5 & 1)) {
         sdram = Sdram::Up;
         sdram_up_at = t;
+
+        // reports held over the abort
+        for (Bearer& b : bearers)
+            for (Policy& p : b.policies)
+                if (p.lag == kNever)
+                    p.lag = t + timing.commit + timing.report - p.from;
     }
     if (address == kRegStatus)
         for (int du = 1; du <= kDus; ++du) {

@@ -4,6 +4,7 @@
 #include <vector>
 
 #include "bench.h"
+#include "wire.h"
 
 using namespace hirta;
 using namespace hirta::proto;
@@ -328,6 +329,67 @@ Result rx_delay()
     return {bad.empty(), bad.empty() ? "" : bad.front()};
 }
 
+// A report that comes while the card aborts waits until the engine reopens,
+// so the DL Flush that the abort left may still name a COUNT the report
+// confirms, well past the report's own bound. Once the report has surely
+// been taken, a DL Flush naming that COUNT is wrong.
+Result abort_report_wait(bool late)
+{
+    constexpr uint32_t kSoftReset = 0x002;
+    constexpr uint32_t kStatus = 0x003;
+    constexpr Time kUs = kMicrosecond;
+    BenchOptions options;
+    options.timing = Timing{};
+    Bench bench(options);
+    Flow f;
+    f.bearer = 7;
+    f.du = 1;
+    bench.add_flow(f);
+    bench.configure();
+    bench.run(500 * kUs);
+
+    // COUNTs 0 to 4 delivered, and the report that confirms them held back
+    bench.dus[1]->stop_reports(7, true);
+    for (int i = 0; i < 5; ++i)
+        bench.send(7, 200);
+    bench.run(100 * kUs);
+    bench.hold[1] = true;
+
+    // abort, the report 10 us into it, the SDRAM ready 300 us after it
+    bench.write(kSoftReset, 1u << 8);
+    bench.run(10 * kUs);
+    bench.dus[1]->stop_reports(7, false);
+    bench.dus[1]->report_now(7);
+    bench.run(20 * kUs);
+    bench.write(kSoftReset, 0);
+    bench.run(270 * kUs);
+    bench.read(kStatus, "STATUS");
+    Time ready = bench.now;
+
+    Time check = ready + (late ? options.timing.commit + options.timing.report + options.timing.egress + 10 * kUs
+                               : 20 * kUs);
+    bench.run(check - bench.now);
+    wire::DuHeader header{0x020000000201, 0x020000000301, 0x0A000201, 0x0A000101, 0xD0000007};
+    wire::DlUserData fields;
+    fields.flush = true;
+    fields.flush_sn = 4;
+    Verdict v = bench.checker->check_frame(bench.now, 1, wire::build_du_frame(header, fields, 5, {}));
+
+    std::vector<std::string> bad;
+    if (late && v)
+        bad.push_back("DL Flush of COUNT 4 taken after the report that confirms it was surely in force");
+    if (late && !v && v.why.find("DL Flush names PDCP SN 4") == std::string::npos)
+        bad.push_back("frame refused for another reason: " + v.why);
+    if (!late && !v)
+        bad.push_back("DL Flush of COUNT 4 refused before the engine surely took the report: " + v.why);
+    if (!late && v)
+        std::printf("  abort: DL Flush of a COUNT confirmed during the abort taken %s after STATUS shows ready\n",
+                    us(check - ready).c_str());
+    if (late && !v)
+        std::printf("  abort: refused %s after STATUS shows ready: %s\n", us(check - ready).c_str(), v.why.c_str());
+    return done(bench, bad);
+}
+
 }  // namespace
 
 int main()
@@ -343,6 +405,8 @@ int main()
         {"quota_overrun", [] { return fast_confirm(true); }},
         {"table_data", table_data},
         {"rx_delay", rx_delay},
+        {"abort_wait", [] { return abort_report_wait(false); }},
+        {"abort_wait_late", [] { return abort_report_wait(true); }},
     };
     int passed = 0, failed = 0;
     for (const Scenario& s : scenarios) {
