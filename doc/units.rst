@@ -718,6 +718,9 @@ went down.
    * - ``el_valid``, ``el_du``, ``el_bearer``, ``el_set``
      - 1, 2, 11, 1
      - eligibility update, broadcast to the three schedulers
+   * - ``el_clear``
+     - 1
+     - SDRAM abort begins, every map word goes stale
    * - ``lr_valid[k]``, ``lr_ready[k]``, ``lr_bearer[k]``, ``lr_first[k]``, ``lr_last[k]``
      - 1, 1, 11, 32, 32
      - lost COUNT range for scheduler k's queue
@@ -1311,9 +1314,18 @@ takes:
      - 1
      - no dequeue while high; the lost-range queue is emptied and
        ``lr_ready`` stays high, dropping every range offered
+   * - ``el_clear``
+     - 1
+     - the engine's abort pulse; every bearer's eligibility follows from its
+       abort step
 
-The map is cleared for 64 cycles after ``rst_pkt`` and from ``sdram_down``
-until 64 cycles after it falls. Eligibility updates in that time are lost.
+The map is cleared at once after ``rst_pkt`` and at the abort pulse
+(``el_clear``): every word is marked stale, and the first update of a word
+after that starts from zero. No pick is made for 64 cycles after
+``rst_pkt``, nor from ``sdram_down`` until 64 cycles after it falls, but the
+updates of that time are kept. The abort steps run while SDRAM is down, so
+the DL Flush frames they leave due go out once SDRAM is back, whether or not
+the DU reports.
 
 Egress (``nru_encap``, per DU)
 ------------------------------

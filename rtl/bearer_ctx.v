@@ -93,6 +93,7 @@ module bearer_ctx (
     output wire [1:0]   el_du,
     output wire [10:0]  el_bearer,
     output wire         el_set,
+    output wire         el_clear,           // SDRAM abort begins, every bearer is stepped after it
     output wire [3:1]   lr_valid,
     input  wire [3:1]   lr_ready,
     output wire [32:0]  lr_bearer,
@@ -146,6 +147,7 @@ module bearer_ctx (
 );
 
     wire         abort;
+    assign el_clear = abort;
     /* verilator lint_off UNUSEDSIGNAL */ // the abort pulse is enough outside the engine
     wire         aborting;
     /* verilator lint_on UNUSEDSIGNAL */

@@ -573,7 +573,7 @@ module hirta_top (
     wire [3:1]   rr_valid, rr_ready;
     wire [71:0]  rr_start, rr_end;
 
-    wire         el_valid, el_set;
+    wire         el_valid, el_set, el_clear;
     wire [1:0]   el_du;
     wire [10:0]  el_bearer;
     wire [3:1]   lr_valid, lr_ready;
@@ -675,6 +675,7 @@ module hirta_top (
         .el_du             (el_du),
         .el_bearer         (el_bearer),
         .el_set            (el_set),
+        .el_clear          (el_clear),
         .lr_valid          (lr_valid),
         .lr_ready          (lr_ready),
         .lr_bearer         (lr_bearer),
@@ -919,6 +920,7 @@ module hirta_top (
                 .el_du      (el_du),
                 .el_bearer  (el_bearer),
                 .el_set     (el_set),
+                .el_clear   (el_clear),
                 .lr_valid   (lr_valid[du]),
                 .lr_ready   (lr_ready[du]),
                 .lr_bearer  (lr_bearer[11*du-1 -: 11]),

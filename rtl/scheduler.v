@@ -12,6 +12,7 @@ module scheduler #(
     input  wire [1:0]   el_du,
     input  wire [10:0]  el_bearer,
     input  wire         el_set,
+    input  wire         el_clear,       // every bearer follows with a new state
 
     input  wire         lr_valid,
     output wire         lr_ready,
@@ -41,10 +42,16 @@ module scheduler #(
     reg  [31:0] map_q;
     reg  [63:0] summary;
 
+    // At the start of an SDRAM abort every word is marked stale at once
+    // instead of being swept, and the first update of a word starts from
+    // zero. The abort steps that follow run while SDRAM is down, and a sweep
+    // would wipe the DL Flush frames they leave due. The picker still waits
+    // a pass of 64 cycles after SDRAM is back, as it did behind the sweep.
+    reg  [63:0] live;
     reg         sweep;
     reg  [5:0]  sweep_word;
 
-    wire        el_hit = el_valid && el_du == DU && !sweep;
+    wire        el_hit = el_valid && el_du == DU;
 
     reg         update;
     reg  [5:0]  update_word;
@@ -60,7 +67,8 @@ module scheduler #(
 
     // The read of a word written in the cycle before misses that write, so
     // both readers take the written value instead.
-    wire [31:0] update_old = wrote && wrote_word == update_word ? wrote_bits : map_q;
+    wire [31:0] update_old = !live[update_word] ? 32'd0 :
+                             wrote && wrote_word == update_word ? wrote_bits : map_q;
     wire [31:0] update_mask = 32'd1 << update_bit;
     wire [31:0] update_new = update_set ? update_old | update_mask : update_old & ~update_mask;
 
@@ -68,8 +76,6 @@ module scheduler #(
         map_q <= map[read_word];
         if (update)
             map[update_word] <= update_new;
-        else if (sweep)
-            map[sweep_word] <= 32'd0;
     end
 
     always @(posedge clk_pkt) begin
@@ -84,9 +90,10 @@ module scheduler #(
             sweep <= 1'b1;
             sweep_word <= 6'd0;
             summary <= 64'd0;
+            live <= 64'd0;
         end else begin
             update <= el_hit;
-            wrote <= update;
+            wrote <= update && !el_clear;
             if (sdram_down)
                 sweep <= 1'b1;
             if (sweep && !update) begin
@@ -94,10 +101,15 @@ module scheduler #(
                 if (sweep_word == 6'd63 && !sdram_down)
                     sweep <= 1'b0;
             end
-            if (sweep)
+            if (el_clear) begin
                 summary <= 64'd0;
-            else if (wrote)
-                summary[wrote_word] <= |wrote_bits;
+                live <= 64'd0;
+            end else begin
+                if (update)
+                    live[update_word] <= 1'b1;
+                if (wrote)
+                    summary[wrote_word] <= |wrote_bits;
+            end
         end
     end
 
