@@ -1392,6 +1392,16 @@ On the RTL of 57399a9 (release 1.2), after about 1,230 packets, seeds 1 to 3
 and 21. All three pass on the RTL of a6f9410, which takes the release and
 the reserve in one update.
 
+``abort_dl_flush_without_reports`` fails on the RTL before 2a4d389, whose
+scheduler drops every eligibility update while SDRAM is down: none of the
+four owing bearers gets a frame in the 300 µs after SDRAM is ready, and
+counters 85 to 90 stay. On 2a4d389 each gets one DL Flush frame 3.5 to
+4.4 µs after ready. The unit testbenches fail on the unit before its mend:
+``tb_report_parser_counts`` on the report_parser before df15717 (18 of 350
+trials, ``ev_report_bad`` one short), and ``tb_meta_abort`` on the
+bearer_meta before ea941fd (28 of 87 trials, the DU's ticket count at 255 or
+the walker's started count at 15 after the abort).
+
 Showing that the checks fail
 ----------------------------
 
