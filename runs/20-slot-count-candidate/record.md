@@ -37,4 +37,4 @@ conditions were merged by synthesis into the same cone as the enable of
 83b5a72 masks the four result pulses at the ports of `bearer_meta` for the
 two cycles after the abort, which drops exactly the same results
 (`tb_meta_abort`, 87 trials), and takes the tick from a register in
-`bearer_meta`. Run 21 is the release run of that RTL.
+`bearer_meta`. Its release run is a column of run 21.
