@@ -20,7 +20,7 @@ pads.
 
 Each figure names its source:
 
-* nextpnr: the worst routed delay over the images of run 19, 0a654a4, seeds
+* nextpnr: the worst routed delay over the images of run 21, 2a4d389, seeds
   1 to 4, read from each seed's SDF with ``scripts/qspi_delays.py`` (Routed
   delays, below). A range gives the least minimum and the greatest maximum
   over the four seeds;
@@ -119,13 +119,13 @@ inverter LUT per pad to the pad's tristate input.
      - 0.395
      - nextpnr
    * - route, flop to inverter LUT
-     - 2.460
+     - 2.967
      - nextpnr
    * - inverter LUT
      - 0.180
      - nextpnr
    * - route, LUT to the pad's tristate input
-     - 0.781
+     - 0.747
      - nextpnr
    * - output buffer turn-on
      - 4.5
@@ -134,11 +134,11 @@ inverter LUT per pad to the pad's tristate input.
      - 3.5
      - assumed
    * - total against 40.0
-     - 17.594
+     - 18.067
      -
 
-The four fabric figures are those of the longest enable path, ``qspi_io[3]``
-on seed 2, 3.816 ns from the clock edge to the pad. The margin is 22.406 ns.
+The four fabric figures are those of the longest enable path, ``qspi_io[0]``
+on seed 2, 4.289 ns from the clock edge to the pad. The margin is 21.933 ns.
 
 Without the I/O registers the read path would also carry a fabric route from
 the shift register to the pads. An out-of-context run uses fabric flops
@@ -170,23 +170,23 @@ The route figure covers all six.
      - 1.5
      - assumed
    * - pad to flop input, route and up to two LUTs
-     - 2.142 to 4.369
+     - 1.995 to 4.495
      - nextpnr
    * - flop setup, hold
      - 0, 0.232
      - nextpnr
    * - data valid at the flop, latest
-     - −0.131
-     - −10 + 4.0 + 1.5 + 4.369
+     - −0.005
+     - −10 + 4.0 + 1.5 + 4.495
    * - next nibble at the flop, earliest
-     - 13.642
-     - 10 + 0 + 1.5 + 2.142
+     - 13.495
+     - 10 + 0 + 1.5 + 1.995
    * - clock at the flop
      - 5.394 to 5.778
      - insertion
 
-Setup slack is 5.394 + 0.131 − 0 = 5.525 ns and hold slack is
-13.642 − 5.778 − 0.232 = 7.632 ns. The late clock only moves the sampling
+Setup slack is 5.394 + 0.005 − 0 = 5.399 ns and hold slack is
+13.495 − 5.778 − 0.232 = 7.485 ns. The late clock only moves the sampling
 point into the second half of the data eye.
 
 Select and reset
@@ -207,20 +207,20 @@ through an inverter LUT.
      - 1.5
      - assumed
    * - ``qspi_cs_n`` pad to a flop's reset input, route, LUT and route
-     - 6.455
-     - nextpnr (0.702, 0.180 and 5.573, seed 4)
+     - 5.963
+     - nextpnr (0.933, 0.180 and 4.850, seed 4)
    * - reset recovery of the flop
      - 0.287
      - nextpnr
    * - release at the flops after the host drives ``qspi_cs_n`` low
-     - 8.242
+     - 7.750
      -
    * - ``reset_n`` pad to a flop's reset input, with recovery
-     - 7.218
+     - 6.382
      - nextpnr
 
 The host must drive ``qspi_cs_n`` low at least 10 ns before the first rising
-edge of SCK (assumed host figure), which leaves 10 − 8.242 + 5.394 = 7.152 ns
+edge of SCK (assumed host figure), which leaves 10 − 7.750 + 5.394 = 7.644 ns
 of recovery slack against the earliest clock. ``reset_n`` changes only while
 ``qspi_cs_n`` is high and SCK is low, so its release meets no clock edge.
 
@@ -237,21 +237,21 @@ At the end of a read the card keeps driving IO until the clear reaches
      - 1.5
      - assumed
    * - ``qspi_cs_n`` pad to the reset input of ``qspi_io_oe``
-     - 3.495
+     - 3.650
      - nextpnr
    * - ``qspi_io_oe`` to the pad's tristate input, route, LUT and route
-     - 3.421
+     - 3.894
      - nextpnr
    * - output buffer turn-off
      - 4.5
      - assumed, as the turn-on
    * - drivers off after ``qspi_cs_n`` rises at the host
-     - 12.916
+     - 13.544
      -
 
 The flop's reset-to-output delay adds to this. nextpnr gives none, and the
 15 ns that the host keeps ``qspi_cs_n`` high with its own IO released
-(``interface.rst``, Host timing) leaves 2.084 ns for it.
+(``interface.rst``, Host timing) leaves 1.456 ns for it.
 
 Routed delays
 -------------
