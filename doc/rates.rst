@@ -248,21 +248,15 @@ Results
 -------
 
 Every case of ``RATE_CASES``, 48 in all, ran with ``make rates RATE_JOBS=4``
-in a clean clone of 0c4b476, release RTL of 0a654a4, seed 1, one case per
-process. The RTL of 0c4b476 is that of 0a654a4, which was placed and routed
-as run 19, and the commits between the two change documents and the window
-model only. The first line of every log names 0c4b476 without uncommitted
-changes. 47 cases passed and ``discard_product_mixed`` failed, a listed miss
-(What failed or was not checked).
+in a clean clone of 2a4d389, the release RTL placed and routed as run 21,
+seed 1, one case per process. The first line of every log names 2a4d389
+without uncommitted changes. The testbench and reference model are those of
+the same commit, and the model expects DL Flush after a flush, remove or
+abort whatever the bearer's timer. 47 cases passed and
+``discard_product_mixed`` failed, a listed miss (What failed or was not
+checked).
 
-The reference model of 0c4b476 expects DL Flush after a flush, remove or
-abort only on a bearer that had a finite timer, and that of eee7bbc expects
-it whatever the timer. Of the rate cases only ``latency_1500_restart``, its
-100 ms variant and ``host_races_line_rate`` may meet such a flush, so these
-three were run again with the testbench of eee7bbc. All three passed again
-with the same figures.
-
-.. table:: Line rate, 510 bearers, 50 ms window (0c4b476), SDRAM budget in parentheses
+.. table:: Line rate, 510 bearers, 50 ms window (2a4d389), SDRAM budget in parentheses
 
    =====  ========  ===================  ============  =============  ===========  ===========  =====
    Frame  N3 (k/s)  DU 1, 2, 3 (k/s)     N3 frames,    Accesses per   Accesses     Data (Gb/s)  Busy
@@ -281,7 +275,7 @@ within two frames. The budget counts a slot read for every packet and
 resends for a tenth of them. These runs resend nothing, and a PDU sent on
 the bypass reads no slot, so every figure stays well under the budget.
 
-.. table:: Full size, 20 ms window (0c4b476)
+.. table:: Full size, 20 ms window (2a4d389)
 
    =====  ===============  ===================  ==============  ==========
    Frame  N3 (k/s, wire)   Three DUs (k/s)      Two DUs (k/s)   N3 frames,
@@ -304,7 +298,7 @@ three-DU runs (0.864 against 0.660 slot reads per packet at 64 bytes, 4.105
 against 2.650 at 1,518 bytes), which fits fewer PDUs finding their port idle
 when two ports carry the load.
 
-.. table:: SDRAM and bearer_ctx over the 20 ms window (0c4b476), budget in parentheses
+.. table:: SDRAM and bearer_ctx over the 20 ms window (2a4d389), budget in parentheses
 
    ==================  =============  ===========  ===========  =====  ===========  ==============
    Load                Accesses per   Accesses     Data (Gb/s)  Busy   Clocks       bearer_ctx
@@ -333,7 +327,7 @@ new-data dequeues each take twice the packet rate (2.98 M at 64 bytes). The
 loss runs add resends of 0.198 M and range ends of 0.146 M a second at
 64 bytes, and 0.008 M and 0.007 M at 1,518 bytes.
 
-.. table:: Loss under load, 20 ms window (0c4b476)
+.. table:: Loss under load, 20 ms window (2a4d389)
 
    =====  ===============  ======  ========  =============  =============  ======
    Frame  DU frames lost   Bursts  Resends   Stall resends  N3 frames,     Result
@@ -374,7 +368,7 @@ to 11,743 valid reports with none dropped. The ports carried 501.4, 501.0 and
 packet (5.62), 6.28 M a second (8.37) and 50.3 M clocks a second, and
 bearer_ctx 10.05 M operations a second (84%).
 
-.. table:: One bearer at 1,518 bytes (0c4b476)
+.. table:: One bearer at 1,518 bytes (2a4d389)
 
    ============================  ======  ========  ========  =========  ======
    Case                          Window  N3 (k/s)  DU (k/s)  Port busy  Result
@@ -393,7 +387,7 @@ bypass. In the window-cap run the bearer came to 2,048 PDUs past the last
 reported h at most, and 823 of its 3,839 new frames went within 8 of the
 cap.
 
-.. table:: Latency of a 1,500-byte packet (0c4b476)
+.. table:: Latency of a 1,500-byte packet (2a4d389)
 
    =====================================  ======  ========  =========  ========
    Case and probes                        Probes  Min (µs)  Mean (µs)  Max (µs)
@@ -416,7 +410,7 @@ second, with 257 and 240 resends over 2,328 grants, lost 245 and 226 frames,
 owed 212 to 777 PDUs at every grant, and broke no frame. The grants were
 timed from a last byte at most 11 ns from the real one.
 
-.. table:: Latency under the adversarial load (0c4b476)
+.. table:: Latency under the adversarial load (2a4d389)
 
    =================================  ======  ========  =========  ========
    Probes                             Probes  Min (µs)  Mean (µs)  Max (µs)
@@ -465,7 +459,7 @@ on the wire 100.01% of the time with 6,252 REFRESH commands. DU 2 and DU 3
 each sent 91.6 k new frames a second, with 302 and 271 resends, lost 302 and
 271 frames, and sent no broken frame and none with TX_ER.
 
-.. table:: Latency with both other ports restarting in every window (0c4b476)
+.. table:: Latency with both other ports restarting in every window (2a4d389)
 
    ==================================  ======  ========  =========  ========
    Probes or interval                  Probes  Min (µs)  Mean (µs)  Max (µs)
@@ -499,7 +493,7 @@ each sent 91.6 k new frames a second, with 302 and 271 resends, lost 302 and
    DU 3 first slot read after last in  600     2.16      6.26       11.16
    ==================================  ======  ========  =========  ========
 
-.. table:: Report header waits at bearer_ctx, 10 ms window (0c4b476)
+.. table:: Report header waits at bearer_ctx, 10 ms window (2a4d389)
 
    ====  =======  ===============  =========================  ===============
    DU    Headers  Mean wait        Longest wait               Over 133 cycles
@@ -518,9 +512,9 @@ of the wire), the ports carried 496.4, 497.1 and 494.6 k, and each DU took
 SDRAM took 4.35 accesses per packet (5.62) and 51.0 M clocks a second, and
 bearer_ctx 10.07 M operations a second (85%).
 
-A wall-clock second gave 198 to 377 µs of card time, and the 48 cases took
-6,917 s, 33 minutes from the first start to the last end. The full-size
-install takes 66 to 73 s of each run.
+A wall-clock second gave 123 to 302 µs of card time, and the 48 cases took
+10,029 s, 48 minutes from the first start to the last end. The full-size
+install takes 83 to 119 s of each run.
 
 Latency bound
 ~~~~~~~~~~~~~
@@ -529,16 +523,16 @@ Every latency case of this run fails a probe over the 7.4 µs bound of the
 specification's section Latency as well as over the required 20 µs. No
 probe exceeded either.
 
-.. table:: Latency cases with the bound check (0c4b476)
+.. table:: Latency cases with the bound check (2a4d389)
 
    ============================  ======  ========  ========  ===========
    Case                          Probes  Max (µs)  Over the  Wall (s)
                                                    bound
    ============================  ======  ========  ========  ===========
-   ``latency_1500_unloaded``     200     6.63      0         29
-   ``latency_1500_worst``        651     6.73      0         92
-   ``latency_1500_adversarial``  600     6.75      0         127
-   ``latency_1500_restart``      600     6.69      0         175
+   ``latency_1500_unloaded``     200     6.63      0         41
+   ``latency_1500_worst``        651     6.73      0         120
+   ``latency_1500_adversarial``  600     6.75      0         167
+   ``latency_1500_restart``      600     6.69      0         241
    ============================  ======  ========  ========  ===========
 
 The bypass cases count their PDUs against the same bound and fail a
@@ -557,7 +551,7 @@ cases compare against the figures of release 1.0 (4258fe7) typed into them,
 and the table gives the figure of each that came closest to its slack. No
 other size of the two rate groups came closer.
 
-.. table:: 100 ms discard timer against release 1.0 (0c4b476)
+.. table:: 100 ms discard timer against release 1.0 (2a4d389)
 
    =======================================  ============================  ========  ======
    Cases                                    Closest figure, this run      Slack     Result
@@ -596,17 +590,12 @@ What failed or was not checked
       bearer_ctx 9.06 M operations/s of 11.9 M (76%): reserve and commit 2.98 M, dequeue 1.99 M new and 0.000 M resend, report and credit 4.10 M, range ends 0.000 M
       DU 3      9909 SDUs in and 9839 expired unsent in the window; at most 10623 held, quota 14000
       drops     N3 sent 83372, accepted 83372, committed 83372, MAC drops 0, parser FIFO drops 0, reserve refused 0, unknown TEID 0, no bearer 0
-    FAIL discard_product_mixed (76695.2 us simulated, 387.9 s)
+    FAIL discard_product_mixed (76695.2 us simulated, 623.8 s)
         76599.360 us: model: read 0x10f CNT15: register 0x10f read 0x0000054b, counter expected 1356
         76619.460 us: model: read 0x12d CNT45: register 0x12d read 0x000005a2, counter expected 1383
 
 * Only seed 1 was run, once per case, and no coverage run is part of these
   results.
-* Every case ran with the reference model of 0c4b476, which checks no DL
-  Flush on a flushed bearer that never had a finite timer. Only the three
-  cases that may flush such a bearer were run again with that of eee7bbc,
-  and the logs of those three lack the source line that ``make rates``
-  writes.
 * One report header of DU 2 waited 139 cycles, over the 133 cycles of the
   specification's section Report intake. A report whose bearer has a
   bypassed PDU not yet committed may wait for the commit, and the case
