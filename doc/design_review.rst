@@ -297,8 +297,10 @@ message.
        drops to 1,015,808 entries (specification, section SDRAM).
      - layout in the specification, section SDRAM, and ``units.rst``, section
        SDRAM layout
-     - open, no testbench check that ring, run-history and slot accesses stay
-       in their areas
+     - covered: the SDRAM model checks every access against the ring,
+       run-history and slot areas in every case, and the check fails on its
+       own bad stream in ``sdram_model_rejects_bad_timing`` and on planted
+       bug 7 (``testbench.rst``)
    * - U2
      - A 1,518-byte N3 frame gives a 1,526-byte DU frame, above the standard
        1,518-byte maximum, so a DU port limited to that size would drop every

@@ -1637,9 +1637,9 @@ Cases
 ~~~~~
 
 ``scripts/case_table.py`` writes the table below from the logs of a run and
-the smoke marks of ``--list``. This one is from the whole-case run of
-4258fe7 (RTL of 7129082), seed 1, in the coverage build, and lists the 110
-cases of that run. Cases added since are not in it.
+the smoke marks of ``--list``. This one is from the coverage run of 2a4d389,
+seed 1, and lists all 165 cases of that commit. The two that fail are the
+listed misses of ``tests/known_misses.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -1649,11 +1649,11 @@ cases of that run. Cases added since are not in it.
      - Result
      - Simulated (µs)
    * - ``register_id``
-     - no
+     - yes
      - pass
      - 251
    * - ``host_registers``
-     - no
+     - yes
      - pass
      - 592
    * - ``bypass_idle_port_resend``
@@ -1663,7 +1663,7 @@ cases of that run. Cases added since are not in it.
    * - ``bypass_two_bearers_back_to_back``
      - no
      - pass
-     - 2,563
+     - 2,559
    * - ``bypass_busy_port_in_order``
      - no
      - pass
@@ -1678,18 +1678,66 @@ cases of that run. Cases added since are not in it.
      - 2,344
    * - ``no_underrun_worst_mix``
      - no
-     - fail
-     - 15,521
+     - pass
+     - 15,853
    * - ``no_underrun_read_hold``
      - no
      - pass
-     - 1,937
-   * - ``n3_errors``
+     - 1,938
+   * - ``discard_step_meets_report``
      - no
+     - pass
+     - 14,290
+   * - ``resend_during_discard_step``
+     - no
+     - pass
+     - 17,484
+   * - ``discard_skips_unsent``
+     - no
+     - pass
+     - 17,460
+   * - ``discard_with_bypass``
+     - no
+     - pass
+     - 21,156
+   * - ``discard_timer_change``
+     - no
+     - pass
+     - 44,115
+   * - ``discard_during_flush``
+     - no
+     - fail
+     - 17,402
+   * - ``discard_remove_reinstall``
+     - no
+     - pass
+     - 39,667
+   * - ``discard_frozen_du_keeps_ageing``
+     - no
+     - pass
+     - 60,782
+   * - ``discard_sdram_abort``
+     - no
+     - pass
+     - 40,387
+   * - ``discard_pkt_reset``
+     - no
+     - pass
+     - 39,549
+   * - ``resend_above_discard_step``
+     - no
+     - pass
+     - 13,788
+   * - ``d2_timer_change_far_ahead``
+     - no
+     - pass
+     - 17,925
+   * - ``n3_errors``
+     - yes
      - pass
      - 565
    * - ``report_errors``
-     - no
+     - yes
      - pass
      - 848
    * - ``lost_rx_clock_n3``
@@ -1709,23 +1757,51 @@ cases of that run. Cases added since are not in it.
      - pass
      - 13,363
    * - ``qspi_sck_stops_mid_transfer``
-     - no
+     - yes
      - pass
      - 713
    * - ``freeze_flush_thaw_line_rate``
      - no
      - pass
      - 4,916
+   * - ``flush_long_queue_slots``
+     - yes
+     - pass
+     - 1,581
+   * - ``remove_long_queue_slots``
+     - yes
+     - pass
+     - 1,583
+   * - ``quota_full_after_traffic``
+     - yes
+     - pass
+     - 3,030
+   * - ``flush_lost_frame_infinite_timer``
+     - yes
+     - pass
+     - 2,718
+   * - ``freeze_lost_frame_infinite_timer``
+     - yes
+     - pass
+     - 3,211
+   * - ``abort_dl_flush_without_reports``
+     - yes
+     - pass
+     - 1,838
+   * - ``n3_tpdu_over_limit``
+     - yes
+     - pass
+     - 707
    * - ``n3_length_errors_mid_traffic``
-     - no
+     - yes
      - pass
      - 608
    * - ``report_formats``
-     - no
+     - yes
      - pass
      - 816
    * - ``report_parser_back_to_back``
-     - no
+     - yes
      - pass
      - 1,508
    * - ``full_rate_64``
@@ -1776,10 +1852,62 @@ cases of that run. Cases added since are not in it.
      - no
      - pass
      - 42,699
+   * - ``full_rate_64_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``full_rate_128_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``full_rate_256_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``full_rate_512_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``full_rate_1518_timer100``
+     - no
+     - pass
+     - 42,727
+   * - ``full_rate_imix_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``two_du_rate_64_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``two_du_rate_128_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``two_du_rate_256_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``two_du_rate_512_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``two_du_rate_1518_timer100``
+     - no
+     - pass
+     - 42,727
+   * - ``two_du_rate_imix_timer100``
+     - no
+     - pass
+     - 42,707
+   * - ``discard_product_mixed``
+     - no
+     - fail
+     - 76,695
    * - ``loss_rate_64``
      - no
      - pass
-     - 47,139
+     - 46,839
    * - ``loss_rate_1518``
      - no
      - pass
@@ -1791,7 +1919,7 @@ cases of that run. Cases added since are not in it.
    * - ``host_races_line_rate``
      - no
      - pass
-     - 37,714
+     - 37,703
    * - ``one_bearer_95_du1``
      - no
      - pass
@@ -1816,12 +1944,20 @@ cases of that run. Cases added since are not in it.
      - no
      - pass
      - 43,510
+   * - ``latency_1500_adversarial_timer100``
+     - no
+     - pass
+     - 43,518
    * - ``latency_1500_restart``
      - no
      - pass
-     - 65,096
-   * - ``mdio_smoke``
+     - 61,422
+   * - ``latency_1500_restart_timer100``
      - no
+     - pass
+     - 61,430
+   * - ``mdio_smoke``
+     - yes
      - pass
      - 362
    * - ``mdio_all_phys``
@@ -1833,11 +1969,11 @@ cases of that run. Cases added since are not in it.
      - pass
      - 0
    * - ``ring_overwrite_before_walk``
-     - no
+     - yes
      - pass
      - 644
    * - ``trim_past_lost_range``
-     - no
+     - yes
      - pass
      - 1,066
    * - ``tail_loss_never_reported``
@@ -1845,11 +1981,11 @@ cases of that run. Cases added since are not in it.
      - pass
      - 1,899
    * - ``flush_stale_h_no_credit``
-     - no
+     - yes
      - pass
-     - 1,016
+     - 836
    * - ``flush_skips_counts``
-     - no
+     - yes
      - pass
      - 839
    * - ``stale_h_aliases_after_flush``
@@ -1861,7 +1997,7 @@ cases of that run. Cases added since are not in it.
      - pass
      - 1,842
    * - ``abort_frees_reserved_slot``
-     - no
+     - yes
      - pass
      - 1,763
    * - ``ring_entries_overwritten_before_walk``
@@ -1869,43 +2005,59 @@ cases of that run. Cases added since are not in it.
      - pass
      - 2,392
    * - ``lost_frame_named_in_report_is_resent``
-     - no
+     - yes
      - pass
      - 981
    * - ``tail_loss_stall_resend``
-     - no
+     - yes
      - pass
      - 1,827
    * - ``flush_then_old_h_regains_credit``
-     - no
+     - yes
      - pass
-     - 1,555
+     - 1,475
    * - ``flush_long_queue_keeps_count``
      - no
      - pass
-     - 4,412
+     - 4,639
    * - ``du_tx_reset_other_dus_continue``
-     - no
+     - yes
      - pass
      - 1,365
-   * - ``punt_arp_reply_n3``
+   * - ``o1_table_command_in_clearing``
+     - yes
+     - pass
+     - 834
+   * - ``o2_thaw_meets_freeze``
+     - yes
+     - pass
+     - 620
+   * - ``install_after_remove_old_ranges``
      - no
+     - pass
+     - 4,413
+   * - ``resend_kept_across_freeze``
+     - no
+     - pass
+     - 2,148
+   * - ``punt_arp_reply_n3``
+     - yes
      - pass
      - 532
    * - ``punt_gtp_echo_n3``
-     - no
+     - yes
      - pass
      - 560
    * - ``punt_mixed_line_rate``
-     - no
+     - yes
      - pass
      - 812
    * - ``punt_overflow_counted``
-     - no
+     - yes
      - pass
      - 960
    * - ``inject_busy_du_ports``
-     - no
+     - yes
      - pass
      - 1,370
    * - ``line_rate_64``
@@ -1932,16 +2084,28 @@ cases of that run. Cases added since are not in it.
      - no
      - pass
      - 51,153
+   * - ``one_bearer_95_timer100``
+     - no
+     - pass
+     - 51,161
    * - ``latency_1500_unloaded``
      - no
      - pass
      - 10,437
+   * - ``latency_1500_unloaded_timer100``
+     - no
+     - pass
+     - 10,445
    * - ``latency_1500_worst``
      - no
      - pass
      - 32,685
-   * - ``rx_reset_mid_traffic``
+   * - ``latency_1500_worst_timer100``
      - no
+     - pass
+     - 32,693
+   * - ``rx_reset_mid_traffic``
+     - yes
      - pass
      - 1,312
    * - ``rx_reset_alone_0``
@@ -1949,7 +2113,7 @@ cases of that run. Cases added since are not in it.
      - pass
      - 1,407
    * - ``rx_reset_alone_1``
-     - no
+     - yes
      - pass
      - 1,689
    * - ``rx_reset_alone_2``
@@ -1957,11 +2121,11 @@ cases of that run. Cases added since are not in it.
      - pass
      - 1,689
    * - ``rx_reset_alone_3``
-     - no
+     - yes
      - pass
      - 1,689
    * - ``r7_tx_reset_mid_traffic``
-     - no
+     - yes
      - pass
      - 1,332
    * - ``tx_reset_alone_1``
@@ -1973,27 +2137,27 @@ cases of that run. Cases added since are not in it.
      - pass
      - 2,260
    * - ``tx_reset_alone_3``
-     - no
+     - yes
      - pass
      - 2,260
    * - ``r6_sdram_reset_mid_traffic``
-     - no
+     - yes
      - pass
      - 1,342
    * - ``sdram_reset_release_access``
-     - no
+     - yes
      - pass
      - 1,957
    * - ``r7_pkt_reset_mid_traffic``
-     - no
+     - yes
      - pass
      - 983
    * - ``pkt_reset_release_frames``
-     - no
+     - yes
      - pass
      - 1,185
    * - ``host_reset_mid_transfer``
-     - no
+     - yes
      - pass
      - 355
    * - ``card_reset_release_access``
@@ -2005,15 +2169,15 @@ cases of that run. Cases added since are not in it.
      - pass
      - 964
    * - ``r1_no_progress_report``
-     - no
+     - yes
      - pass
      - 1,009
    * - ``r1_dbs0_silent_du``
-     - no
+     - yes
      - pass
      - 1,901
    * - ``r4_lost_resend_recovered``
-     - no
+     - yes
      - pass
      - 1,027
    * - ``r5_window_cap_12bit``
@@ -2021,15 +2185,15 @@ cases of that run. Cases added since are not in it.
      - pass
      - 2,371
    * - ``r5_sn_wrap``
-     - no
+     - yes
      - pass
      - 1,352
    * - ``r8_duplicate_ranges_trim_busy``
-     - no
+     - yes
      - pass
      - 1,000
    * - ``r10_nea2_annex_c_through_top``
-     - no
+     - yes
      - pass
      - 450
    * - ``r11_two_long_range_reports``
@@ -2037,9 +2201,21 @@ cases of that run. Cases added since are not in it.
      - pass
      - 3,710
    * - ``resend_past_run_history``
-     - no
+     - yes
      - pass
-     - 1,244
+     - 1,245
+   * - ``rx_delay_taps``
+     - yes
+     - pass
+     - 626
+   * - ``rx_delay_write_under_traffic``
+     - yes
+     - pass
+     - 955
+   * - ``rx_delay_across_pkt_reset``
+     - yes
+     - pass
+     - 1,080
    * - ``sdram_phase_early_end``
      - no
      - pass
@@ -2065,15 +2241,15 @@ cases of that run. Cases added since are not in it.
      - pass
      - 0
    * - ``smoke_path``
-     - no
+     - yes
      - pass
      - 1,022
    * - ``short_frames``
-     - no
+     - yes
      - pass
      - 636
    * - ``frame_sizes_sample``
-     - no
+     - yes
      - pass
      - 596
    * - ``frame_sizes``
@@ -2085,9 +2261,53 @@ cases of that run. Cases added since are not in it.
      - pass
      - 1,704
    * - ``lost_frames_and_reports``
-     - no
+     - yes
      - pass
      - 1,655
+   * - ``discard_expiry_10ms``
+     - no
+     - pass
+     - 51,066
+   * - ``d1_outage_roll_back``
+     - yes
+     - pass
+     - 16,423
+   * - ``d2_refusal_sn12``
+     - no
+     - pass
+     - 15,471
+   * - ``d2_refusal_sn18``
+     - no
+     - pass
+     - 102,227
+   * - ``d3_small_ring_wrap``
+     - no
+     - pass
+     - 18,295
+   * - ``d4_trickle_silent_du``
+     - yes
+     - pass
+     - 18,254
+   * - ``d4_expired_unsent_silent_du``
+     - no
+     - pass
+     - 18,254
+   * - ``d5_flush_only_frame_lost``
+     - yes
+     - pass
+     - 11,795
+   * - ``nopdu_then_report_then_loss``
+     - no
+     - pass
+     - 11,743
+   * - ``discard_slot_waits_ticket``
+     - no
+     - pass
+     - 15,625
+   * - ``nopdu_frame_meets_report``
+     - no
+     - pass
+     - 14,644
 
 Limits
 ------

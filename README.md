@@ -65,90 +65,79 @@ redone when the content of its inputs changes.
 
 ## Status
 
-This is release 1.2 of the card. Against release 1.1 it keeps a host flush or
-remove walking until every slot of the window is back, makes DL Flush pending
-at the end of every flush, remove or SDRAM abort that drops a sent COUNT
-whatever the discard timer, drops N3 T-PDUs over 1,456 bytes (counter 19), and
-takes each transmitter's busy level from a register before its synchronizer.
-Its QSPI timing budget is taken from the routed image. The placed and routed
-RTL is that of 0a654a4 (run 19); the later commits of the release change no
-RTL, constraint or synthesis and placement setting. Every figure names its run and commit. Runs
-are recorded in `runs/`, rates and latency in `doc/rates.rst`.
+This is release 1.3 of the card. Against release 1.2 it takes a DU's slot
+release and accepted reserve of one cycle in one update of the DU's held-slot
+count, drops the trim results of the two cycles after an SDRAM abort, keeps
+the eligibility updates of the abort steps so that the DL Flush an abort
+leaves due goes out to a DU that sends no report, counts every refused report
+once in counters 31 to 33, and starts the discard counts' RAM read from
+registers. The placed and routed RTL is that of 2a4d389 (run 21); the later
+commits of the release change no RTL, constraint or synthesis and placement
+setting. Every figure names its run and commit. Runs are recorded in `runs/`,
+rates and latency in `doc/rates.rst`.
 
 | Target | Result | Source |
 |---|---|---|
-| Every unit at full size (2,048 bearers, 1,024 keys, 28,672 slots, 2 x 1,024 x 2 cuckoo places), with punt and inject buffers, the idle-port bypass and the discard timer | built; 43,054 logic cells, 26,816 flip-flops and 156 of 208 EBRs against the estimate of 49,000 LUTs and 138 EBRs; 120 I/O | run 19, 0a654a4 |
+| Every unit at full size (2,048 bearers, 1,024 keys, 28,672 slots, 2 x 1,024 x 2 cuckoo places), with punt and inject buffers, the idle-port bypass and the discard timer | built; 43,510 logic cells, 26,895 flip-flops and 156 of 208 EBRs against the estimate of 49,000 LUTs and 138 EBRs; 120 I/O | run 21, 2a4d389 |
 | Every port on its ball and I/O standard by the bank plan; LOCATE, IOBUF and FREQUENCY lines and PLL settings as in release 1.0 | met, `make pins`; the diff of `constraints/hirta.lpf` and `clock_gen.v` against 7129082 is empty | every commit |
-| Every clock (clk_pkt 83.33, clk_125 125, four RXC 125, qspi_sck 50, clk_25m 25 MHz), no allow-fail option | met on the committed seed 1 and on seeds 2, 3 and 4 (clk_pkt 101.1, 97.8, 98.0, 99.0 MHz; clk_125 147.6, 158.7, 172.4, 138.6 MHz; RXC 150.3 MHz at least; qspi_sck 162.4 MHz at least) | run 19, 0a654a4 |
-| Hold on every clock, every crossing bounded and fed from a register | met on all four seeds (least hold slack 0.227 ns, worst crossing 3.04 ns of 6.40 ns, delay-cell controls 5.46 ns of 12.0 ns); the check now fails on logic between the source's last register and a synchronizer, as it did on the four transmitter busy nets of release 1.1 | run 19, 0a654a4 |
-| Bitstream packs with ecppack, with the configuration settings of `pins.rst` | yes, all four seeds; the check fails on a bitstream that asks for a quad read (CI) | run 19, 0a654a4 |
-| Every SDRAM, RGMII and QSPI interface register in its I/O cell, and every RXD and RX_CTL delay cell on its pad | met on all four seeds (169 registers and 20 delay cells on 105 pads) | run 19, 0a654a4 |
-| QSPI read timing at 50 MHz from the routed image | met: read margin 6.1 ns, write setup 5.5 ns and hold 7.6 ns, select recovery 7.2 ns, with the routed pad-to-DCCA route (2.78 ns at most) and pad and enable routes of the four seeds; buffer, global net and host figures assumed (`qspi_budget.rst`) | run 19, 0a654a4 |
-| No worst path of any seed is a reset net | met: no reset register starts any of the ten worst `clk_pkt` or `clk_125` endpoints of any seed | run 19, 0a654a4 |
-| Each unit a third faster than its clock alone | `sdram_ctrl` (clk_125 180.3, 182.6, 181.9 MHz, run 16) and `nru_encap` (143.4, 144.4, 144.1 MHz, run 18) met; `bearer_ctx` **missed** on one seed: 107.9, 121.8, 112.3 MHz against 111 (known issue) | runs 16, 18, 19 |
-| Discard timer growth over release 1.0 (run 13) placed alone: bearer_ctx at most 11,202 logic cells and 50 EBRs, nru_encap at most 1,481 and 5 | nru_encap 1,387 and 5: met (run 18). bearer_ctx 11,499 and 48: **missed** by 297 cells (known issue) | runs 18 and 19 |
+| Every clock (clk_pkt 83.33, clk_125 125, four RXC 125, qspi_sck 50, clk_25m 25 MHz), no allow-fail option | met on the committed seed 1 and on seeds 2, 3 and 4 (clk_pkt 97.5, 90.5, 96.8, 97.3 MHz; clk_125 153.2, 146.6, 132.4, 130.2 MHz; RXC 147.0 MHz at least; qspi_sck 179.8 MHz at least) | run 21, 2a4d389 |
+| Hold on every clock, every crossing bounded and fed from a register | met on all four seeds (least hold slack 0.227 ns, worst crossing 2.80 ns of 6.40 ns, delay-cell controls 5.42 ns of 12.0 ns); the check fails on logic between the source's last register and a synchronizer | run 21, 2a4d389 |
+| Bitstream packs with ecppack, with the configuration settings of `pins.rst` | yes, all four seeds; the check fails on a bitstream that asks for a quad read (CI) | run 21, 2a4d389 |
+| Every SDRAM, RGMII and QSPI interface register in its I/O cell, and every RXD and RX_CTL delay cell on its pad | met on all four seeds (169 registers and 20 delay cells on 105 pads) | run 21, 2a4d389 |
+| QSPI read timing at 50 MHz from the routed image | met: read margin 6.1 ns, write setup 5.4 ns and hold 7.5 ns, select recovery 7.6 ns, output enable margin 21.9 ns, with the routed pad-to-DCCA route (2.78 ns at most) and pad and enable routes of the four seeds; buffer, global net and host figures assumed (`qspi_budget.rst`) | run 21, 2a4d389 |
+| No worst path of any seed is a reset net | `clk_pkt`: met, no reset register starts any of its ten worst endpoints on any seed. `clk_125`: **not met**, the `clk_125` power-on copy into the SDRAM arbiter is the worst endpoint of seed 1 (1.47 ns of slack) and two of the ten worst of seed 4 (known issue) | run 21, 2a4d389 |
+| Each unit a third faster than its clock alone | met: `sdram_ctrl` (clk_125 180.3, 182.6, 181.9 MHz, run 16), `nru_encap` (143.4, 144.4, 144.1 MHz, run 18) and `bearer_ctx` (116.95, 120.64, 116.13 MHz against 111 on seeds 1 to 3, 2a4d389) | runs 16, 18, 21 |
+| Discard timer growth over release 1.0 (run 13) placed alone: bearer_ctx at most 11,202 logic cells and 50 EBRs, nru_encap at most 1,481 and 5 | nru_encap 1,387 and 5: met (run 18). bearer_ctx 11,492 and 48: **missed** by 290 cells (known issue) | runs 18 and 21 |
 | RGMII receive capture | input delay cells on every RXD and RX_CTL pin, set per port by `RXk_DELAY` (default 66 taps); the budget expects the PHYs' RX delay on and keeps 0.295 ns over the assumed 1 to 2 ns insertion with an assumed 25 ps tap (`io_budget.rst`) | run 15 |
-| 1,500-byte packet out on an idle port within 20 µs (R3) | met by a bound of 7.4 µs (specification, Latency); every latency case fails over 7.4 µs; measured at most 6.63 µs unloaded, 6.73 µs backlogged, 6.75 µs adversarial and 6.69 µs restart | `rates.rst`, 0c4b476 (RTL of 0a654a4) |
-| Line rate, one bearer at 95%, loss runs, discard timer variants | met: 48 rate and latency cases, 47 passed at full length, among them every line-rate, full-size, two-DU, loss, one-bearer, window-cap, report-burst and 100 ms timer case; `discard_product_mixed` failed (listed miss) | `rates.rst`, 0c4b476 (RTL of 0a654a4) |
-| Every case of the testbench, 163 cases | 160 passed; the three listed misses failed as listed (`discard_during_flush`, `discard_sdram_abort`, `discard_product_mixed`) | all cases run, e556967 |
-| Top-level smoke set, 57 cases | 57 passed, among them the five cases of the flush walk, DL Flush after a flush of an infinite-timer bearer and the SDU limit, each seen to fail on release 1.1 (`testbench.rst`) | eee7bbc and CI dry run of e556967 |
-| Design review tests R1 to R11, S1 to S6, C1, F1, F2, V1 to V14, O1 to O5, D1 to D5, M9, M10, DR1 to DR7, DRR1 to DRR4, T1 to T4 | C1, O1 to O5, D1 to D5, M9, DR2, DR7, DRR1, DRR2 and T1 to T3 pass in the smoke set or the coverage run, and T4 is held by the routed crossing check; DR1 and DR6 are left to the host, DRR3 and DRR4 are open (`design_review.rst`) | eee7bbc, run 19 |
-| Murphi models | window: no error, 15,057,081 states in 163 s; pipeline: no error, 13,862,652 states in 115 s; 16 of the 17 planted model faults fail as expected, and `FIX_STALE_H` is listed as equivalent (`murphi/equivalent.txt`) | 0c4b476 and 83afbdb |
-| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass | CI dry run, e556967 |
-| Four-state run after reset (Icarus) | pass | 0a654a4 |
-| Netlist smoke test | 55 of the 57 smoke cases pass on the synthesized netlist of 0a654a4 with the testbench of eee7bbc (release 1.0: 44 of 44); `o1_table_command_in_clearing` and `o2_thaw_meets_freeze` fail because they watch `clk_pkt` signals that the netlist does not keep (known issue); the DP16KD modes of the netlist pass their model check | netlist run, eee7bbc |
-| Line coverage of `rtl/` over every case | 96.5% (4,788 of 4,960 lines; `stream_slice.v` 70.6%, `mac_tx.v` 83.3%, `cdc_fifo.v` 85.7% and `bearer_report.v` 87.4% are the lowest files), over 90%: met | coverage run |
-| CI (`.ci/run` with an empty HOME, clean clone) | 6 checks passed in 717 s; planted bugs 2, 3, 4, 6 and 7 caught after the unchanged copy passed, 1 and 5 equivalent | CI dry run, e556967 |
+| 1,500-byte packet out on an idle port within 20 µs (R3) | met by a bound of 7.4 µs (specification, Latency); every latency case fails over 7.4 µs; measured at most 6.63 µs unloaded, 6.73 µs backlogged, 6.75 µs adversarial and 6.69 µs restart | `rates.rst`, rate run of 2a4d389 |
+| Line rate, one bearer at 95%, loss runs, discard timer variants | met: 48 rate and latency cases at full length, 47 passed, among them every line-rate, full-size, two-DU, loss, one-bearer, window-cap, report-burst and 100 ms timer case; `discard_product_mixed` failed (listed miss) | `rates.rst`, rate run of 2a4d389 |
+| Every case of the testbench, 165 cases | 163 passed; the two listed misses failed as listed (`discard_during_flush`, `discard_product_mixed`) | coverage run, 2a4d389 |
+| Top-level smoke set, 59 cases | 59 passed, among them `quota_full_after_traffic` and `abort_dl_flush_without_reports`, each seen to fail on the RTL before its mend (`testbench.rst`) | 2a4d389 and CI dry run of 60f417c |
+| Unit testbenches in Icarus (`make units`) | pass: every refused report counted once (350 trials) and no trim result after an SDRAM abort (87 trials); each fails on its unit before the mend (`testbench.rst`) | 2a4d389, CI |
+| Design review tests R1 to R11, S1 to S6, C1, F1, F2, V1 to V14, O1 to O5, D1 to D5, M9, M10, DR1 to DR7, DRR1 to DRR4, T1 to T4 | C1, O1 to O5, D1 to D5, M9, DR2, DR7, DRR1, DRR2 and T1 to T3 pass in the smoke set or the coverage run, and T4 is held by the routed crossing check; DR1 and DR6 are left to the host, DRR3 and DRR4 are open (`design_review.rst`) | coverage run of 2a4d389, run 21 |
+| Murphi models | window: no error, 15,057,081 states in 182 s; pipeline: no error, 13,862,652 states in 116 s; 16 of the 17 planted model faults fail as expected, and `FIX_STALE_H` is listed as equivalent (`murphi/equivalent.txt`) | 83b5a72 (the models are those of 83afbdb) |
+| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass (bounds 8 of 8, with the report held through an abort) | 2a4d389 and CI dry run of 60f417c |
+| Four-state run after reset (Icarus) | pass | 2a4d389 |
+| Netlist smoke test | 57 of the 59 smoke cases pass on the synthesized netlist; `o1_table_command_in_clearing` and `o2_thaw_meets_freeze` fail because they watch `clk_pkt` signals that the netlist does not keep (known issue); the DP16KD modes of the netlist pass their model check | netlist run of 2a4d389 (run 21's synthesis) |
+| Line coverage of `rtl/` over every case | 96.8% (4,812 of 4,970 lines; `stream_slice.v` 70.6%, `cdc_fifo.v` 85.7%, `bearer_report.v` 87.4% and `n3_parser.v` 91.2% are the lowest files), over 90%: met | coverage run, 2a4d389 |
+| CI (`.ci/run` with an empty HOME, clean clone) | 7 checks passed in 1,048 s, with other runs loading the machine; planted bugs 2, 3, 4, 6 and 7 caught after the unchanged copy passed, 1 and 5 equivalent | CI dry run, 60f417c |
 
 ## Known issues
 
 Each item names its reason and where it is recorded.
 
-- **Release 1.2 result gaps.** The line coverage figure comes from the
-  coverage run of eee7bbc, in which three cases failed on faults of their own
-  parsers and of the reference model that e556967 fixed
-  (`flush_long_queue_keeps_count`, `sdram_abort_alone_traffic`,
-  `bypass_sdram_abort_mid_cipher`); the whole case list was run again on
-  e556967 without coverage (Status). The netlist smoke cannot run
+- **Result gaps.** The netlist smoke cannot run
   `o1_table_command_in_clearing` and `o2_thaw_meets_freeze`, which watch
-  `clk_pkt` signals that synthesis does not keep, so they fail there. The
-  rate runs used the testbench of 0c4b476, whose reference model predates the
-  DL Flush rule; the three rate cases that can meet a flush passed again on
-  eee7bbc with the same figures.
+  `clk_pkt` signals that synthesis does not keep, so they fail there. The CI
+  dry run was made on 60f417c, and the later commits of the release change
+  documents only.
 
 - **A flush of a long queue can take a millisecond.** Each job that the trim
   walker hands back for want of release room waits for the timer scan's next
   pass. A flush of 4,096 entries took 387 µs and a remove of 1,200 entries in
   a run of discard steps up to 1.2 ms, and the bearer's reserves are refused
-  (counted) until the walk ends. `interface.rst` states no walk time.
+  (counted) until the walk ends (`runs/19-release-1.2`). `interface.rst`
+  states no walk time.
 
-- **bearer_ctx is larger and slower alone than its limits**: 11,499 logic
-  cells placed alone on 0a654a4 against the specification's 11,202 (10,184 in
-  release 1.0), 48 EBRs of 50; release 1.1's RTL (e9cd788) gives 11,420 on
-  the same flags, so this release's flush changes add 79. Three attempts at
-  the size reached 12,366, 11,386 and 11,331 cells before the DRR fixes of
-  release 1.1; the growth is in the engine's write-back selects, the meta
-  queue's wider tag and 22 more LUT RAMs of six cells each
-  (`runs/18-release-1.1`). Placed alone it reaches 107.9, 121.8 and 112.3 MHz
-  on seeds 1 to 3 against the 111 MHz of a third's margin (e9cd788: 117.7 MHz
-  on seed 1); the seed-1 path runs from the discard counters' pending-count
-  RAM through the copy step's adder in `bearer_engine.v`. In the full image
-  `clk_pkt` meets at 97.8 MHz or more on all four seeds (`runs/19-release-1.2`).
-  The card has 156 EBRs against the estimate of 138.
+- **bearer_ctx is larger alone than its limit**: 11,492 logic cells placed
+  alone on 2a4d389 against the specification's 11,202 (10,184 in release
+  1.0), 48 EBRs of 50. The growth is in the engine's write-back selects, the
+  meta queue's wider tag and 22 more LUT RAMs of six cells each
+  (`runs/18-release-1.1`); three attempts at the size reached 12,366, 11,386
+  and 11,331 cells. The card has 156 EBRs against the estimate of 138.
 
 - **Listed misses** (`tests/known_misses.txt`): `discard_during_flush` (a
   host flush that lands in a run of discard steps leaves DL Flush naming the
-  last COUNT a step dropped instead of next new − 1, an RTL fault),
-  `discard_sdram_abort` (a DU's held-slot count loses a decrement when a slot
-  release and an accepted reserve of the DU meet in one cycle, so a quota of 6
-  takes 5 packets, an RTL fault) and `discard_product_mixed` (DU 3 counts
-  more frames in CNT45 than left its port; not analysed).
+  last COUNT a step dropped instead of next new − 1, an RTL fault) and
+  `discard_product_mixed` (DU 3 counts more frames in CNT45 than left its
+  port; not analysed).
 
 - **Discard test gaps**: `d3_small_ring_wrap` never meets a PDU still in the
   builder at a step, so it did not catch a planted step that reads past
   committed; the pipeline Murphi model is the only check of that rule. The DU
   model skips never-sent COUNTs at once, so the UE's receive-window hole of DR1
   is not exercised.
+
 - **Discard timer limits**: the card does not follow the UE's RX_DELIV, so a
   bearer with a finite timer whose PDU rate times the UE's t-Reordering can
   reach 2,047 PDUs needs 18-bit SNs (DR1, left to the host); an `rxc` or
@@ -156,12 +145,12 @@ Each item names its reason and where it is recorded.
   (DR6); the accuracy bound is derived, not measured beyond the 10 ms case;
   DRR3 and DRR4 are open (`design_review.rst`).
 
-- **The Murphi models are near their time limit, and one planted fault no
-  longer fails.** The window model takes 163 s and the pipeline model 115 s on
-  four threads (15,057,081 and 13,862,652 states, 0c4b476). A window run with
-  RLC AM flushes took 685 s and stays out. With DL Flush after every flush
-  that drops a sent COUNT, `FIX_STALE_H` finds no error at this size and is
-  listed in `murphi/equivalent.txt`; no model fault was drawn in its place.
+- **The Murphi models are near their time limit.** The window model takes
+  182 s and the pipeline model 116 s on four threads. A window run with RLC
+  AM flushes took 685 s and stays out. With DL Flush after every flush that
+  drops a sent COUNT, `FIX_STALE_H` finds no error at this size and is listed
+  in `murphi/equivalent.txt`; no model fault was drawn in its place.
+
 - **I/O timing is budgeted, not measured.** The RGMII, MDIO, SDRAM and QSPI
   budgets rest on assumed board and part figures (`io_budget.rst`,
   `sdram_budget.rst`, `qspi_budget.rst`), and nextpnr does not time
@@ -173,16 +162,18 @@ Each item names its reason and where it is recorded.
   analog settings, the dynamic phase step and the MDIO PHY addresses are
   assumed and unchecked on a board. No power estimate was made.
 
-- **Timing margins left**: a MAC TX FIFO block RAM read into a far register
-  was the failing `clk_125` path of one seed in a run before release 1.1 (122.9
-  MHz); a pipelined read through the block RAM's output register was built but
-  not placed in time and is not in this release; in a trial of it, the FIFO's
-  worst RAM path fell from 7.9 ns to 5.5 ns or less on seeds 1 and 2. In run
-  19 the worst `clk_125` endpoint of seeds 1 and 4 is such a read (0.785 ns of
-  slack on seed 4). The same trial found that the `keep` attribute does
-  not stop every copy of the `clk_pkt` reset from being merged: MAC 0's copy is
+- **Timing margins left**: the worst `clk_125` endpoint of seeds 2 to 4 is a
+  MAC TX FIFO block RAM read into a far register (0.32 ns of slack on seed
+  4). A pipelined read through the block RAM's output register cut the
+  FIFO's worst RAM path from 7.9 to 5.5 ns or less in a trial
+  (`runs/18-release-1.1`) and is not built. The `keep` attribute does not
+  stop every copy of the `clk_pkt` reset from being merged: MAC 0's copy is
   missing from the routed netlist and some inject-buffer flops take MAC 2's,
-  contrary to `clocks.rst`; no worst path of runs 17 to 19 is on them.
+  contrary to `clocks.rst`; no worst path of run 21 is on them. The
+  `clk_125` power-on reset copy into the SDRAM arbiter's `serving` flop is
+  the worst `clk_125` endpoint of seed 1 (6.53 ns, 1.47 ns of slack) and two
+  of the ten worst of seed 4, so the aim that no worst path is a reset net is
+  not met on `clk_125` (`runs/21-release-1.3`).
 
 - **Resend and stall guards rest on timing.** A resend of a COUNT at or above
   committed is refused; no report can ask for one, and a stall time-out would
@@ -236,9 +227,19 @@ Each item names its reason and where it is recorded.
   `check_hold.py` do; the new flush cases share their set-up lines, and two
   scenarios of the protocol self-test build their frames alike.
 
+- **The reference model holds a report during an abort only for the DL
+  Flush check.** A report that reaches the card while it is aborting is in
+  force for the model's DL Flush and credit bounds from the STATUS read that
+  shows SDRAM ready plus 40 µs and the report bound; the valid-report counter
+  and the DU supervision timer still count it from its arrival, and a report
+  that arrives just before the abort is taken as applied before it
+  (`refmodel/README.rst`, Limits).
+
 - **Small limits**: eight TEIDs that share both cuckoo buckets fill the
   stash; a MAC RX FIFO holds at most 31 committed frames; a link partner
   that sends fragments closer together than the toggle round trip can make
-  the MAC's drop counters undercount (`clocks.rst`); eligibility
-  updates are lost for 64 cycles after a `clk_pkt` reset; a lost resend of an
-  RLC UM bearer is not recovered once h has passed it.
+  the MAC's drop counters undercount (`clocks.rst`); a lost resend of an RLC
+  UM bearer is not recovered once h has passed it; a timer-scan kick that
+  meets the kick of a credit write-back is taken on the scan's next pass; a
+  host write to an MDIO data register in the cycle its read ends is lost, as
+  a write while busy is.
