@@ -1293,7 +1293,9 @@ that reload is done.
        as discarded, every ring is emptied with its COUNTs reassigned from next
        new, the free map is set to all free, and the host is interrupted
      - the ports reopen after the controller's init; bearers keep their
-       configuration and take new packets
+       configuration and take new packets, and each bearer with a sent COUNT
+       that no report confirmed sends its DL Flush frame once they reopen,
+       whether or not its DU reports
    * - ``clk_pkt`` (``SOFT_RESET.PKT``)
      - the data plane is cleared to "no bearers installed": sessions, bearers,
        keys, counters and registers return to their reset values, and the

@@ -75,7 +75,22 @@ the discard counts' cursor through the address select, the LUT RAM and the
 zero compare into the adder (9.27 ns); a6f9410 starts the RAM read and the
 adder from registers. The unit stays over its size limit of 11,202 cells.
 
-## Not run here
+## Results of the release RTL
 
-The rate, coverage, netlist, four-state and Murphi runs of this release are
-recorded in the README Status table with their own sources.
+Run from clean clones of 2a4d389, or of a later commit with the same RTL,
+testbench and reference model:
+
+| Run | Result |
+|---|---|
+| `make coverage RATE_JOBS=8` | 165 cases, 163 passed, `discard_during_flush` and `discard_product_mixed` failed as listed; 4,812 of 4,970 lines (96.8%) |
+| `make rates RATE_JOBS=4` | 47 of 48 passed, `discard_product_mixed` failed as listed; latency at most 6.75 µs |
+| `make netlist-smoke NETLIST_JOBS=4` | 57 of 59, `o1_table_command_in_clearing` and `o2_thaw_meets_freeze` failed (signals not kept); DP16KD modes pass |
+| `make fourstate` | pass |
+| `.ci/run` with an empty HOME (60f417c) | 7 checks passed in 1,048 s |
+
+```
+total                    4812/4970      96.8%
+165 cases run, 2 failed: discard_during_flush discard_product_mixed
+fourstate: PASS, every control output known from 45.0 to 260.0 us after reset
+57 passed, 2 failed, 0 known misses          (netlist smoke)
+```
