@@ -86,7 +86,7 @@ testbench and reference model:
 | `make rates RATE_JOBS=4` | 47 of 48 passed, `discard_product_mixed` failed as listed; latency at most 6.75 µs |
 | `make netlist-smoke NETLIST_JOBS=4` | 57 of 59, `o1_table_command_in_clearing` and `o2_thaw_meets_freeze` failed (signals not kept); DP16KD modes pass |
 | `make fourstate` | pass |
-| `.ci/run` with an empty HOME (60f417c) | 7 checks passed in 1,048 s |
+| `.ci/run` with an empty HOME (2b853fa) | 7 checks passed in 721 s |
 
 ```
 total                    4812/4970      96.8%
