@@ -1229,11 +1229,15 @@ neither released, moves that count.
        one tick of which about a hundred go on a 900-byte credit, so each
        expiry is a run of about 150 steps; a host flush 5, 15, 25 and 40 µs
        after each edge; then credit and five SDUs each
-     - flush result 0; the bearer's first frame after the flush one
-       without a PDU carrying DL Flush of an SN not below the PDUs sent
-       before; after the DU's report, the first PDU with the PDCP SN after
-       that one; at least one flush after a step read of its bearer; slot
-       counts
+     - flush result 0; next new taken as the PDUs sent before the command
+       plus the COUNTs the bearer's steps dropped unsent (counters 79 to 81
+       from 20 µs before its edge to the next edge of its DU); no PDU of the
+       bearer up to the last ring read of its walk, and a DL Flush in that
+       time (a step's own, for the sent COUNTs it dropped) naming at most
+       next new − 1; the first frame after that read one without a PDU
+       carrying DL Flush of next new − 1; after the DU's report, the first
+       PDU at next new; at least one flush after a step read of its bearer;
+       slot counts
    * - ``discard_remove_reinstall``
      - two bearers (DU 1 and DU 2) as in ``discard_during_flush``, removed
        5 and 20 µs after their edge, read until they answer 1 (the remove's
@@ -1348,8 +1352,9 @@ with the wrong expectation that the table gives as their input.
      - "timer of bearer 31 to 20 ms: result 4, expected 0"
    * - ``discard_during_flush``
      - no discard step
-     - "the first PDU after the flush carries no DL Flush", "no flush
-       command came after a step read of its bearer"
+     - "bearer 1: the first frame after the flush walk is not one without a
+       PDU carrying DL Flush", "no flush command came after a step read of
+       its bearer"
    * - ``discard_remove_reinstall``
      - no discard step
      - "no remove came after a step read", "bearer 1: 0 of five packets
@@ -1391,6 +1396,13 @@ On the RTL of 57399a9 (release 1.2), after about 1,230 packets, seeds 1 to 3
 (quotas 33, 46 and 59) take 24, 37 and 48 packets, with CNT23 up by 19, 19
 and 21. All three pass on the RTL of a6f9410, which takes the release and
 the reserve in one update.
+
+The SN check of ``discard_during_flush`` also fails on an RTL whose flush end
+leaves flushed where the last step put it (bearer_engine with unsent not
+set at the flush end, a scratch change that is not committed): "bearer 1:
+DL Flush of SN 47 after the flush walk, next new − 1 is 179", the same for
+bearers 2 to 4, and the model refuses the DL Flush frames of bearers 2
+and 3.
 
 ``abort_dl_flush_without_reports`` fails on the RTL before 2a4d389, whose
 scheduler drops every eligibility update while SDRAM is down: none of the

@@ -1027,10 +1027,15 @@ bool command_at(TopBench& bench, uint32_t table, uint32_t op, int bearer, uint64
 // Four bearers, one per tick on DUs 1, 2, 3 and 1, each with 1,200 PDUs of
 // which about 100 went on a small credit. The host flushes each while its
 // steps run, 5 to 40 us after its edge. The flush is answered at once, the
-// step under way completes and the flush walk follows it. At the end every
-// position is at next new and DL Flush is pending with the SN before it, so
-// the bearer's next frame, one without a PDU, carries it. Its DU's report
-// then confirms that SN, and the bearer's next PDU takes the COUNT after it.
+// step under way completes and the flush walk follows it (interface.rst,
+// Ordering). A step that dropped sent COUNTs sends its own DL Flush, so
+// frames without a PDU that name the step's last COUNT may leave after the
+// command. At the end of the walk every position is at next new and DL
+// Flush is pending with next new - 1, so the bearer's first frame after the
+// walk's last ring read, one without a PDU, names next new - 1. Its DU's
+// report then confirms that SN, and the bearer's next PDU takes next new.
+// With first COUNT 0, next new is the number of PDUs sent before the command
+// plus the unsent COUNTs that the bearer's steps skipped (counters 79 to 81).
 HIRTA_CASE(discard_during_flush, "host flushes aimed into a run of discard steps: answered at once, DL Flush of next new - 1 pending, next PDU at the COUNT after it", false) {
   TopOptions options;
   options.stall_timeout_us = 30000;
@@ -1060,8 +1065,12 @@ HIRTA_CASE(discard_during_flush, "host flushes aimed into a run of discard steps
     runs.push_back(r);
   }
 
+  // counters 79 to 81, COUNTs dropped unsent by their timer, before each edge
+  std::vector<uint32_t> unsent_at_edge(runs.size());
   for (size_t i = 0; i < runs.size(); ++i) {
     LongRun& r = runs[i];
+    run_to(bench, r.edge - 20 * kUs);
+    unsent_at_edge[i] = bench.counter(kDiscardedUnsent + bench.flows.at(r.bearer).du - 1);
     if (!command_at(bench, 3, 6, r.bearer, r.edge + kAims[i] * kUs, r.command, 0, text("flush of bearer %d in its steps", r.bearer)))
       return;
     printf("  flush     bearer %d: command %.1f us after its edge, result 0 %.1f us later\n", r.bearer,
@@ -1069,6 +1078,9 @@ HIRTA_CASE(discard_during_flush, "host flushes aimed into a run of discard steps
     bench.restart_bearer(r.bearer);
   }
   bench.run(300 * kUs);
+  const uint64_t walks_done = bench.now();
+  uint32_t unsent_done[4] = {};
+  for (int du = 1; du <= 3; ++du) unsent_done[du] = bench.counter(kDiscardedUnsent + du - 1);
 
   // next PDUs of each bearer, after its DU's report and with credit
   for (LongRun& r : runs) {
@@ -1083,31 +1095,69 @@ HIRTA_CASE(discard_during_flush, "host flushes aimed into a run of discard steps
   bench.run(500 * kUs);
 
   int met = 0;
-  for (LongRun& r : runs) {
+  for (size_t i = 0; i < runs.size(); ++i) {
+    LongRun& r = runs[i];
+    const int du = bench.flows.at(r.bearer).du;
     printf("  bearer %d  ring reads %zu before the flush command and %zu in the 200 us after it\n", r.bearer, r.steps_before,
            r.steps_after);
     met += r.steps_before > 0;
     int64_t sent = 0;
     for (const DuFrame& f : frames_since(bench, r.bearer, 0, r.command)) sent += f.has_pdu && !f.retx;
-    std::vector<DuFrame> after = frames_since(bench, r.bearer, r.command);
-    if (after.empty()) {
-      bench.fail(text("bearer %d: no frame after the flush", r.bearer));
+    std::vector<RingWatch::Read> walk = rings.reads(r.bearer, r.command, walks_done);
+    if (walk.empty()) {
+      bench.fail(text("bearer %d: no ring read after the flush command", r.bearer));
       continue;
     }
-    const DuFrame& first_frame = after.front();
-    result.expect(first_frame.flush && !first_frame.has_pdu,
-                  text("bearer %d: the first frame after the flush is not one without a PDU carrying DL Flush", r.bearer));
-    result.expect(int64_t(first_frame.flush_sn) >= sent - 1 && first_frame.flush_sn < 1200,
-                  text("bearer %d: DL Flush of SN %d after the flush, %lld PDUs sent before it", r.bearer, first_frame.flush_sn,
-                       (long long)sent));
+    const uint64_t walk_end = walk.back().time;
+    result.expect(walk_end + 50 * kUs < walks_done,
+                  text("bearer %d: ring reads up to %.1f us after the command, the walk not seen to end", r.bearer,
+                       us(int64_t(walk_end) - int64_t(r.command))));
+    // COUNTs its steps dropped unsent: from its edge to the next edge on its DU, or to the end of the walks
+    uint32_t unsent_after = unsent_done[du];
+    for (size_t j = i + 1; j < runs.size(); ++j)
+      if (bench.flows.at(runs[j].bearer).du == du) {
+        unsent_after = unsent_at_edge[j];
+        result.expect(walk_end < runs[j].edge - 20 * kUs,
+                      text("bearer %d: its walk ran past the next edge of DU %d", r.bearer, du));
+        break;
+      }
+    const int64_t skipped = int64_t(unsent_after - unsent_at_edge[i]);
+    // first COUNT 0, so next new is the PDUs sent plus the unsent COUNTs the steps skipped
+    const uint32_t next_new = uint32_t(sent + skipped) & 0xFFF;
+    const uint32_t last_sent = uint32_t(sent + skipped - 1) & 0xFFF;
+    std::vector<DuFrame> after = frames_since(bench, r.bearer, r.command);
+    for (const DuFrame& f : after) {
+      if (f.time > walk_end) break;
+      printf("  bearer %d  during the walk: %s, DL Flush %s SN %d, %.2f us after the command\n", r.bearer,
+             f.has_pdu ? "PDU" : "no PDU", f.flush ? "of" : "none,", f.flush_sn, us(int64_t(f.time) - int64_t(r.command)));
+      result.expect(!f.has_pdu, text("bearer %d: PDU of SN %d sent during the flush walk", r.bearer, f.pdcp_sn));
+      if (f.flush)
+        result.expect(f.flush_sn <= last_sent,
+                      text("bearer %d: DL Flush of SN %d during the walk, past next new - 1 (%u)", r.bearer, f.flush_sn,
+                           last_sent));
+    }
+    auto closing = std::find_if(after.begin(), after.end(), [&](const DuFrame& f) { return f.time > walk_end; });
+    if (closing == after.end()) {
+      bench.fail(text("bearer %d: no frame after the end of the flush walk", r.bearer));
+      continue;
+    }
+    printf("  bearer %d  %lld PDUs sent and %lld COUNTs dropped unsent before the walk, next new %u\n", r.bearer,
+           (long long)sent, (long long)skipped, next_new);
+    printf("  bearer %d  walk ends %.1f us after the command, %zu ring reads; next frame %.1f us after it: %s, DL Flush %s SN %d\n",
+           r.bearer, us(int64_t(walk_end) - int64_t(r.command)), walk.size(), us(int64_t(closing->time) - int64_t(walk_end)),
+           closing->has_pdu ? "PDU" : "no PDU", closing->flush ? "of" : "none,", closing->flush_sn);
+    result.expect(closing->flush && !closing->has_pdu,
+                  text("bearer %d: the first frame after the flush walk is not one without a PDU carrying DL Flush", r.bearer));
+    result.expect(closing->flush_sn == last_sent,
+                  text("bearer %d: DL Flush of SN %d after the flush walk, next new - 1 is %u (%lld sent, %lld dropped unsent)",
+                       r.bearer, closing->flush_sn, last_sent, (long long)sent, (long long)skipped));
     auto data = std::find_if(after.begin(), after.end(), [](const DuFrame& f) { return f.has_pdu; });
     if (data == after.end()) {
       bench.fail(text("bearer %d: no PDU after the flush", r.bearer));
       continue;
     }
-    result.expect(data->pdcp_sn == ((first_frame.flush_sn + 1) & 0xFFF),
-                  text("bearer %d: first PDU after the flush has PDCP SN %d, DL Flush named %d", r.bearer, data->pdcp_sn,
-                       first_frame.flush_sn));
+    result.expect(data->pdcp_sn == next_new,
+                  text("bearer %d: first PDU after the flush has PDCP SN %d, next new is %u", r.bearer, data->pdcp_sn, next_new));
   }
   result.expect(met > 0, "no flush command came after a step read of its bearer, so none met the steps");
 

@@ -126,11 +126,8 @@ Each item names its reason and where it is recorded.
   (`runs/18-release-1.1`); three attempts at the size reached 12,366, 11,386
   and 11,331 cells. The card has 156 EBRs against the estimate of 138.
 
-- **Listed misses** (`tests/known_misses.txt`): `discard_during_flush` (a
-  host flush that lands in a run of discard steps leaves DL Flush naming the
-  last COUNT a step dropped instead of next new − 1, an RTL fault) and
-  `discard_product_mixed` (DU 3 counts more frames in CNT45 than left its
-  port; not analysed).
+- **Listed miss** (`tests/known_misses.txt`): `discard_product_mixed` (DU 3
+  counts more frames in CNT45 than left its port; not analysed).
 
 - **Discard test gaps**: `d3_small_ring_wrap` never meets a PDU still in the
   builder at a step, so it did not catch a planted step that reads past
