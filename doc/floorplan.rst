@@ -7,7 +7,7 @@ selects the upper-left PLL, and the placer puts every other cell. The figures
 below come from run 12 (7129082, seeds 1 to 4), placed and routed from a
 clean clone. That image has 41,016 logic cells, 25,627 flip-flops and 154 of
 208 EBRs, and it met every clock and hold on all four seeds. The release
-image is that of run 19 (README, Status), whose tables are not given here.
+image is that of run 21 (README, Status), whose tables are not given here.
 ``make full`` writes them for any routed seed (Scripts, below).
 
 Positions are nextpnr tile coordinates. x runs from 0 (left I/O) to 126

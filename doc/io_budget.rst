@@ -429,9 +429,9 @@ slacks that follow them.
 The reference keeps 0.3 ns of its jitter tolerance. The PLL's output jitter
 comes out of these slacks:
 
-* fabric timing: the least slack over the four seeds of run 08 is 0.70 ns on
-  ``clk_125`` (136.93 MHz, seed 3) and 1.13 ns on ``clk_pkt`` (92.02 MHz,
-  seed 4), which leaves 0.55 ns and 0.98 ns;
+* fabric timing: the least slack over the four seeds of run 21, the release
+  image, is 0.32 ns on ``clk_125`` (130.21 MHz, seed 4) and 0.95 ns on
+  ``clk_pkt`` (90.51 MHz, seed 2), which leaves 0.17 ns and 0.80 ns;
 * SDRAM: ``clk_125`` and ``clk_sdram`` come from one VCO, and the SDRAM budget
   has no jitter term. At the nominal phase the least margin there is 1.07 ns
   (read setup), which leaves 0.92 ns;

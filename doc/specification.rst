@@ -408,8 +408,8 @@ reserve, the builder and the egress. None of them waits for an SDRAM grant.
      - 6.6
      - 7.4
 
-The unloaded column follows ``latency_1500_unloaded`` (6.45 to 6.69 µs). The
-worst terms come from these counts:
+The columns are estimates from the units; the measured latencies are in
+``rates.rst`` (Latency). The worst terms come from these counts:
 
 * Reserve. A reserve goes after an abort step, a host command and a report
   forced after four picks, and before everything else. Descriptors come at
