@@ -780,7 +780,7 @@ message.
        logic before a synchronizer's first flop.
      - routed crossing check of every seed
      - covered, the check fails on the four busy nets of release 1.1 (seed 1)
-       and passes on run 19
+       and passes on the four seeds of run 21
 
 The first reading also recomputed these budgets and found them to hold: the
 56-cycle budget per 64-byte frame in every unit on the path, the ring sizes
