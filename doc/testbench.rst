@@ -1627,7 +1627,10 @@ The whole case list runs in one process with ``build/tb/Vhirta_top`` (Running
 it), or side by side with ``scripts/run_cases.py``, which takes the list from
 ``--list`` and runs each case in its own process with a time limit::
 
-    python3 scripts/run_cases.py build/tb/Vhirta_top --jobs 6
+    python3 scripts/run_cases.py build/tb/Vhirta_top --jobs 6 --limit 7200
+
+The default limit, 1,800 s, suits the smoke set; ``d2_refusal_sn18`` took
+2,461 s with twelve cases at a time in run 22.
 
 ``make coverage`` builds the testbench a second time with
 ``--coverage-line``, runs every case of ``--list`` in its own process,
@@ -1649,9 +1652,9 @@ Cases
 ~~~~~
 
 ``scripts/case_table.py`` writes the table below from the logs of a run and
-the smoke marks of ``--list``. This one is from the coverage run of 2a4d389,
-seed 1, and lists all 165 cases of that commit. The two that fail are the
-listed misses of ``tests/known_misses.txt``.
+the smoke marks of ``--list``. This one is from run 22, the whole-case run of
+d8af2db (the RTL of 2a4d389), and lists all 165 cases of that commit. The one
+that fails is the listed miss of ``tests/known_misses.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -1718,8 +1721,8 @@ listed misses of ``tests/known_misses.txt``.
      - 44,115
    * - ``discard_during_flush``
      - no
-     - fail
-     - 17,402
+     - pass
+     - 17,404
    * - ``discard_remove_reinstall``
      - no
      - pass
