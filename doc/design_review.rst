@@ -585,7 +585,10 @@ message.
        lost one.
      - window model (``FIX_NOPDU_RECORD``), ``d5_flush_only_frame_lost``
        (both the flush-only frame and the data frame after it are lost; the
-       data frame is resent, nothing else is, and the flush is repeated)
+       data frame is resent, nothing else is, and the flush is repeated),
+       ``d5_flush_only_frame_repeated`` (a lost frame without a PDU and its
+       lost repeat are sent again by the stall time-out, and not at
+       ``STALL_TIMEOUT`` 0)
      - covered
    * - M9
      - A report names a lost frame of COUNT 0 of a bearer with a one-entry

@@ -1018,8 +1018,9 @@ and the counters 79 to 90 at every read. The cases read counters 79 to 84
 every millisecond while SDUs expire, so each drop is checked against its
 window as it happens. SDUs that may expire are sent as optional, and those
 that must never arrive as not expected, so a delivery of one fails the case.
-``d1_outage_roll_back``, ``d4_trickle_silent_du`` and
-``d5_flush_only_frame_lost`` are in the smoke set. The discard cases are
+``d1_outage_roll_back``, ``d4_trickle_silent_du``,
+``d5_flush_only_frame_lost`` and ``d5_flush_only_frame_repeated`` are in the
+smoke set. The discard cases are
 registered with ``HIRTA_CASE_LAST``, so they run after every other case and a
 ``--fail-fast`` run of the smoke set (``make smoke-fast``, used by ``make
 planted``) reaches them only when every other smoke case has passed.
@@ -1090,6 +1091,16 @@ planted``) reaches them only when every other smoke case has passed.
      - the frames after it carry DL Flush of SN 2, every resend is COUNT 3,
        COUNT 2 never resent, the DU flushed to COUNT 2, COUNTs 3 to 5
        delivered and COUNT 2 not
+   * - ``d5_flush_only_frame_repeated``
+     - three PDUs sent, the third lost, no report until they expire; the
+       frame without a PDU and its first repeat are lost, the DU takes the
+       second repeat and reports again (``STALL_TIMEOUT`` 1,000 µs); then a
+       second bearer loses its frame without a PDU with ``STALL_TIMEOUT``
+       written to 0
+     - each repeat carries DL Flush of SN 2 and goes 1,000 to 1,186.9 µs
+       after the frame before it with no frame between, none in 2.4 ms after
+       the report, none from the second bearer in 4 ms, counters 82, 85, 86,
+       88 and 89 against the frames sent
    * - ``nopdu_then_report_then_loss``
      - row DR5: a bearer installed at COUNT 103 sends 103 and 104, and 105
        3 ms later, with no report; the step drops 103 and 104 and the frame
@@ -1133,8 +1144,16 @@ describes, where the specification's rule gives the same state:
   within one timer period at line rate would need more than the 28,672
   slots.
 
+The late bound of a repeat in ``d5_flush_only_frame_repeated`` adds to the
+time-out the 128 µs of the stall timer's rounding (``interface.rst``,
+``STALL_TIMEOUT``), two passes of the timer scan (57.4 µs) and the kick
+(0.5 µs) of the specification's section Accuracy, and 1 µs for the
+eligibility update and the dequeue. Both frames take the same path to the
+port, so the gap between them at the port is judged.
+
 The cases use both readings of the report after a flush: ``Flushed`` in
-``discard_expiry_10ms`` and ``d4_trickle_silent_du``, ``Delivered`` in
+``discard_expiry_10ms``, ``d4_trickle_silent_du`` and
+``d5_flush_only_frame_repeated``, ``Delivered`` in
 ``d5_flush_only_frame_lost``, where the DU has not delivered the flushed
 COUNT and its h stays below the flush SN until COUNT 3 arrives. In the other
 cases the DU's own reports do not follow a flush of a COUNT it lacks, so the

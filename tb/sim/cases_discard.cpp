@@ -13,6 +13,7 @@ namespace {
 
 constexpr uint16_t kStatus = 0x003;
 constexpr uint16_t kIrqStatus = 0x004;
+constexpr uint16_t kStallTimeout = 0x014;
 
 // COUNTERS (DU k at + k - 1, apart from 22)
 constexpr int kRingFull = 22;
@@ -497,6 +498,93 @@ HIRTA_CASE_LAST(d5_flush_only_frame_lost, "frame without a PDU and the data fram
   std::set<uint32_t> counts = bench.delivered_counts(1);
   for (uint32_t count : {3u, 4u, 5u}) result.expect(counts.count(count) == 1, text("COUNT %lld not delivered", count));
   result.expect(!counts.count(2), "COUNT 2, lost and discarded, was delivered");
+}
+
+// Three PDUs go and the first sending of the third is lost. With no report
+// they expire, and the frame without a PDU that carries DL Flush of SN 2 is
+// lost, and so is its first repeat. The DU takes the second repeat and
+// reports. A second bearer then loses its own frame without a PDU with
+// STALL_TIMEOUT at 0. It is offered 7.5 ms after the first, so that its
+// PDUs, never dropped before their timer, expire only after the first part
+// has ended at the latest.
+HIRTA_CASE_LAST(d5_flush_only_frame_repeated, "lost frame without a PDU and its lost repeat: DL Flush of the same SN again in T to T + 187 us each, none after the report, none at STALL_TIMEOUT 0", true) {
+  constexpr uint64_t kTimeout = 1000 * kUs;
+  // 128 us of stall timer rounding, two passes of the timer scan, the kick,
+  // and 1 us for the eligibility update and the dequeue
+  constexpr uint64_t kRepeatLate = 128 * kUs + 2 * 28700000 + 500000 + kUs;
+  TopOptions options;
+  options.stall_timeout_us = uint32_t(kTimeout / kUs);
+  TopBench bench(harness, result, options);
+  bench.add_flow(timed(1, 1, 0, 10));
+  bench.add_flow(timed(2, 2, 1, 10));
+  if (!bench.configure()) return;
+  bench.run(250 * kUs);
+  bench.stop_reports(1, true);
+  bench.stop_reports(2, true);
+  bench.run(150 * kUs);
+
+  auto empty_frames = [&](int bearer) {
+    const std::vector<DuFrame>& all = bench.history(bearer);
+    return size_t(std::count_if(all.begin(), all.end(), [](const DuFrame& f) { return !f.has_pdu; }));
+  };
+  int empty_seen = 0;
+  bench.dus[1]->lose_when = [&](const proto::DuFrameSeen& f) {
+    if (f.bearer != 1) return false;
+    if (!f.has_pdu) return ++empty_seen <= 2;
+    return f.count == 2 && !f.retx;
+  };
+  bench.dus[2]->lose_when = [&](const proto::DuFrameSeen& f) { return f.bearer == 2 && !f.has_pdu; };
+  for (int i = 0; i < 3; ++i) bench.send_optional(1, 300);
+  bench.run(7500 * kUs);
+  for (int i = 0; i < 2; ++i) bench.send_optional(2, 300);
+
+  // the lost frame, the lost repeat and the one the DU takes
+  if (!bench.run_until([&] { return empty_frames(1) >= 1; }, 7 * kMs, "frame without a PDU of bearer 1")) return;
+  for (size_t repeat = 1; repeat <= 2; ++repeat)
+    if (!bench.run_until([&] { return empty_frames(1) > repeat; }, kTimeout + kRepeatLate + 20 * kUs,
+                         text("repeat %lld of the lost frame without a PDU", repeat)))
+      return;
+  bench.stop_reports(1, false);
+  bench.dus[1]->report_now(1);
+  bench.run(2 * (kTimeout + kRepeatLate));
+
+  std::vector<DuFrame> frames = bench.history(1);
+  size_t lost = size_t(std::find_if(frames.begin(), frames.end(), [](const DuFrame& f) { return !f.has_pdu; }) - frames.begin());
+  for (size_t i = 0; i < lost; ++i)
+    result.expect(frames[i].pdcp_sn <= 2 && !frames[i].flush, text("frame of COUNT %lld, DL Flush %lld, before the frame without a PDU", frames[i].pdcp_sn, frames[i].flush));
+  for (size_t i = lost; i < std::min(frames.size(), lost + 3); ++i) {
+    const DuFrame& f = frames[i];
+    result.expect(!f.has_pdu && f.flush && f.flush_sn == 2,
+                  text("frame %lld from the lost one is not a frame without a PDU with DL Flush of SN 2", i - lost));
+    if (i == lost) continue;
+    uint64_t gap = f.time - frames[i - 1].time;
+    printf("    repeat %zu  %.1f us after the frame before it\n", i - lost, double(gap) / kUs);
+    result.expect(gap >= kTimeout && gap <= kTimeout + kRepeatLate,
+                  text("repeat %lld went %lld ns after the frame before it", i - lost, gap / 1000) +
+                      text(", allowed %lld to %lld ns", kTimeout / 1000, (kTimeout + kRepeatLate) / 1000));
+  }
+  result.expect(frames.size() <= lost + 3,
+                text("%lld frames of bearer 1 after the DU took the repeat and reported, expected none", frames.size() - lost - 3));
+  result.expect(bench.dus[1]->flushed_upto(1) == 2, text("the DU was flushed up to COUNT %lld", bench.dus[1]->flushed_upto(1)));
+  result.expect(bench.dus[1]->last_reported_h(1) >= 2, text("the DU reported h %lld after the repeat", bench.dus[1]->last_reported_h(1)));
+
+  // counters against the frames, lost ones included
+  size_t flush_frames = size_t(std::count_if(frames.begin(), frames.end(), [](const DuFrame& f) { return f.flush; }));
+  result.expect(bench.counter(kFlushFrames) == flush_frames, text("CNT85 is not %lld, the frames with DL Flush", flush_frames));
+  result.expect(bench.counter(kEmptyFrames) == empty_frames(1), text("CNT88 is not %lld, the frames without a PDU", empty_frames(1)));
+  result.expect(bench.counter(kDiscardedSent) == 3, "CNT82 is not 3");
+
+  // STALL_TIMEOUT 0: the lost frame of bearer 2 is not repeated
+  result.expect(bench.counter(kDiscardedSent + 1) == 0 && empty_frames(2) == 0, "bearer 2 expired before STALL_TIMEOUT was set to 0");
+  bench.write(kStallTimeout, 0);
+  if (!bench.run_until([&] { return empty_frames(2) >= 1; }, 8 * kMs, "frame without a PDU of bearer 2")) return;
+  uint64_t lost_at = bench.history(2).back().time;
+  bench.run(4 * kMs);
+  result.expect(bench.history(2).back().time == lost_at, "bearer 2 sent a frame after its lost frame without a PDU, STALL_TIMEOUT 0");
+  result.expect(bench.counter(kEmptyFrames + 1) == 1, "CNT89 is not 1");
+  result.expect(bench.counter(kFlushFrames + 1) == 1, "CNT86 is not 1");
+  bench.stop_reports(2, false);
+  bench.finish(4 * kMs);
 }
 
 // DR5
