@@ -1094,10 +1094,10 @@ planted``) reaches them only when every other smoke case has passed.
    * - ``d5_flush_only_frame_repeated``
      - three PDUs sent, the third lost, no report until they expire; the
        frame without a PDU and its first repeat are lost, the DU takes the
-       second repeat and reports again (``STALL_TIMEOUT`` 1,000 µs); then a
+       second repeat and reports again (``STALL_TIMEOUT`` 1,024 µs); then a
        second bearer loses its frame without a PDU with ``STALL_TIMEOUT``
        written to 0
-     - each repeat carries DL Flush of SN 2 and goes 1,000 to 1,186.9 µs
+     - each repeat carries DL Flush of SN 2 and goes 1,024 to 1,210.9 µs
        after the frame before it with no frame between, none in 2.4 ms after
        the report, none from the second bearer in 4 ms, counters 82, 85, 86,
        88 and 89 against the frames sent
@@ -1149,7 +1149,9 @@ time-out the 128 µs of the stall timer's rounding (``interface.rst``,
 ``STALL_TIMEOUT``), two passes of the timer scan (57.4 µs) and the kick
 (0.5 µs) of the specification's section Accuracy, and 1 µs for the
 eligibility update and the dequeue. Both frames take the same path to the
-port, so the gap between them at the port is judged.
+port, so the gap between them at the port is judged. The time-out is a whole
+number of 64 µs units, so no rounding up hides a repeat that comes one unit
+early.
 
 The cases use both readings of the report after a flush: ``Flushed`` in
 ``discard_expiry_10ms``, ``d4_trickle_silent_du`` and

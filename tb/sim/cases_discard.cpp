@@ -508,7 +508,7 @@ HIRTA_CASE_LAST(d5_flush_only_frame_lost, "frame without a PDU and the data fram
 // PDUs, never dropped before their timer, expire only after the first part
 // has ended at the latest.
 HIRTA_CASE_LAST(d5_flush_only_frame_repeated, "lost frame without a PDU and its lost repeat: DL Flush of the same SN again in T to T + 187 us each, none after the report, none at STALL_TIMEOUT 0", true) {
-  constexpr uint64_t kTimeout = 1000 * kUs;
+  constexpr uint64_t kTimeout = 1024 * kUs;  // whole 64 us units, so no rounding up lies below the early bound
   // 128 us of stall timer rounding, two passes of the timer scan, the kick,
   // and 1 us for the eligibility update and the dequeue
   constexpr uint64_t kRepeatLate = 128 * kUs + 2 * 28700000 + 500000 + kUs;
