@@ -511,7 +511,7 @@ HIRTA_CASE_LAST(d5_flush_only_frame_repeated, "lost frame without a PDU and its 
   constexpr uint64_t kTimeout = 1024 * kUs;  // whole 64 us units, so no rounding up lies below the early bound
   // 128 us of stall timer rounding, two passes of the timer scan, the kick,
   // and 1 us for the eligibility update and the dequeue
-  constexpr uint64_t kRepeatLate = 128 * kUs + 2 * 28700000 + 500000 + kUs;
+  constexpr uint64_t kRepeatLate = 128 * kUs + 2 * 28700 * kUs / 1000 + kUs / 2 + kUs;
   TopOptions options;
   options.stall_timeout_us = uint32_t(kTimeout / kUs);
   TopBench bench(harness, result, options);
