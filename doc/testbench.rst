@@ -1425,6 +1425,18 @@ DL Flush of SN 47 after the flush walk, next new − 1 is 179", the same for
 bearers 2 to 4, and the model refuses the DL Flush frames of bearers 2
 and 3.
 
+``d5_flush_only_frame_repeated`` fails on bearer_engine changes made in
+scratch copies that are not committed. With the test of the repeat kick
+inverted (``if (!(stall_flush))``) no repeat comes: "repeat 1 of the lost
+frame without a PDU: timed out after 1230 us". With the stall time-out one
+64 µs unit short it reports "repeat 1 went 1007384 ns after the frame before
+it, allowed 1024000 to 1210900 ns", with the time-out left on at 0 "bearer 2
+sent a frame after its lost frame without a PDU, STALL_TIMEOUT 0", and with a
+report's h never clearing the pending DL Flush "2 frames of bearer 1 after
+the DU took the repeat and reported, expected none". A change that leaves the
+stall timer unstamped at the repeat kick passes, because the dequeue of the
+frame into an empty window restarts the timer as well.
+
 ``abort_dl_flush_without_reports`` fails on the RTL before 2a4d389, whose
 scheduler drops every eligibility update while SDRAM is down: none of the
 four owing bearers gets a frame in the 300 µs after SDRAM is ready, and
