@@ -73,8 +73,10 @@ leaves due goes out to a DU that sends no report, counts every refused report
 once in counters 31 to 33, and starts the discard counts' RAM read from
 registers. The placed and routed RTL is that of 2a4d389 (run 21); the later
 commits of the release change no RTL, constraint or synthesis and placement
-setting, and d8af2db holds `discard_during_flush` to the ordering rule of
-`interface.rst` for a host flush met by discard steps. Every figure names its run and commit. Runs are recorded in `runs/`,
+setting, d8af2db holds `discard_during_flush` to the ordering rule of
+`interface.rst` for a host flush met by discard steps, and
+`d5_flush_only_frame_repeated` (08a2afa) puts the stall time-out repeat of a
+lost frame without a PDU into the smoke set. Every figure names its run and commit. Runs are recorded in `runs/`,
 rates and latency in `doc/rates.rst`.
 
 | Target | Result | Source |
@@ -92,16 +94,16 @@ rates and latency in `doc/rates.rst`.
 | RGMII receive capture | input delay cells on every RXD and RX_CTL pin, set per port by `RXk_DELAY` (default 66 taps); the budget expects the PHYs' RX delay on and keeps 0.295 ns over the assumed 1 to 2 ns insertion with an assumed 25 ps tap (`io_budget.rst`) | run 15 |
 | 1,500-byte packet out on an idle port within 20 µs (R3) | met by a bound of 7.4 µs (specification, Latency); every latency case fails over 7.4 µs; measured at most 6.63 µs unloaded, 6.73 µs backlogged, 6.75 µs adversarial and 6.69 µs restart | `rates.rst`, rate run of 2a4d389 |
 | Line rate, one bearer at 95%, loss runs, discard timer variants | met: 48 rate and latency cases at full length, 47 passed, among them every line-rate, full-size, two-DU, loss, one-bearer, window-cap, report-burst and 100 ms timer case; `discard_product_mixed` failed (listed miss) | `rates.rst`, rate run of 2a4d389 |
-| Every case of the testbench, 165 cases | 164 passed; the listed miss `discard_product_mixed` failed as listed | run 22, d8af2db (the RTL of 2a4d389) |
-| Top-level smoke set, 59 cases | 59 passed, among them `quota_full_after_traffic` and `abort_dl_flush_without_reports`, each seen to fail on the RTL before its mend (`testbench.rst`) | 2a4d389 and CI dry run of 37788c8 |
+| Every case of the testbench, 165 cases | 164 passed; the listed miss `discard_product_mixed` failed as listed; the case added after it, `d5_flush_only_frame_repeated`, has run only in the smoke set | run 22, d8af2db (the RTL of 2a4d389) |
+| Top-level smoke set, 60 cases | 60 passed, among them `quota_full_after_traffic` and `abort_dl_flush_without_reports`, each seen to fail on the RTL before its mend, and `d5_flush_only_frame_repeated`, seen to fail on a scratch bearer_engine that never repeats the frame (`testbench.rst`) | run 23, CI dry run of f606457 (the RTL of 2a4d389) |
 | Unit testbenches in Icarus (`make units`) | pass: every refused report counted once (350 trials) and no trim result after an SDRAM abort (87 trials); each fails on its unit before the mend (`testbench.rst`) | 2a4d389, CI |
 | Design review tests R1 to R11, S1 to S6, C1, F1, F2, V1 to V14, O1 to O5, D1 to D5, M9, M10, DR1 to DR7, DRR1 to DRR4, T1 to T4 | C1, O1 to O5, D1 to D5, M9, DR2, DR7, DRR1, DRR2 and T1 to T3 pass in the smoke set or the coverage run, and T4 is held by the routed crossing check; DR1 and DR6 are left to the host, DRR3 and DRR4 are open (`design_review.rst`) | coverage run of 2a4d389, run 21 |
 | Murphi models | window: no error, 15,057,081 states in 182 s; pipeline: no error, 13,862,652 states in 116 s; 16 of the 17 planted model faults fail as expected, and `FIX_STALE_H` is listed as equivalent (`murphi/equivalent.txt`) | 83b5a72 (the models are those of 83afbdb) |
-| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass (bounds 8 of 8, with the report held through an abort) | 2a4d389 and CI dry run of 37788c8 |
+| Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass (bounds 8 of 8, with the report held through an abort) | 2a4d389 and CI dry run of f606457 |
 | Four-state run after reset (Icarus) | pass | 2a4d389 |
 | Netlist smoke test | 57 of the 59 smoke cases pass on the synthesized netlist; `o1_table_command_in_clearing` and `o2_thaw_meets_freeze` fail because they watch `clk_pkt` signals that the netlist does not keep (known issue); the DP16KD modes of the netlist pass their model check | netlist run of 2a4d389 (run 21's synthesis) |
 | Line coverage of `rtl/` over every case | 96.8% (4,812 of 4,970 lines; `stream_slice.v` 70.6%, `cdc_fifo.v` 85.7%, `bearer_report.v` 87.4% and `n3_parser.v` 91.2% are the lowest files), over 90%: met | coverage run, 2a4d389 |
-| CI (`.ci/run` with an empty HOME, clean clone) | 7 checks passed in 984 s (16 min 24 s, beside a whole-case run); planted bugs 2, 3, 4, 6 and 7 caught after the unchanged copy passed, 1 and 5 equivalent | CI dry run, 37788c8 |
+| CI (`.ci/run` with an empty HOME, clean clone) | 7 checks passed in 933 s (15 min 33 s, beside a whole-case run); planted bugs 2, 3, 4, 6 and 7 caught after the unchanged copy passed, 1 and 5 equivalent | CI dry run of f606457 (run 23) |
 
 ## Known issues
 
@@ -110,8 +112,9 @@ Each item names its reason and where it is recorded.
 - **Result gaps.** The netlist smoke cannot run
   `o1_table_command_in_clearing` and `o2_thaw_meets_freeze`, which watch
   `clk_pkt` signals that synthesis does not keep, so they fail there. The CI
-  dry run was made on 37788c8, and the commit after it changes the README,
-  `testbench.rst` and `runs/` only.
+  dry run was made on f606457, and the commit after it changes the README and
+  `runs/` only. No whole-case run and no coverage run has been made with
+  `d5_flush_only_frame_repeated` in the testbench.
 
 - **A flush of a long queue can take a millisecond.** Each job that the trim
   walker hands back for want of release room waits for the timer scan's next
@@ -135,6 +138,19 @@ Each item names its reason and where it is recorded.
   committed; the pipeline Murphi model is the only check of that rule. The DU
   model skips never-sent COUNTs at once, so the UE's receive-window hole of DR1
   is not exercised.
+
+- **Stall repeat test gaps**: `d5_flush_only_frame_repeated` cannot see a
+  repeat kick that leaves the stall timer unstamped, because the frame's
+  dequeue into an empty window restarts the timer as well. Its late bound
+  allows 1 µs for the eligibility update and the dequeue, which no document
+  states. The reference model does not time a frame without a PDU against
+  the stall time-out (`check_empty_frame` of `refmodel/card_egress.cpp`), so
+  it flags neither a missing repeat nor an early one. On a scratch RTL whose
+  time-out is one 64 µs unit short only the new case failed. `units.rst`
+  (bearer_engine) says a stall resend is made within one more pass of the
+  timer scan, while the specification's section on the scan's accuracy says
+  a bearer is reached within two passes; the case uses two. `discard_expiry_10ms`, which also fails when the repeat never comes,
+  is not in the smoke set (`runs/23-stall-flush-repeat`).
 
 - **Discard timer limits**: the card does not follow the UE's RX_DELIV, so a
   bearer with a finite timer whose PDU rate times the UE's t-Reordering can
