@@ -101,7 +101,7 @@ rates and latency in `doc/rates.rst`.
 | Murphi models | window: no error, 15,057,081 states in 182 s; pipeline: no error, 13,862,652 states in 116 s; 16 of the 17 planted model faults fail as expected, and `FIX_STALE_H` is listed as equivalent (`murphi/equivalent.txt`) | 83b5a72 (the models are those of 83afbdb) |
 | Reference model: TS 33.401 Annex C sets, protocol self-test, bounds, frame formats | pass (bounds 8 of 8, with the report held through an abort) | 2a4d389 and CI dry run of f606457 |
 | Four-state run after reset (Icarus) | pass | 2a4d389 |
-| Netlist smoke test | 57 of the 59 smoke cases pass on the synthesized netlist; `o1_table_command_in_clearing` and `o2_thaw_meets_freeze` fail because they watch `clk_pkt` signals that the netlist does not keep (known issue); the DP16KD modes of the netlist pass their model check | netlist run of 2a4d389 (run 21's synthesis) |
+| Netlist smoke test | 57 of the 59 smoke cases pass on the synthesized netlist; `o1_table_command_in_clearing` and `o2_thaw_meets_freeze` fail because they watch `clk_pkt` signals that the netlist does not keep (known issue); the DP16KD modes of the netlist pass their model check; `d5_flush_only_frame_repeated`, added after that run, passes on a netlist synthesized from the same RTL (repeats at 1,081.1 and 1,081.6 µs, as on the RTL) | netlist run of 2a4d389 (run 21's synthesis); run 23 for the added case |
 | Line coverage of `rtl/` over every case | 96.8% (4,812 of 4,970 lines; `stream_slice.v` 70.6%, `cdc_fifo.v` 85.7%, `bearer_report.v` 87.4% and `n3_parser.v` 91.2% are the lowest files), over 90%: met | coverage run, 2a4d389 |
 | CI (`.ci/run` with an empty HOME, clean clone) | 7 checks passed in 933 s (15 min 33 s, beside a whole-case run); planted bugs 2, 3, 4, 6 and 7 caught after the unchanged copy passed, 1 and 5 equivalent | CI dry run of f606457 (run 23) |
 

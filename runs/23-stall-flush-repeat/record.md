@@ -64,6 +64,19 @@ listed in `testbench.rst`
 the repeat kick, passes, because the dequeue of the frame into an empty
 window restarts the timer as well.
 
+## On the synthesized netlist
+
+The case alone on a netlist that `synth_ecp5` made here from the same RTL,
+built by the netlist smoke test's target with the testbench of 08a2afa:
+
+```
+    repeat 1  1081.1 us after the frame before it
+    repeat 2  1081.6 us after the frame before it
+PASS d5_flush_only_frame_repeated (22638.0 us simulated, 1276.5 s)
+```
+
+The other smoke cases were not run on it.
+
 ## CI dry run
 
 `.ci/run` on a clean clone of f606457 with an empty HOME: 7 checks passed in
