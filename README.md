@@ -112,7 +112,7 @@ Each item names its reason and where it is recorded.
 - **Result gaps.** The netlist smoke cannot run
   `o1_table_command_in_clearing` and `o2_thaw_meets_freeze`, which watch
   `clk_pkt` signals that synthesis does not keep, so they fail there. The CI
-  dry run was made on f606457, and the commit after it changes the README and
+  dry run was made on f606457, and the commits after it change the README and
   `runs/` only. No whole-case run and no coverage run has been made with
   `d5_flush_only_frame_repeated` in the testbench.
 
